@@ -1,0 +1,414 @@
+Ghaghara-FDP engine interface
+=============================
+
+This document gives what is seen at the ports and registers of ``ghaghara``,
+fully enough to verify the engine from. The arithmetic that turns input frames
+into output samples is in the specification (doc/spec.rst), and the bit-exact
+reference is ``model/``.
+
+Ports
+-----
+
+The outside driver of every input is ``BUFx4_ASAP7_75t_L`` and every output
+drives 10 fF. Frame input and APB are on the west edge, sub-DAC outputs on the
+east edge, and the north and south edges have no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - west
+     -
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - async
+     - core reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - beat valid
+   * - ``in_sof``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - first beat of a frame
+   * - ``in_frame``
+     - in
+     - 16
+     - west
+     - ``clk``
+     - lane round of the frame, valid with ``in_sof``
+   * - ``in_data``
+     - in
+     - 24
+     - west
+     - ``clk``
+     - two signed 12-bit samples, earlier in bits 11:0
+   * - ``in_ready``
+     - out
+     - 1
+     - west
+     - ``clk``
+     - engine accepts beats
+   * - ``out_even_valid``, ``out_odd_valid``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - output beat valid (both equal)
+   * - ``out_even_data``, ``out_odd_data``
+     - out
+     - 16
+     - east
+     - ``clk``
+     - two signed 8-bit samples, earlier in bits 7:0
+   * - ``pclk``
+     - in
+     - 1
+     - west
+     -
+     - APB clock, 100 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - west
+     - async
+     - APB reset, active low
+   * - ``paddr``
+     - in
+     - 12
+     - west
+     - ``pclk``
+     - byte address
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - west
+     - ``pclk``
+     - APB control
+   * - ``pwdata``
+     - in
+     - 32
+     - west
+     - ``pclk``
+     - write data
+   * - ``prdata``
+     - out
+     - 32
+     - west
+     - ``pclk``
+     - read data
+   * - ``pready``, ``pslverr``
+     - out
+     - 1
+     - west
+     - ``pclk``
+     - transfer end and error
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - west
+     -
+     - scan shift enable, test mode (0 in functional use)
+   * - ``scan_in``
+     - in
+     - 8
+     - west
+     - ``clk``
+     - core scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - east
+     - ``clk``
+     - core scan chain outputs
+   * - ``scan_apb_in``, ``scan_apb_out``
+     - in, out
+     - 1
+     - west
+     - ``pclk``
+     - ``pclk`` scan chain
+
+Frame input
+-----------
+
+A beat is accepted in a cycle in which ``in_valid`` and ``in_ready`` are both
+high. ``in_ready`` is high while the engine is enabled, out of reset and not
+initialising its banks. It is registered, so it changes one cycle after the
+condition that moves it.
+
+A frame is 64 accepted beats on consecutive cycles, the first with ``in_sof``
+high. When no frame is in the engine, an accepted beat with ``in_sof`` starts a
+frame and the slot timer. While the timer runs, frames must start every 64
+cycles, on a slot boundary. The outcome of each case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``in_sof`` on a slot boundary
+     - a frame starts and is output after the fixed latency
+   * - no beat with ``in_sof`` on a slot boundary
+     - the slot is empty and gives no output, beats in it are ignored
+   * - a beat missing from a frame (``in_valid`` or ``in_ready`` low)
+     - its two samples are taken as zero, the frame is output, ``ERR_BROKEN`` counts the frame once
+   * - ``in_sof`` off a slot boundary while the timer runs
+     - the beat is taken as data of the frame in progress (or ignored in an empty slot), ``ERR_ALIGN`` counts it
+   * - engine disabled during a frame
+     - ``in_ready`` falls, the rest of the frame is taken as zeros and counted broken, frames already inside are output
+   * - no frame left in the engine
+     - the slot timer stops, and the next ``in_sof`` restarts it at any cycle
+
+Output
+------
+
+Each frame gives 24 beats on consecutive cycles, with ``out_even_valid`` and
+``out_odd_valid`` high. The first beat leaves a fixed number of cycles after the
+frame's first beat entered (the latency, in the README's results table), the
+same for every frame, and consecutive frames leave 64 cycles apart. Outside the
+beats the valids are low and the data is zero.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` low, any length
+     - the core domain resets: frames in flight are lost, ``in_ready`` and the valids fall, registers return to their reset values, select bits name bank A, marks clear, a pending swap is dropped, the round is unknown
+   * - ``rst_n`` released
+     - the core stays in reset 2 + 64 cycles, then initialises both banks for 64 cycles with ``STATUS.init`` set, then waits for ``CTRL.enable``
+   * - APB transfer to the core while the core is in reset (including the 64 stretch cycles)
+     - ends with ``pslverr``, takes no effect, ``prdata`` is 0
+   * - APB transfer in progress when ``rst_n`` falls
+     - ends with ``pslverr``; a write that the core had already performed is undone by the reset, except a pilot memory write, whose word may or may not hold the new value
+   * - ``presetn`` low
+     - the APB side of the bridge resets, ``pready`` and ``pslverr`` are low, core registers, frames and the solver are not affected
+   * - APB transfer in progress when ``presetn`` falls
+     - abandoned; it may or may not take effect in the core
+   * - first transfer after ``presetn`` rises
+     - accepted, held with ``pready`` low until the bridge is idle, then performed normally
+   * - first beat after the core is ready
+     - ``in_ready`` rises the cycle after ``CTRL.enable`` is seen with the core initialised, and a beat with ``in_sof`` in that cycle starts a frame
+
+APB
+---
+
+Every transfer is 32 bits wide, with ``paddr`` a byte address whose two low bits
+are ignored. Transfers to the core take several ``pclk`` cycles, with
+``pready`` low until the core answers. ``pslverr`` is set on an unmapped
+address and on every refusal below. A refused transfer has no effect, and a
+refused read returns 0.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``enable``
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0x1
+     - [0] ``init``, [1] ``solver_busy``, [2] ``swap_pending``, [3] ``engine_busy``, [4] ``round_known``, [5] ``solver_done``
+   * - 0x008
+     - ``SOLVE``
+     - WO
+     -
+     - write [0] = 1 starts the solver; reads 0
+   * - 0x00C
+     - ``THRESHOLD``
+     - RW
+     - 0x1000
+     - [15:0] least ``|det|^2`` of a well-conditioned pair, 14 fraction bits
+   * - 0x010
+     - ``SWAP_ROUND``
+     - RW
+     - 0
+     - [15:0] round at which the next swap applies
+   * - 0x014
+     - ``SWAP_ARM``
+     - WO
+     -
+     - write [0] = 1 arms the swap; reads 0
+   * - 0x018
+     - ``ROUND``
+     - RO
+     - 0
+     - [15:0] current round, [16] ``round_known``
+   * - 0x01C
+     - ``FRAMES``
+     - RO
+     - 0
+     - [31:0] frames started, wrapping
+   * - 0x020
+     - ``SELECT0``
+     - RO
+     - 0
+     - select bits of pairs 31:0 (1 names bank B)
+   * - 0x024
+     - ``SELECT1``
+     - RO
+     - 0
+     - [0] select bit of pair 32
+   * - 0x028
+     - ``MARKS0``
+     - RO
+     - 0
+     - marks of pairs 31:0
+   * - 0x02C
+     - ``MARKS1``
+     - RO
+     - 0
+     - [0] mark of pair 32
+   * - 0x030
+     - ``ERR_ALIGN``
+     - RW
+     - 0
+     - [15:0] misaligned ``in_sof`` count, saturating; any write clears it
+   * - 0x034
+     - ``ERR_BROKEN``
+     - RW
+     - 0
+     - [15:0] broken frame count, saturating; any write clears it
+   * - 0x038
+     - ``SOLVER_CYCLES``
+     - RO
+     - 0
+     - [15:0] cycles of ``clk`` from the accepted trigger to the end of the last solve
+   * - 0x400 to 0x7FC
+     - ``PILOT``
+     - RW
+     -
+     - pilot memory window, word ``w`` low half at 0x400 + 8w, high half at 0x404 + 8w
+   * - 0x800 to 0xBFC
+     - ``BANK_A``
+     - RW
+     -
+     - coefficient bank A, row ``r`` low half at 0x800 + 8r, high half at 0x804 + 8r
+   * - 0xC00 to 0xFFC
+     - ``BANK_B``
+     - RW
+     -
+     - coefficient bank B, as bank A at 0xC00
+
+``STATUS.engine_busy`` is set while any frame is in the engine, from its first
+beat to its last output beat. ``STATUS.solver_done`` is set when a solve ends
+and cleared by the next accepted trigger. ``STATUS.init`` is set from core reset
+to the end of bank initialisation.
+
+Memory windows
+~~~~~~~~~~~~~~
+
+The memories are 64 bits wide and have no write mask. A write to a low half
+only loads a 32-bit staging register, shared by all three windows. A write to a
+high half writes the whole word, with the high half from ``pwdata`` and the low
+half from the staging register. Software writes the low half and then the high
+half of each word. A write of a high half alone writes the staging register's
+current value as the low half, which is 0 after a core reset. A
+read of either half reads the word from the memory and returns that half.
+
+Row ``r`` of a bank belongs to pair ``min(r, 64 - r)`` for ``r`` below 64.
+Rows 64 to 127 belong to no pair and are not read by the precoder.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - condition
+     - outcome
+   * - ``SOLVE`` trigger
+     - ``init``, ``solver_busy`` or ``swap_pending``
+     - ``pslverr``, no solve
+   * - ``SOLVE`` trigger
+     - otherwise
+     - marks clear, the solver runs, ``solver_busy`` is set
+   * - ``SWAP_ARM``
+     - ``init``, ``solver_busy`` or ``swap_pending``
+     - ``pslverr``
+   * - ``SWAP_ARM``
+     - ``round_known`` and ``(ROUND - SWAP_ROUND) mod 2^16 < 2^15``
+     - ``pslverr``, the round has passed
+   * - ``SWAP_ARM``
+     - otherwise
+     - ``swap_pending`` is set with the current marks
+   * - ``SWAP_ROUND`` write
+     - ``swap_pending``
+     - ``pslverr``
+   * - ``PILOT`` read or write
+     - ``solver_busy``
+     - ``pslverr``
+   * - ``BANK_A`` or ``BANK_B`` read
+     - ``enable``, ``engine_busy`` or ``init``
+     - ``pslverr``, since the precoder uses the read ports in every cycle of a frame
+   * - ``BANK_A`` or ``BANK_B`` write, either half
+     - ``init``, ``solver_busy`` or ``swap_pending``
+     - ``pslverr``
+   * - ``BANK_A`` or ``BANK_B`` write, either half
+     - row below 64 whose pair's select bit names this bank
+     - ``pslverr``, the row is active
+   * - ``BANK_A`` or ``BANK_B`` high-half write
+     - otherwise
+     - the row is written; once every row of its pair has been written since the last solve or swap, the pair's mark is set
+   * - register transfer
+     - core in reset
+     - ``pslverr``
+   * - swap application
+     - tagged frame's first row at the precoder
+     - select bits of marked pairs flip, marks clear, ``swap_pending`` clears
+
+A swap is tagged to the first frame whose round is at or after ``SWAP_ROUND``,
+compared modulo 2\ :sup:`16` as above. While no frame arrives, the round
+advances by one every 64 cycles, and a pending swap whose round is passed this
+way applies to the next frame that arrives. The solver writes only shadow rows
+and the precoder reads only active rows, so the two never meet on one row.
+Only one of initialisation, the solver and window writes can use the bank write
+ports at a time, and only the solver or APB can use the pilot memory at a time,
+by the refusals above.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - frame interval
+     - 64 cycles
+   * - new samples per cycle
+     - 1.5
+   * - latency, first beat in to first beat out
+     - fixed, at most 360 cycles (measured value in the README)
+   * - solver, trigger to done
+     - at most 1,200 cycles

@@ -1,0 +1,605 @@
+Ghaghara-FDP engine specification
+=================================
+
+The engine is one frequency-domain precoder of a DAC lane. Each lane drives an
+analog 2:1 selector that interleaves two half-rate sub-DACs, and the mismatch
+between the two paths folds every frequency onto its image and leaks one path
+into the other. The engine takes overlapped 128-sample frames of real 12-bit
+samples, transforms each frame, multiplies every bin pair that the selector
+folds together by a 2x2 complex matrix, transforms back, discards the overlap
+and hands the even and odd samples to the two sub-DACs. A solver computes the
+matrices from pilot responses written over APB.
+
+A lane has 40 engines, and each engine takes every fortieth frame of a
+67.5 GS/s lane. One frame every 64 cycles at 1.125 GHz, with 96 new samples per
+frame, gives exactly the 1.5 new samples per cycle that the lane needs.
+
+The engine is implemented and signed off flat on ASAP7 as the level
+``ghaghara``, which is also the name of the top module. The port and register
+behaviour is given in the interface specification (doc/interface.rst). This
+document describes the architecture, the arithmetic and the implementation.
+
+Sizing
+------
+
+The transform length ``N`` (parameter ``POINTS``) is 128. The latency grows as
+about 1.5N + 61 cycles, so 256 points (about 445 cycles) cannot meet the
+360-cycle limit, and the output memory holds two frames of 16-bit samples only
+up to 128 points. At 64 points the pair pipeline would have to be at most
+15 cycles deep. The accepted values are therefore 64 and 128, and 128 is the
+value that comes nearest the planned 50,000 placed cells (see runs/). Every
+figure below is for ``N = 128``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - kind
+     - frequency
+     - use
+   * - ``clk``
+     - clock port
+     - 1.125 GHz (888.889 ps)
+     - datapath, solver, SRAMs, registers, core side of the APB bridge
+   * - ``pclk``
+     - clock port
+     - 100 MHz
+     - APB side of the bridge, asynchronous to ``clk``
+   * - ``rst_n``
+     - reset port, active low
+     - asynchronous assertion, synchronised release
+     - the core domain alone
+   * - ``presetn``
+     - reset port, active low
+     - asynchronous assertion, synchronised release
+     - the APB domain alone
+
+The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz with ``scan_en`` and ``test_mode`` at 1, and in ``func`` both are 0.
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock in every mode.
+Setup is judged at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
+
+ASAP7 scan flops have no asynchronous reset. Every register except the two
+reset synchronisers therefore uses a synchronous reset taken from its own
+domain's synchroniser. The core reset is stretched to 64 core cycles after the
+synchroniser releases it (see Resets).
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``in_stage``
+     - port registers, slot timer, frame round, swap tag, complex packing
+   * - ``fft64``
+     - 64-point complex DIF radix-2\ :sup:`2` SDF, natural order in, bit-reversed out
+   * - ``pair_rf``
+     - bin-pair register file, 64 x 24-bit flops, two write and two read ports
+   * - ``pair_seq``
+     - slot schedule of the register file ports and the pair pipeline
+   * - ``split_fwd``
+     - real-FFT split of ``Z[k]``, ``Z[64-k]`` into ``X[k]``, ``X[64-k]``
+   * - ``precoder``
+     - ``Y[k] = a_k X[k] + b_k conj(X[64-k])``, two complex multipliers, one row a cycle
+   * - ``split_inv``
+     - inverse split of ``Y[k]``, ``Y[64-k]`` into ``Z'[k]``, ``Z'[64-k]``
+   * - ``ifft64``
+     - 64-point complex DIT radix-2\ :sup:`2` SDF, bit-reversed in, natural order out
+   * - ``out_stage``
+     - output memory, overlap discard, rounding to 8 bits, saturation, even/odd split
+   * - ``coef_banks``
+     - coefficient banks A and B, initialisation, write arbitration, APB window
+   * - ``solver``
+     - pair inversion with a complex multiplier, a reciprocal unit and a 16-entry 4R2W register file
+   * - ``apb_bridge``, ``apb_regs``
+     - APB slave, clock-domain crossing, registers, bank select and swap
+
+A frame occupies one slot of 64 cycles at each stage. The datapath never stalls,
+so the latency is the same for every frame. Every unit is driven by the
+``first`` strobe of the unit before it, and a unit that holds no frame stops
+its registers, so that synthesis gates its clock.
+
+Input and packing
+~~~~~~~~~~~~~~~~~
+
+A frame is 64 beats on consecutive cycles. Beat ``n`` carries samples
+``x[2n]`` (``in_data[11:0]``) and ``x[2n+1]`` (``in_data[23:12]``) as signed
+12-bit integers, and the first beat has ``in_sof`` set and the frame's lane
+round on ``in_frame``. The input stage packs each beat into one complex sample
+``z[n] = x[2n] + j x[2n+1]``. A beat missing from a frame (``in_valid`` low) is
+taken as two zero samples, so the frame still fills its slot.
+
+Numbers and rounding
+~~~~~~~~~~~~~~~~~~~~
+
+All arithmetic is on signed integers. Every rounding in the datapath and the
+solver uses one operation, written ``rs(v, s, w)``: divide ``v`` by 2\ :sup:`s`,
+round to the nearest integer with ties to even, then saturate to a ``w``-bit
+signed range. With ``s = 0`` it only saturates. Complex values are rounded
+component by component. Exact sums and products are formed before the one
+rounding that each formula shows.
+
+Twiddle factors are 16-bit signed with 14 fraction bits. ``W64^e`` is
+``(c, s)`` with ``c = round(cos(2 pi e / 64) * 2^14)`` and
+``s = round(-sin(2 pi e / 64) * 2^14)``, and ``W128^k`` likewise with 128. No
+entry is a tie. A conjugate twiddle is the conjugate of the table entry, never
+a second rounding. The tables are generated by ``model/tables.py`` into
+``rtl/twiddle_pkg.sv``.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+``fft64`` computes ``Z = DFT64(z) / 64`` on 13-bit data. It is specified as an
+in-place algorithm on an array ``v[0..63]`` loaded with ``z`` (sign-extended to
+13 bits) in natural order. Index bits are numbered 5 (MSB) to 0. The steps, in
+order:
+
+1. butterfly with span 32
+2. multiply ``v[i]`` by ``-j`` where bits 5 and 4 of ``i`` are both set
+3. butterfly with span 16
+4. twiddle ``v[i] *= W64^e``, ``e = (i mod 16) * (b5 + 2 b4)``
+5. butterfly with span 8
+6. multiply by ``-j`` where bits 3 and 2 are both set
+7. butterfly with span 4
+8. twiddle ``v[i] *= W64^e``, ``e = 4 (i mod 4) * (b3 + 2 b2)``
+9. butterfly with span 2
+10. multiply by ``-j`` where bits 1 and 0 are both set
+11. butterfly with span 1
+
+A butterfly with span ``h`` replaces each pair ``v[i]``, ``v[i+h]`` with
+bit ``h`` of ``i`` clear by ``rs(v[i] + v[i+h], 1, 13)`` and
+``rs(v[i] - v[i+h], 1, 13)``. Multiplying by ``-j`` maps ``(r, q)`` to
+``(q, -r)`` and saturates to 13 bits. A twiddle step forms the exact complex
+product with the table entry and rounds it with ``rs(p, 14, 13)``. After the
+last step ``v[p]`` holds ``Z[bitrev6(p)]``, and the transform emits ``v[p]``
+at output cycle ``p``, saturated to 12 bits with ``rs(v, 0, 12)``. The SDF
+pipeline performs exactly these operations, whatever its register placement.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+``ifft64`` computes the unnormalised ``z'[n] = sum Z'[k] W64^-nk`` on 14-bit
+data. The array ``u[p]`` is loaded with ``Z'[bitrev6(p)]`` (sign-extended to
+14 bits), which is the order in which the register file delivers it. The
+steps are the conjugate transpose of the forward ones:
+
+1. butterfly with span 1
+2. multiply by ``+j`` where bits 1 and 0 are both set
+3. butterfly with span 2
+4. twiddle by the conjugate of ``W64^e``, ``e = 4 (i mod 4) * (b3 + 2 b2)``
+5. butterfly with span 4
+6. multiply by ``+j`` where bits 3 and 2 are both set
+7. butterfly with span 8
+8. twiddle by the conjugate of ``W64^e``, ``e = (i mod 16) * (b5 + 2 b4)``
+9. butterfly with span 16
+10. multiply by ``+j`` where bits 5 and 4 are both set
+11. butterfly with span 32
+
+Here a butterfly gives ``rs(a + b, 0, 14)`` and ``rs(a - b, 0, 14)``,
+multiplying by ``+j`` maps ``(r, q)`` to ``(-q, r)`` with saturation, and a
+twiddle rounds with ``rs(p, 14, 14)``. After the last step ``u[n]`` holds
+``z'[n]`` in natural order, emitted at output cycle ``n``. Intermediate values
+of an unnormalised DIT transform are bounded by the largest output, so
+saturation acts only when the output itself saturates.
+
+Pair processing
+~~~~~~~~~~~~~~~
+
+Bin ``k`` of the 128-point real transform pairs with bin ``64-k``, the bin
+that the selector folds onto it. ``Z[k]`` and ``Z[64-k]`` give both ``X[k]``
+and ``X[64-k]`` of the real transform, scaled by 1/64. Entry 0 and entry 32
+pair with themselves. The three stages use these formulas for a pair
+``(k, m)`` with ``m = 64 - k``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - formula
+   * - ``split_fwd``
+     - ``A = Zk + conj(Zm)``, ``B = Zk - conj(Zm)``, ``T = (-j W128^k) B``,
+       ``Xk = rs(A 2^14 + T, 15, 13)``, ``Xm = rs(conj(A 2^14 - T), 15, 13)``
+   * - ``precoder``
+     - ``Yk = rs(a_k Xk + b_k conj(Xm), 14, 13)``,
+       ``Ym = rs(a_m Xm + b_m conj(Xk), 14, 13)``
+   * - ``split_inv``
+     - ``C = Yk + conj(Ym)``, ``D = Yk - conj(Ym)``, ``U = (j conj(W128^k)) D``,
+       ``Z'k = rs(C 2^14 + U, 15, 12)``, ``Z'm = rs(conj(C 2^14 - U), 15, 12)``
+
+In ``Xm`` and ``Z'm`` the conjugate is taken before rounding, that is, the
+imaginary part is ``rs(-(Im), 15, w)``. ``-j W128^k`` is ``(s, -c)`` and
+``j conj(W128^k)`` is ``(s, c)`` for the table entry ``(c, s)``.
+
+The self-paired entries use the same formulas with these inputs:
+
+- Entry 0: the split takes ``(Z[0], Z[0])`` with ``k = 0`` and gives
+  ``X[0] = Re Z[0] + Im Z[0]`` as ``Xk`` and ``X[64] = Re Z[0] - Im Z[0]`` as
+  ``Xm``, both real. Coefficient word 0 holds a real 2x2 matrix, and the
+  precoder forms ``Y[0] = rs(m00 X[0] + m01 X[64], 14, 13)`` and
+  ``Y[64] = rs(m10 X[0] + m11 X[64], 14, 13)``. The inverse split takes
+  ``(Y[0], Y[64])`` with ``k = 0`` and writes ``Z'k`` back to entry 0.
+- Entry 32: the split takes ``(Z[32], Z[32])`` with ``k = 32`` and gives
+  ``X[32] = conj(Z[32])`` exactly. The precoder uses word 32 with
+  ``Xm = X[32]``, and the inverse split takes ``(Y[32], Y[32])`` and writes
+  ``Z'k = conj(Y[32])``, saturated to 12 bits, back to entry 32.
+
+With every matrix at identity (``a = 1``, ``b = 0``, and word 0 at
+``m00 = m11 = 1``), ``Z'`` equals ``Z`` up to rounding, and the output equals
+the input up to the rounding of both transforms and the final rounding to
+8 bits.
+
+Coefficient words
+~~~~~~~~~~~~~~~~~
+
+Coefficients are 16-bit signed with 14 fraction bits (range -2 to just under 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits 63:48
+     - bits 47:32
+     - bits 31:16
+     - bits 15:0
+   * - 0
+     - ``m11``
+     - ``m10``
+     - ``m01``
+     - ``m00``
+   * - 1 to 63
+     - ``Im b``
+     - ``Re b``
+     - ``Im a``
+     - ``Re a``
+   * - 64 to 127
+     - unused
+     -
+     -
+     -
+
+The pass-through value written at initialisation is ``0x4000_0000_0000_4000``
+for word 0 and ``0x0000_0000_0000_4000`` for words 1 to 63.
+
+Output
+~~~~~~
+
+``z'[n]`` gives ``y[2n] = Re z'[n]`` and ``y[2n+1] = Im z'[n]``. The output
+stage keeps samples ``y[16]`` to ``y[111]`` and drops 16 samples at each end of
+the frame, which are the ones that the 32-sample overlap duplicates in the
+neighbouring frames. Consecutive frames therefore join without a gap. Each kept
+sample is rounded to 8 bits with ``rs(y, 4, 8)``, which keeps the input's
+scale, so a pass-through frame of 12-bit input gives its top 8 bits. Beat
+``j`` (0 to 23) of a frame carries
+``out_even_data = {o(y[16+4j+2]), o(y[16+4j])}`` and
+``out_odd_data = {o(y[16+4j+3]), o(y[16+4j+1])}``. The 24 beats of a frame
+leave on 24 consecutive cycles.
+
+Slot schedule
+-------------
+
+Times in this section are cycles of ``clk`` relative to the cycle in which the
+frame's first beat is on the input ports (cycle 0). The slot timer is started
+by the first accepted ``in_sof`` when no frame is in the engine, and counts
+0 to 63 from then on. A frame must start on a slot boundary while the timer
+runs. The timer stops when no frame is left in the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0 to 63
+     - beats on the ports
+   * - 3 to 66
+     - ``z[n]`` into ``fft64``
+   * - ``S`` = 3 + ``L_fft``
+     - write port W0 writes ``Z[bitrev6(p)]`` into entry ``bitrev6(p)`` at ``S + p``
+   * - ``S + 17`` to ``S + 80``
+     - read port R1 reads the pair sequence, one entry a cycle
+   * - ``S + 17 + D`` to ``S + 80 + D``
+     - write port W1 writes ``Z'`` back, ``D`` cycles after the read of the same entry
+   * - ``S + 64 + p``
+     - read port R0 reads entry ``bitrev6(p)`` for ``ifft64``, in the cycle in which W0 writes it for the next frame
+   * - ``S + 65`` onwards
+     - ``ifft64`` input, then the output stage
+
+R1 reads the pairs in this fixed sequence, entry ``k`` then entry ``64-k``:
+
+(0,32) (16,48) (8,56) (24,40) (4,60) (28,36) (20,44) (12,52) (2,62) (30,34)
+(18,46) (14,50) (10,54) (22,42) (26,38) (6,58) (3,61) (19,45) (11,53) (27,37)
+(7,57) (23,41) (15,49) (31,33) (1,63) (17,47) (9,55) (25,39) (5,59) (21,43)
+(13,51) (29,35).
+
+At each step the sequence takes the pair with the earliest R0 deadline among
+the pairs whose two entries W0 has already written. A schedule model
+(``model/schedule.py``) checks every read and write of this sequence. It meets
+every deadline for a pipeline of up to 31 cycles from the first read of a pair
+to the write-back of its second entry, where a write-back must land in a cycle
+before R0 reads the entry. The pipeline is built with ``D`` = 20 or less.
+Taken strictly in the order of the earlier write, the bound would be 18.
+
+Under this schedule W0 and W1 never address the same entry in one cycle, R1
+never reads an entry before W0 has written it, and W1 always lands before R0
+reads. Assertions in ``pair_seq`` check all three. If W0 and W1 did meet on one
+entry, W0 would win, since it carries the newer frame.
+
+Each entry is busy for exactly one slot, so R1's reads of one frame run past
+the slot boundary. The swap tag therefore travels with the frame and not with
+the slot.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - input registers and packing
+     - 3
+   * - ``fft64`` (63 for the delay lines, the rest pipeline)
+     - ``L_fft``
+   * - register file slot and R0 read register
+     - 65
+   * - ``ifft64``
+     - ``L_ifft``
+   * - output memory, overlap discard, rounding, output register
+     - ``L_out``
+   * - total, first beat in to first beat out
+     - fixed, at most 360
+
+The measured values are recorded in the results table of the README.
+
+Coefficient banks and swap
+--------------------------
+
+Two 1R1W 128x64 memories hold banks A and B. The precoder reads one row a cycle,
+so 64 rows fill the 64-cycle slot exactly. Row ``r`` belongs to pair
+``p = min(r, 64 - r)`` for ``r`` in 0 to 63, and a 33-bit select register names
+the bank that holds each pair's active rows (0 for A). The solver and the APB
+window write the other bank, the shadow.
+
+Marks name the pairs whose shadow rows hold a complete new matrix. A solve
+clears all marks and sets the mark of every pair that it finds well
+conditioned. A window write that completes the last missing row of a pair
+since the last solve or swap also sets its mark. Arming a swap freezes the
+marks, since while the swap is pending both the solver and window writes are
+refused. When the tagged frame's first row reaches the precoder, the select
+bit of every marked pair flips, the marks clear and the swap is no longer
+pending. An unmarked pair, such as an ill-conditioned one, keeps its bit and
+so its previous matrix without a copy, and a second swap with no new solve
+changes nothing.
+
+The swap applies to the first frame whose round ``R`` satisfies
+``(R - SWAP_ROUND) mod 2^16 < 2^15``. The distributor gives the same round to
+the frames of one round at every engine, so every engine of the lane switches
+on the same round, even after a core reset or a dropped frame. While no frame
+arrives, the engine's round advances by one every 64 cycles from the last
+frame's round, and a pending swap whose round is passed this way is marked
+due, so that it applies to the next frame that arrives. A swap for a round
+already passed is refused, except before the first frame after a core reset,
+when the engine does not know the round.
+
+After a core reset every select bit names bank A and both banks are written
+with the pass-through matrix in 64 cycles, during which ``in_ready`` stays low
+and the solver and the windows are refused.
+
+Solver
+------
+
+The solver runs on a trigger from APB and visits the 33 pairs: pair 0 (DC and
+Nyquist, word 0), pairs 1 to 31 (words ``k`` and ``64-k``) and pair 32
+(word 32). Pilot word ``w`` holds ``H0_w`` in bits 31:0 and ``H1_w`` in bits
+63:32, each as ``{Im, Re}``, 16-bit signed with 14 fraction bits. For a pair
+``(k, m)`` the pilot response is
+``[[H0_k, H1_k], [conj(H1_m), conj(H0_m)]]``, and the precoder matrix is its
+inverse. Pilot word 0 holds four real values, ``h00`` (bits 15:0), ``h01``
+(31:16), ``h10`` (47:32) and ``h11`` (63:48), and is taken as
+``H0_k = h00``, ``H1_k = h01``, ``H0_m = h11``, ``H1_m = h10`` with zero
+imaginary parts. Pair 32 uses word 32 as both ``k`` and ``m``.
+
+The solver's values are 18-bit signed with 14 fraction bits. For each pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - value
+   * - determinant
+     - ``d1 = rs(H0_k conj(H0_m), 14, 18)``, ``d2 = rs(H1_k conj(H1_m), 14, 18)``,
+       ``det = rs(d1 - d2, 0, 18)``
+   * - norm
+     - ``n = rs(Re(det)^2 + Im(det)^2, 14, 18)``
+   * - condition
+     - ill when ``n < THRESHOLD`` or ``n = 0``
+   * - reciprocal
+     - ``r = 131071`` if ``n <= 2048``, else ``floor(2^28 / n)``
+   * - scale
+     - ``s = rs(conj(det) r, 14, 18)``
+   * - coefficients
+     - ``a_k = rs(conj(H0_m) s, 14, 16)``, ``b_k = rs(-(H1_k s), 14, 16)``,
+       ``a_m = rs(conj(H0_k) conj(s), 14, 16)``, ``b_m = rs(-(H1_m conj(s)), 14, 16)``
+
+A well-conditioned pair writes word ``k`` as ``{b_k, a_k}`` and word ``m`` as
+``{b_m, a_m}`` into its shadow bank, and sets its mark. Pair 0 writes word 0 as
+``{Re a_m, Re b_m, Re b_k, Re a_k}``, that is ``m11``, ``m10``, ``m01``,
+``m00``. Pair 32 writes word 32 as ``{b_k, a_k}`` alone. An ill-conditioned
+pair writes nothing.
+
+The solver's intermediate values live in a 16-entry register file with four
+read and two write ports, in flops. The four read ports feed the complex
+multiplier's two operands and the adder. One write port takes the multiplier's
+result, and the second is shared by the adder, the reciprocal unit and the
+pilot read register. Each pair takes eight multiplier operations, and two pairs
+are interleaved to hide the multiplier and reciprocal latency. All 33 pairs
+finish within 1,200 cycles of the trigger.
+
+Register files
+--------------
+
+Both register files are built from standard-cell flops, following the notes on
+standard-cell memory in "A Construction Kit for Efficient Low Power Neural
+Network Accelerator Designs", section V.C.6 (Standard-cell memory). A read of
+either file reaches its operand register in the same cycle, with no register
+between the array and the operand register. Their read multiplexers therefore
+sit on the critical path of the strip, and each file is placed among the units
+that read it.
+
+Resets
+------
+
+``rst_n`` resets the core domain alone. Its synchroniser releases the reset on
+the second ``clk`` edge after ``rst_n`` rises, and the core then stays in
+reset for another 64 cycles. The APB side samples a core-domain flag that is
+set throughout this time, so it sees even the shortest core reset, ends a
+transfer to the core with ``pslverr`` and withdraws its request before the core
+leaves reset. The core then initialises both banks for 64 cycles.
+
+``presetn`` resets the APB side of the bridge alone. After it the bridge waits
+until the core has withdrawn any acknowledge of a transfer that the reset cut
+short, so that no transfer is answered by an older one's acknowledge.
+
+Floorplan
+---------
+
+The outline is a 5:1 strip, west to east, with sibling engines abutting both
+long edges. Frame input and APB enter on the west edge, and sub-DAC outputs
+leave on the east edge. The main sizes are derived in the floorplan section of
+doc/integration.rst, from the cell area of the first run through hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, west to east
+     - contents
+   * - west edge
+     - input registers, APB bridge, reset synchronisers
+   * - west
+     - ``fft64`` stages in order eastward, ``solver`` and ``u_pilot_mem`` beside it
+   * - centre
+     - ``pair_rf`` at mid-height, ``split_fwd``, ``precoder``, ``split_inv``
+       around it, banks A and B against the north and south edges with their
+       pins facing the precoder
+   * - east
+     - ``ifft64`` stages in order eastward
+   * - east edge
+     - ``u_out_mem`` with its pins facing west, output stage and output registers
+
+Macro pins are all on one edge on M4, so macros are placed R0 or MY. Each has
+a halo for the hold buffers on its inputs.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry only power. Rails on M1 and M2,
+straps on M5 and M6 and a sparse M7 layer join M8 and M9 straps, whose M9
+shapes are the block's supply pins. Each SRAM is taken as 1.5 mW, and the static
+drop stays within 3% on VDD and on VSS.
+
+Scan and clock gating
+---------------------
+
+Every register is scanned except the two reset synchronisers and the first
+stages of the clock-domain synchronisers. Eight core chains run from
+``scan_in[7:0]`` on the west edge to ``scan_out[7:0]`` on the east edge,
+stitched by placement, and the ``pclk`` registers form their own chain from
+``scan_apb_in`` to ``scan_apb_out``. Clock gates are ICG cells inferred from
+register enables, with their test pin driven by ``test_mode``.
+
+Unit interfaces
+---------------
+
+Every core unit has ``clk`` and the active-high synchronous core reset
+``rst``. Strobes are one cycle wide. A unit's ``busy`` output is high while
+it holds any part of a frame. Data buses are signed two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - inputs
+     - outputs
+     - timing
+   * - ``in_stage``
+     - ``in_valid``, ``in_sof``, ``in_frame[15:0]``, ``in_data[23:0]`` (raw ports),
+       ``enable``, ``core_ready``, ``engine_busy``, ``swap_pending``,
+       ``swap_round[15:0]``
+     - ``in_ready`` (port register), ``fft_valid``, ``fft_first``,
+       ``fft_re[11:0]``, ``fft_im[11:0]``, ``fft_tag``, ``frame_start``,
+       ``err_align``, ``err_broken``, ``round_now[15:0]``, ``round_known``,
+       ``busy``
+     - ``z[n]`` leaves at cycle 3 + n; ``fft_tag`` is valid with ``fft_first``
+   * - ``fft64``
+     - ``in_valid``, ``in_first``, ``in_re[11:0]``, ``in_im[11:0]``, ``in_tag``
+     - ``out_valid``, ``out_first``, ``out_re[11:0]``, ``out_im[11:0]``,
+       ``out_tag``, ``busy``
+     - output ``p`` (``Z[bitrev6(p)]``) ``L_fft + p`` cycles after input 0;
+       ``out_tag`` is the ``in_tag`` of the same frame, valid with ``out_first``
+   * - ``pair_path`` (``pair_rf``, ``pair_seq``, ``split_fwd``, ``precoder``, ``split_inv``)
+     - ``fft_valid``, ``fft_first``, ``fft_re``, ``fft_im``, ``fft_tag``,
+       ``coef_rd_data[63:0]``, ``select[32:0]``, ``select_next[32:0]``
+     - ``ifft_valid``, ``ifft_first``, ``ifft_re[11:0]``, ``ifft_im[11:0]``,
+       ``coef_rd_en``, ``coef_rd_bank``, ``coef_rd_row[6:0]``,
+       ``swap_apply``, ``busy``
+     - W0 writes at the ``fft_valid`` cycles; ``ifft_first`` 65 cycles after
+       ``fft_first``; ``coef_rd_data`` arrives 2 cycles after ``coef_rd_en``
+   * - ``ifft64``
+     - ``in_valid``, ``in_first``, ``in_re[11:0]``, ``in_im[11:0]``
+     - ``out_valid``, ``out_first``, ``out_re[13:0]``, ``out_im[13:0]``, ``busy``
+     - output ``n`` (``z'[n]``) ``L_ifft + n`` cycles after input 0
+   * - ``out_stage``
+     - ``in_valid``, ``in_first``, ``in_re[13:0]``, ``in_im[13:0]``, output
+       memory read data
+     - ``out_even_valid``, ``out_odd_valid``, ``out_even_data[15:0]``,
+       ``out_odd_data[15:0]`` (port registers), output memory ports, ``busy``
+     - 24 consecutive beats per frame at a fixed offset
+   * - ``coef_banks``
+     - ``rd_en``, ``rd_bank``, ``rd_row[6:0]``; ``sol_wr_en``,
+       ``sol_wr_bank``, ``sol_wr_row[6:0]``, ``sol_wr_data[63:0]``;
+       ``win_req``, ``win_write``, ``win_bank``, ``win_row[6:0]``,
+       ``win_wdata[63:0]``; bank memory read data
+     - ``rd_data[63:0]``, ``win_ack``, ``win_rdata[63:0]``, ``init_busy``,
+       bank memory ports
+     - ``rd_data`` is registered and valid 2 cycles after ``rd_en``;
+       initialisation writes rows 0 to 63 of both banks in the 64 cycles
+       after reset
+   * - ``solver``
+     - ``trigger``, ``threshold[15:0]``, ``select[32:0]``; ``pil_req``,
+       ``pil_write``, ``pil_row[6:0]``, ``pil_wdata[63:0]``; pilot memory
+       read data
+     - ``busy``, ``done``, ``mark_valid``, ``mark_pair[5:0]``,
+       ``coef_wr_en``, ``coef_wr_bank``, ``coef_wr_row[6:0]``,
+       ``coef_wr_data[63:0]``, ``pil_ack``, ``pil_rdata[63:0]``, pilot
+       memory ports
+     - writes each well pair's rows into bank ``!select[p]`` and then pulses
+       ``mark_valid``; ``done`` at the end
+   * - ``apb_regs``
+     - core-side request of the bridge, the status inputs above
+     - core-side response, ``enable``, ``swap_pending``, ``swap_round``,
+       ``select``, ``select_next``, ``trigger``, ``threshold``, window
+       requests
+     - applies the swap on ``swap_apply``
+   * - ``apb_bridge``
+     - APB ports, ``pclk``, ``presetn`` synchronised, ``clk``, core reset
+       state, core-side response
+     - ``prdata``, ``pready``, ``pslverr``, core-side request
+     - four-phase request and acknowledge, two-flop synchronisers
+
+``select_next`` is ``select`` with the bits of the marked pairs inverted.
+``pair_path`` chooses the bank of each row from ``select_next`` in the cycle in
+which it raises ``swap_apply`` (the first row request of a tagged frame) and
+from ``select`` otherwise, and ``apb_regs`` loads ``select`` from
+``select_next`` at the end of that cycle. ``in_stage`` tags at most one frame
+for each pending swap.
+
+The memory wrappers are instantiated at the top as ``u_pilot_mem``
+(``sram_pilot``), ``u_coef_mem_a`` and ``u_coef_mem_b`` (``sram_coef``) and
+``u_out_mem`` (``sram_out``), each holding its macro as ``u_macro``. Their read
+data is valid in the cycle after the read and is registered by the user before
+any logic. The macros' simulation models are in ``rtl/sim/``.
