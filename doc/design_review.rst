@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan of the engine was reviewed before any design work against the
+requirements alone, by working concrete cases through it. A second review of
+the plan added cases R14 to R19. Each finding below gives the failing case, its
+severity, the fix now in the specification (or the reason for none) and the
+test or run that covers it. Bench runs are named as in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Pairs read in the order of their earlier write start R1 at cycle 31, so the last pair's write-backs land at
+       112 and 113, after R0 has sent entries 61 and 3 to the inverse transform. That order allows 18 cycles of
+       pipeline.
+     - high
+     - Fixed 32-step sequence, earliest deadline first among written pairs, from slot cycle 17. It allows 31 cycles,
+       and the pipeline uses 20 or less.
+     - ``model/schedule.py`` (fails at 32); assertions in ``pair_seq`` on R1 after W0, W1 before R0 and W0 against W1,
+       active in every bench run
+   * - R2
+     - The swap count matches at frame K's first beat, but K's first row reaches the precoder about 97 cycles later,
+       halfway through frame K-2's rows, so flipping at the input switches two frames early and in mid-frame.
+     - high
+     - A swap tag travels with the frame, and the select bits flip at its first row at the precoder. Triggers stay
+       refused until then.
+     - bench run ``swap``: every sample of frames K-1, K and K+1 against the model, and a trigger between arm and
+       application
+   * - R3
+     - A core reset of one engine, or a dropped frame, shifts a local frame count, so the engine switches on another
+       lane round than its siblings. An equality compare missed behind the bridge waits a full wrap.
+     - high
+     - The frame's lane round on ``in_frame``, a compare modulo 2\ :sup:`16` at or after the count, and ``pslverr``
+       on an arm whose round has passed.
+     - bench runs ``reset_core`` (core reset alone and a dropped frame, then a swap) and ``swap`` (arm of a passed round)
+   * - R4
+     - With every select bit on bank A and frames back to back, bank A's read port is busy in every cycle, so a
+       window read either hangs APB or corrupts one row of a live frame. Window writes meet the solver.
+     - medium
+     - Window reads of a bank get ``pslverr`` while the engine is enabled or busy. Window writes go to shadow rows
+       and get ``pslverr`` while the solver runs or a swap is pending.
+     - bench run ``windows``: every window in each state, with response and output checked
+   * - R5
+     - After a core reset alone the select register names bank A while the banks keep older rows, so a pair runs on
+       an unarmed matrix, and an ill pair keeps random coefficients after power-up. A second swap flips every pair
+       back.
+     - medium
+     - Both banks are written with the pass-through matrix for 64 cycles after a core reset, with ``in_ready`` low.
+       Marks clear when a swap is applied.
+     - bench run ``reset_core`` (pass-through after reset, an ill pair in the first solve) and ``swap`` (second swap
+       without a solve)
+   * - R6
+     - The centre third held the register file, both splits, the precoder, the solver and three macros, about
+       5,030 um\ :sup:`2` in 97% of its area while each transform third was 33% full.
+     - medium
+     - Solver and pilot memory move west beside the APB side. The centre keeps the register file, the splits, the
+       precoder and the two banks.
+     - density map and bounding-box report of the first placed run (runs/)
+   * - R7
+     - 53,600 synthesised cells fill a 290 x 58 um core to 53%, but scan, hold buffers and the clock tree bring it
+       to at least 56.6%.
+     - medium
+     - The outline is sized from a run through hold repair, and the cell count is judged after placement.
+     - first run through hold repair (runs/), outline at RTL freeze
+   * - R8
+     - At 256 points the latency is about 445 cycles, the output memory cannot hold two frames and the solver needs
+       about 1,190 cycles. At 64 points pair (1,31) leaves 15 cycles of pipeline.
+     - medium
+     - The accepted lengths are 64 (with a pipeline of at most 15 cycles) and 128.
+     - first placed cell count (runs/), which decides between them
+   * - R9
+     - A latency goal that reads only the workload run passes a reset run whose first frame leaves one slot late,
+       and the worst solver run is not bound.
+     - medium
+     - The goals bind the largest latency over all runs, the spread between runs and within runs, and the largest
+       solver time.
+     - locked goals, in every full sign-off run
+   * - R10
+     - With ``x[n] = 1`` for even ``n`` only, entry 0 holds 64 + j0 while DC and Nyquist are both 64, so the entry
+       holds the even and odd sums.
+     - low
+     - The split forms ``X[0] = Re Z[0] + Im Z[0]`` and ``X[64] = Re Z[0] - Im Z[0]``, ``X[32] = conj(Z[32])``, and
+       the inverse split writes back the matching forms.
+     - model self-test and bench run ``tones`` (DC alone, Nyquist alone, a tone at bin 32)
+   * - R11
+     - The pilot memory has no write mask, so a second 32-bit transfer of a word destroys the first half.
+     - low
+     - A 32-bit staging register holds the low half, and the word is written with the high half.
+     - bench run ``windows``: a word written in two halves and read back, and a high half written alone
+   * - R12
+     - A pair needs 14 writes into the solver's register file, but the two write ports served only the multiplier
+       and the reciprocal unit.
+     - low
+     - The second write port is shared by the adder, the reciprocal unit and the pilot read register.
+     - bench run ``solve`` with its cycle count printed
+   * - R13
+     - The ceiling of 100,000 cells lets synthesis hold 150,000 cells against about 50,000.
+     - medium
+     - No change. The ceiling is twice the estimate because synthesis settings alone move the count by half. The
+       size is held by the sizing parameter and by the placed cell count.
+     - placed cell count against 50,000 in runs/
+   * - R14
+     - A frame is in the engine when software disables it. A window read accepted because the engine is disabled
+       would take the read port from the precoder, and a re-enable would restart the slot timer under the old
+       frame.
+     - medium
+     - ``engine_busy`` stays set until the last frame has left. Window reads are refused while it is set, and the
+       slot timer keeps its phase until no frame is left.
+     - bench run ``drain``
+   * - R15
+     - The pass-through value ``a = 1``, ``b = 0`` in word 0 gives ``m00 = 1`` and ``m11 = 0``, which removes the
+       Nyquist bin.
+     - medium
+     - Word 0 is initialised to ``m00 = m11 = 1``.
+     - bench run ``tones`` (Nyquist alone through pass-through, against the input)
+   * - R16
+     - An engine disabled for more than 2\ :sup:`15` rounds sees a pending swap round as still ahead, and after a
+       reset an arm for a future round is refused against round 0.
+     - medium
+     - The round advances every 64 cycles while no frame arrives and a passed swap is marked due. The passed-round
+       check is skipped until the first frame after reset.
+     - bench run ``rounds`` (round estimate across a pause near the wrap, arm before the first frame)
+   * - R17
+     - A trigger or window write during the 64-cycle bank initialisation meets the initialisation writes on the
+       same port.
+     - medium
+     - Initialisation is a busy state in ``STATUS``, and triggers and window accesses are refused during it.
+     - bench run ``reset_core``
+   * - R18
+     - A matrix written through the window is never activated, because only the solver sets marks.
+     - medium
+     - A window write that completes the last row of a pair sets its mark.
+     - bench run ``windows`` (window-written matrix activated by a swap)
+   * - R19
+     - A core reset shorter than a ``pclk`` period is not seen by the APB side, so a transfer is performed and yet
+       answered with ``pslverr``, or performed twice.
+     - medium
+     - The core reset is stretched by 64 cycles and flagged to the APB side, which ends the transfer and withdraws
+       its request before the core leaves reset.
+     - bench run ``reset_core`` (3 ns core reset during an APB write)
