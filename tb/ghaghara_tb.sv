@@ -1,0 +1,743 @@
+`timescale 1ns / 1ps
+
+module ghaghara_tb;
+
+  localparam int COMMANDS = 4096;
+  localparam int BEATS = 16384;
+  localparam int EXPECTS = 16384;
+  localparam int VARIANTS = 65 * 24 * 8;
+  localparam int POINTS = 128;
+  localparam int LATENCY_LIMIT = 360;
+
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_WAIT_CYCLES = 8'h01;
+  localparam logic [7:0] OP_WAIT_NS = 8'h02;
+  localparam logic [7:0] OP_APB = 8'h03;
+  localparam logic [7:0] OP_FRAME = 8'h04;
+  localparam logic [7:0] OP_WAIT_START = 8'h05;
+  localparam logic [7:0] OP_WAIT_SENT = 8'h06;
+  localparam logic [7:0] OP_WAIT_OUT = 8'h07;
+  localparam logic [7:0] OP_DRAIN = 8'h08;
+  localparam logic [7:0] OP_RESET = 8'h09;
+  localparam logic [7:0] OP_WATCHDOG = 8'h0A;
+  localparam logic [7:0] OP_MISSING = 8'hEE;
+
+  localparam int APB_WRITE = 1 << 0;
+  localparam int APB_ERR = 1 << 1;
+  localparam int APB_POLL = 1 << 3;
+  localparam int APB_RETRY_ERR = 1 << 4;
+  localparam int APB_ALT = 1 << 5;
+  localparam int APB_RECORD_SOLVER = 1 << 6;
+  localparam int APB_SOLVE_MARK = 1 << 7;
+  localparam int APB_ADD_CUT_FRAMES = 1 << 8;
+  localparam int APB_ADD_CUT_BROKEN = 1 << 9;
+  localparam int APB_DRAINED = 1 << 10;
+  localparam int APB_RANGE = 1 << 11;
+  localparam int APB_CORE_RESET_DURING = 1 << 12;
+  localparam int APB_APB_RESET_DURING = 1 << 13;
+
+  localparam int START_GRID = 0;
+  localparam int START_NOW = 1;
+  localparam int START_READY = 2;
+  localparam int START_MISALIGNED = 3;
+  localparam int EXPECT_ACCEPT = 0;
+  localparam int EXPECT_REFUSED = 1;
+  localparam int EXPECT_CUT = 2;
+  localparam int EXPECT_IGNORED = 3;
+
+  // ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        in_valid = 1'b0;
+  logic        in_sof = 1'b0;
+  logic [15:0] in_frame = '0;
+  logic [23:0] in_data = '0;
+  wire         in_ready;
+  wire         out_even_valid;
+  wire         out_odd_valid;
+  wire  [15:0] out_even_data;
+  wire  [15:0] out_odd_data;
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b0;
+  logic [11:0] paddr = '0;
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  wire  [31:0] prdata;
+  wire         pready;
+  wire         pslverr;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+  logic        scan_apb_in = 1'b0;
+  wire         scan_apb_out;
+
+  ghaghara dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (in_valid),
+    .in_sof         (in_sof),
+    .in_frame       (in_frame),
+    .in_data        (in_data),
+    .in_ready       (in_ready),
+    .out_even_valid (out_even_valid),
+    .out_odd_valid  (out_odd_valid),
+    .out_even_data  (out_even_data),
+    .out_odd_data   (out_odd_data),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .paddr          (paddr),
+    .psel           (psel),
+    .penable        (penable),
+    .pwrite         (pwrite),
+    .pwdata         (pwdata),
+    .prdata         (prdata),
+    .pready         (pready),
+    .pslverr        (pslverr),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_apb_in    (scan_apb_in),
+    .scan_apb_out   (scan_apb_out)
+  );
+
+  // run files
+  logic [167:0] commands [COMMANDS];
+  logic [23:0]  beats [BEATS];
+  logic [31:0]  expect_beats [EXPECTS];
+  logic [31:0]  variants [VARIANTS];
+  string        test = "workload";
+  int           pc = 0;
+
+  // clocks
+  real period_ns = 0.8889;
+  int  high_ps = 444;
+  int  low_ps = 445;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.8889;
+    end
+    high_ps = int'(period_ns * 1000.0) / 2;
+    low_ps = int'(period_ns * 1000.0) - high_ps;
+    forever begin
+      #(low_ps * 1ps);
+      clk = 1'b1;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // pclk at 10 ns, with a phase offset against clk
+  initial begin
+    #3.1ns;
+    forever begin
+      #5ns;
+      pclk = ~pclk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  event never;
+
+  task automatic fail(input string why);
+    $display("BENCH FAIL %s: %s (command %0d, cycle %0d, %0t)", test, why, pc, cycle, $time);
+    $finish;
+    @(never);
+  endtask
+
+  // frame driver
+  int     frame_queue [$];
+  bit     driving = 1'b0;
+  int     drive_beat = 0;
+  int     drive_ident = 0;
+  int     drive_round = 0;
+  int     drive_start = 0;
+  int     drive_expect = 0;
+  bit     drive_no_sof = 1'b0;
+  int     drive_offset = 0;
+  int     drive_extra = 0;
+  int     drive_gap_start = 0;
+  int     drive_gap_length = 0;
+  int     drive_variant = 0;
+  int     drive_accepted = 0;
+  bit     drive_refused_seen = 1'b0;
+  longint drive_sof_cycle = 0;
+  bit     grid_valid = 1'b0;
+  longint grid_base = 0;
+  int     started_ident = -1;
+  int     cut_frames = 0;
+  int     cut_broken = 0;
+
+  // output monitor queue, in frame order
+  int     expected_ident [$];
+  int     expected_base [$];
+  bit     expected_variant [$];
+  longint expected_sof [$];
+
+  realtime stream_start = -1.0;
+  realtime stream_end = 0.0;
+
+  function automatic void push_expected(input int ident, input int base, input bit variant, input longint sof);
+    if (stream_start < 0.0) begin
+      stream_start = $realtime;
+    end
+    expected_ident.push_back(ident);
+    expected_base.push_back(base);
+    expected_variant.push_back(variant);
+    expected_sof.push_back(sof);
+  endfunction
+
+  function automatic bit start_allowed(input int start, input int offset);
+    longint phase;
+    phase = grid_valid ? (cycle - grid_base) % 64 : 0;
+    case (start)
+      START_GRID: return !grid_valid || phase == 0;
+      START_MISALIGNED: return grid_valid && phase == longint'(offset);
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  task automatic drive_idle();
+    in_valid = 1'b0;
+    in_sof = 1'b0;
+    in_data = 24'hA5A5A5 ^ 24'(cycle);
+    in_frame = 16'(cycle) ^ 16'h5A5A;
+  endtask
+
+  task automatic load_frame();
+    logic [167:0] record;
+    record = commands[frame_queue[0]];
+    drive_ident = int'(record[159:128]);
+    drive_round = int'(record[127:96]);
+    drive_start = int'(record[65:64]);
+    drive_expect = int'(record[67:66]);
+    drive_no_sof = record[68];
+    drive_offset = int'(record[79:72]);
+    drive_extra = int'(record[87:80]);
+    drive_gap_start = int'(record[39:32]);
+    drive_gap_length = int'(record[47:40]);
+    drive_variant = int'(record[31:0]);
+  endtask
+
+  task automatic drive_step();
+    bit accepted;
+    if (!rst_n) begin
+      frame_queue.delete();
+      driving = 1'b0;
+      grid_valid = 1'b0;
+      drive_idle();
+      return;
+    end
+    if (!driving && frame_queue.size() > 0) begin
+      load_frame();
+      if (drive_start == START_MISALIGNED && !grid_valid) begin
+        fail("misaligned frame without a running slot grid");
+      end
+      if (start_allowed(drive_start, drive_offset)) begin
+        void'(frame_queue.pop_front());
+        driving = 1'b1;
+        drive_beat = 0;
+        drive_accepted = 0;
+        drive_refused_seen = 1'b0;
+        drive_sof_cycle = cycle;
+        if (drive_start != START_MISALIGNED && drive_start != START_READY) begin
+          grid_valid = 1'b1;
+          grid_base = cycle;
+        end
+        if (drive_start != START_READY) begin
+          started_ident = drive_ident;
+        end
+      end
+    end
+    if (!driving) begin
+      drive_idle();
+      return;
+    end
+
+    // beat on the ports in this cycle
+    in_valid = !(drive_beat >= drive_gap_start && drive_beat < drive_gap_start + drive_gap_length);
+    in_sof = (drive_beat == 0 && !drive_no_sof) || (drive_extra != 0 && drive_beat == drive_extra);
+    in_frame = in_sof ? 16'(drive_round) : ~16'(drive_round);
+    in_data = beats[drive_ident * 64 + drive_beat];
+    accepted = in_valid && in_ready;
+    if (drive_start == START_READY && drive_beat == 0) begin
+      if (!in_ready) begin
+        return;
+      end
+      drive_sof_cycle = cycle;
+      grid_valid = 1'b1;
+      grid_base = cycle;
+      started_ident = drive_ident;
+    end
+    case (drive_expect)
+      EXPECT_ACCEPT: begin
+        if (!in_ready) begin
+          fail($sformatf("in_ready low at beat %0d of frame %0d", drive_beat, drive_ident));
+        end
+        if (drive_beat == 0) begin
+          push_expected(drive_ident, drive_ident * 24, 1'b0, drive_sof_cycle);
+        end
+      end
+      EXPECT_REFUSED: begin
+        if (drive_beat == 0 && in_ready) begin
+          fail($sformatf("frame %0d accepted while the engine must refuse it", drive_ident));
+        end
+      end
+      EXPECT_CUT: begin
+        if (in_ready && drive_refused_seen) begin
+          fail($sformatf("in_ready rose again inside frame %0d", drive_ident));
+        end
+        if (in_ready) begin
+          drive_accepted = drive_accepted + 1;
+        end else begin
+          drive_refused_seen = 1'b1;
+        end
+      end
+      default: begin
+      end
+    endcase
+    drive_beat = drive_beat + 1;
+    if (drive_beat == 64) begin
+      driving = 1'b0;
+      if (drive_expect == EXPECT_CUT && drive_accepted > 0) begin
+        cut_frames = cut_frames + 1;
+        if (drive_accepted < 64) begin
+          cut_broken = cut_broken + 1;
+        end
+        push_expected(drive_ident, (drive_variant * 65 + drive_accepted) * 24, 1'b1, drive_sof_cycle);
+        $display("frame %0d cut after %0d beats", drive_ident, drive_accepted);
+      end
+    end
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      drive_step();
+    end
+  end
+
+  // output monitor
+  bit     checking = 1'b0;
+  bit     out_active = 1'b0;
+  int     out_beat = 0;
+  int     out_ident = 0;
+  int     out_base = 0;
+  bit     out_variant = 1'b0;
+  int     last_out_ident = -1;
+  int     frames_out = 0;
+  int     reset_cycles = 0;
+  int     latency_first = -1;
+  int     latency_max = 0;
+  int     latency_min = 0;
+  longint previous_first = -1;
+  int     interval_max = 0;
+
+  task automatic flush_outputs();
+    expected_ident.delete();
+    expected_base.delete();
+    expected_variant.delete();
+    expected_sof.delete();
+    out_active = 1'b0;
+    previous_first = -1;
+  endtask
+
+  task automatic monitor_step();
+    logic [31:0] seen;
+    logic [31:0] wanted;
+    int latency;
+    if (!rst_n) begin
+      reset_cycles = reset_cycles + 1;
+    end else begin
+      reset_cycles = 0;
+    end
+    if (reset_cycles >= 3) begin
+      checking = 1'b1;
+      if (out_even_valid || out_odd_valid || in_ready) begin
+        fail("output valid or in_ready high during core reset");
+      end
+      if (out_even_data != 16'd0 || out_odd_data != 16'd0) begin
+        fail("output data not zero during core reset");
+      end
+      flush_outputs();
+      return;
+    end
+    if (!checking) begin
+      return;
+    end
+    if (out_even_valid !== out_odd_valid) begin
+      fail("out_even_valid and out_odd_valid differ");
+    end
+    if (!out_even_valid) begin
+      if (out_even_data !== 16'd0 || out_odd_data !== 16'd0) begin
+        fail("output data not zero outside the beats");
+      end
+      if (out_active) begin
+        fail($sformatf("frame %0d stopped after %0d beats", out_ident, out_beat));
+      end
+      return;
+    end
+    if (!out_active) begin
+      if (expected_ident.size() == 0) begin
+        fail("output beat with no frame expected");
+      end
+      out_ident = expected_ident.pop_front();
+      out_base = expected_base.pop_front();
+      out_variant = expected_variant.pop_front();
+      latency = int'(cycle - expected_sof.pop_front());
+      if (latency_first < 0) begin
+        latency_first = latency;
+        latency_max = latency;
+        latency_min = latency;
+      end
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+      if (latency < latency_min) begin
+        latency_min = latency;
+      end
+      if (latency != latency_first) begin
+        fail($sformatf("frame %0d latency %0d cycles, earlier frames %0d", out_ident, latency, latency_first));
+      end
+      if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("frame %0d latency %0d cycles over %0d", out_ident, latency, LATENCY_LIMIT));
+      end
+      if (previous_first >= 0 && int'(cycle - previous_first) > interval_max) begin
+        interval_max = int'(cycle - previous_first);
+      end
+      previous_first = cycle;
+      out_active = 1'b1;
+      out_beat = 0;
+    end
+    seen = {out_odd_data, out_even_data};
+    wanted = out_variant ? variants[out_base + out_beat] : expect_beats[out_base + out_beat];
+    if (seen !== wanted) begin
+      fail($sformatf("frame %0d beat %0d: odd,even %h_%h expected %h_%h", out_ident, out_beat,
+                     seen[31:16], seen[15:0], wanted[31:16], wanted[15:0]));
+    end
+    out_beat = out_beat + 1;
+    stream_end = $realtime;
+    if (out_beat == 24) begin
+      out_active = 1'b0;
+      last_out_ident = out_ident;
+      frames_out = frames_out + 1;
+    end
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      monitor_step();
+    end
+  end
+
+  // APB side checks while presetn is low
+  int apb_reset_cycles = 0;
+
+  initial begin
+    forever begin
+      @(negedge pclk);
+      apb_reset_cycles = presetn ? 0 : apb_reset_cycles + 1;
+      if (apb_reset_cycles >= 2 && (pready || pslverr)) begin
+        fail("pready or pslverr high during APB reset");
+      end
+    end
+  end
+
+  // APB master, driving on the falling edge and sampling 1 ns later
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input int cut, input int cut_length, output logic [31:0] rdata,
+                              output bit err, output bit abandoned);
+    int waited;
+    abandoned = 1'b0;
+    rdata = '0;
+    err = 1'b0;
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(negedge pclk);
+    penable = 1'b1;
+    #1ns;
+    if (cut != 0 && pready) begin
+      fail("transfer ended before the reset could cut it");
+    end
+    if (cut == 1) begin
+      rst_n = 1'b0;
+      #(cut_length * 1ps);
+      rst_n = 1'b1;
+    end
+    if (cut == 2) begin
+      presetn = 1'b0;
+      psel = 1'b0;
+      penable = 1'b0;
+      abandoned = 1'b1;
+      repeat (cut_length) @(negedge pclk);
+      return;
+    end
+    waited = 0;
+    while (!pready) begin
+      @(negedge pclk);
+      #1ns;
+      waited = waited + 1;
+      if (waited > 300) begin
+        fail($sformatf("APB transfer at %h never ends", address));
+      end
+    end
+    rdata = prdata;
+    err = pslverr;
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  int     watchdog_us = 400;
+  longint solve_mark = 0;
+  int     solver_max = -1;
+
+  task automatic run_apb(input logic [167:0] record);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] other;
+    int          flags;
+    int          tries;
+    int          cut;
+    int          attempt;
+    bit          write;
+    logic [31:0] rdata;
+    logic [31:0] wanted;
+    bit          err;
+    bit          abandoned;
+    address = record[139:128];
+    value = record[127:96];
+    mask = record[95:64];
+    other = record[63:32];
+    flags = int'(record[31:0]);
+    write = (flags & APB_WRITE) != 0;
+    tries = flags >>> 16;
+    if (tries == 0) begin
+      tries = 1;
+    end
+    cut = (flags & APB_CORE_RESET_DURING) != 0 ? 1 : (flags & APB_APB_RESET_DURING) != 0 ? 2 : 0;
+    if ((flags & APB_SOLVE_MARK) != 0) begin
+      solve_mark = cycle;
+    end
+    attempt = 0;
+    forever begin
+      attempt = attempt + 1;
+      apb_transfer(write, address, value, cut, int'(other), rdata, err, abandoned);
+      if (abandoned) begin
+        return;
+      end
+      if (attempt >= tries) begin
+        break;
+      end
+      if ((flags & APB_RETRY_ERR) != 0 && err) begin
+        continue;
+      end
+      if ((flags & APB_POLL) != 0 && (err || (rdata & mask) != (value & mask))) begin
+        continue;
+      end
+      break;
+    end
+    if (err != ((flags & APB_ERR) != 0)) begin
+      fail($sformatf("%s %h: pslverr %0d, expected %0d", write ? "write" : "read", address, err,
+                     (flags & APB_ERR) != 0));
+    end
+    if (err && !write && rdata != 32'd0) begin
+      fail($sformatf("refused read %h returned %h", address, rdata));
+    end
+    if (write || err) begin
+      return;
+    end
+    if ((flags & APB_RECORD_SOLVER) != 0) begin
+      if (rdata[15:0] == 16'd0 || longint'(rdata[15:0]) > cycle - solve_mark) begin
+        fail($sformatf("SOLVER_CYCLES %0d against %0d cycles seen from the APB side", rdata[15:0],
+                       cycle - solve_mark));
+      end
+      if (int'(rdata[15:0]) > solver_max) begin
+        solver_max = int'(rdata[15:0]);
+      end
+      return;
+    end
+    if ((flags & APB_DRAINED) != 0 && (out_active || expected_ident.size() != 0)) begin
+      fail($sformatf("read %h answered while frames are still in the engine", address));
+    end
+    wanted = value;
+    if ((flags & APB_ADD_CUT_FRAMES) != 0) begin
+      wanted = wanted + cut_frames;
+    end
+    if ((flags & APB_ADD_CUT_BROKEN) != 0) begin
+      wanted = wanted + cut_broken;
+    end
+    if ((flags & APB_RANGE) != 0) begin
+      if ((((rdata & mask) - wanted) & 32'hFFFF) > other) begin
+        fail($sformatf("read %h gave %h, expected %h to %h", address, rdata, wanted, wanted + other));
+      end
+    end else if ((flags & APB_ALT) != 0) begin
+      if ((rdata & mask) != (wanted & mask) && (rdata & mask) != (other & mask)) begin
+        fail($sformatf("read %h gave %h, expected %h or %h", address, rdata, wanted & mask, other & mask));
+      end
+    end else if ((rdata & mask) != (wanted & mask)) begin
+      fail($sformatf("read %h gave %h, expected %h (mask %h)", address, rdata, wanted & mask, mask));
+    end
+  endtask
+
+  // waits on the driver and the monitor
+  task automatic wait_until_sent(input int limit);
+    int waited;
+    waited = 0;
+    while (driving || frame_queue.size() != 0) begin
+      @(negedge clk);
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail("frames not sent in time");
+      end
+    end
+  endtask
+
+  task automatic wait_until_drained();
+    int waited;
+    wait_until_sent(64 * 400);
+    waited = 0;
+    while (out_active || expected_ident.size() != 0) begin
+      @(negedge clk);
+      waited = waited + 1;
+      if (waited > 2000) begin
+        fail($sformatf("%0d frames never came out", expected_ident.size() + int'(out_active)));
+      end
+    end
+  endtask
+
+  task automatic run_reset(input logic [167:0] record);
+    bit core;
+    bit apb;
+    core = record[128];
+    apb = record[129];
+    if (record[96] == 1'b0) begin
+      if (core) begin
+        rst_n = 1'b0;
+      end
+      if (apb) begin
+        presetn = 1'b0;
+      end
+      return;
+    end
+
+    // released 1 ns ahead of a pclk falling edge, so the next transfer is set up in the first cycle
+    @(posedge pclk);
+    #4ns;
+    if (core) begin
+      rst_n = 1'b1;
+    end
+    if (apb) begin
+      presetn = 1'b1;
+    end
+  endtask
+
+  task automatic finish_run();
+    wait_until_drained();
+    repeat (40) @(negedge clk);
+    if (frames_out > 0) begin
+      $display("FIGURE latency_cycles %0d", latency_max);
+      $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+    end
+    if (solver_max >= 0) begin
+      $display("FIGURE solver_cycles %0d", solver_max);
+    end
+    if (test == "workload") begin
+      $display("FIGURE transform_points %0d", POINTS);
+      $display("FIGURE frame_interval_cycles %0d", interval_max);
+      $display("FIGURE stream_start_ns %0d", longint'(stream_start / 1ns));
+      $display("FIGURE stream_end_ns %0d", longint'(stream_end / 1ns));
+    end
+    $display("%0d frames checked, %0d commands", frames_out, pc);
+    $display("BENCH PASS");
+    $finish;
+    @(never);
+  endtask
+
+  initial begin
+    logic [167:0] record;
+    logic [7:0] op;
+    int waited;
+    int count;
+    for (int i = 0; i < COMMANDS; i++) begin
+      commands[i] = {OP_MISSING, 160'd0};
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    $readmemh($sformatf("tests/cases/%s/commands.hex", test), commands);
+    $readmemh($sformatf("tests/cases/%s/beats.hex", test), beats);
+    $readmemh($sformatf("tests/cases/%s/expect.hex", test), expect_beats);
+    $readmemh($sformatf("tests/cases/%s/variants.hex", test), variants);
+    if (commands[0][167:160] == OP_MISSING) begin
+      fail("no command file for this run");
+    end
+    #50ns;
+    for (pc = 0; pc < COMMANDS; pc++) begin
+      record = commands[pc];
+      op = record[167:160];
+      case (op)
+        OP_END: finish_run();
+        OP_WAIT_CYCLES: begin
+          count = int'(record[159:128]);
+          repeat (count) @(negedge clk);
+        end
+        OP_WAIT_NS: begin
+          count = int'(record[159:128]);
+          #(count * 1ns);
+        end
+        OP_APB: run_apb(record);
+        OP_FRAME: frame_queue.push_back(pc);
+        OP_WAIT_START: begin
+          waited = 0;
+          while (started_ident < int'(record[159:128])) begin
+            @(negedge clk);
+            waited = waited + 1;
+            if (waited > 64 * 400) begin
+              fail($sformatf("frame %0d never started", record[159:128]));
+            end
+          end
+        end
+        OP_WAIT_SENT: wait_until_sent(64 * 400);
+        OP_WAIT_OUT: begin
+          waited = 0;
+          while (last_out_ident < int'(record[159:128])) begin
+            @(negedge clk);
+            waited = waited + 1;
+            if (waited > 64 * 400) begin
+              fail($sformatf("frame %0d never came out", record[159:128]));
+            end
+          end
+        end
+        OP_DRAIN: wait_until_drained();
+        OP_RESET: run_reset(record);
+        OP_WATCHDOG: begin
+          watchdog_us = int'(record[159:128]);
+          fork
+            begin
+              #(watchdog_us * 1us);
+              fail("watchdog expired");
+            end
+          join_none
+        end
+        default: fail($sformatf("command %h not known, or the list ended without END", op));
+      endcase
+    end
+    fail("command list ended without END");
+  end
+
+endmodule

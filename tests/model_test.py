@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+"""Self-test of the engine-level reference model."""
+
+import pathlib
+import sys
+import traceback
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import engine as en  # noqa: E402
+import numerics as nm  # noqa: E402
+
+PASS_WORDS = nm.pass_through_words()
+
+
+def kept_samples(beats):
+    samples = []
+    for word in beats:
+        even, odd = word & 0xFFFF, word >> 16
+        samples += [even & 0xFF, odd & 0xFF, even >> 8, odd >> 8]
+    return [nm.signed(s, 8) for s in samples]
+
+
+def through(samples):
+    return kept_samples(en.output_words(samples, PASS_WORDS))
+
+
+def ready_engine():
+    engine = en.Engine()
+    engine.init_done()
+    return engine
+
+
+def write_word(engine, base, row, word):
+    low = engine.apb(base + 8 * row, True, word & 0xFFFFFFFF)
+    high = engine.apb(base + 8 * row + 4, True, word >> 32)
+    return low[0] or high[0]
+
+
+def test_rounding_half_to_even():
+    assert [nm.rs(v, 4, 8) for v in (24, 40, -24, -40, 2047, -2048, -2056)] == [2, 2, -2, -2, 127, -128, -128]
+
+
+def test_nyquist_gives_top_bits():
+    for high, low in ((2032, -2032), (2047, -2048)):
+        samples = [high if n % 2 == 0 else low for n in range(128)]
+        assert through(samples) == [s >> 4 for s in samples[16:112]]
+
+    # the final rounding is half to even, so -1000 gives -62 and not its top bits
+    samples = [-1000 if n % 2 == 0 else 1000 for n in range(128)]
+    assert through(samples) == [nm.rs(s, 4, 8) for s in samples[16:112]]
+
+
+def test_dc_and_bin_32():
+    assert through([1024] * 128) == [64] * 96
+    tone = [2000, 0, -2000, 0] * 32
+    assert through(tone) == [nm.rs(s, 4, 8) for s in tone[16:112]]
+
+
+def test_beat_layout():
+    samples = [16 * (n % 100 - 50) for n in range(128)]
+    beats = en.output_words(samples, PASS_WORDS)
+    assert len(beats) == 24
+    assert kept_samples(beats)[:8] == [s >> 4 for s in samples[16:24]]
+
+
+def test_identity_pilots_solve_to_pass_through():
+    pilots = [nm.pack_words([16384, 0, 0, 16384])] + [nm.pack_words([16384, 0, 0, 0])] * 63
+    well, rows = nm.solve(pilots, 0x1000)
+    assert well == set(range(33))
+    assert [rows[r] for r in range(64)] == PASS_WORDS
+
+
+def test_threshold_boundary():
+    for value, well in ((11585, True), (11584, False)):
+        pilots = [nm.pack_words([value, 0, 0, 0])] * 64
+        assert (nm.solve_pair(pilots, 7, 0x1000) is not None) == well
+
+
+def test_refusals_in_init_and_reset():
+    engine = en.Engine()
+    assert engine.apb(en.STATUS, False) == (True, 0)
+    engine.init_done()
+    engine.phase = "init"
+    assert engine.apb(en.SOLVE, True, 1)[0]
+    assert engine.apb(en.BANK_B + 8 * 3 + 4, True, 1)[0]
+    assert engine.apb(en.BANK_A, False)[0]
+    assert engine.apb(en.STATUS, False) == (False, en.STATUS_INIT)
+
+
+def test_windows_and_staging():
+    engine = ready_engine()
+    assert engine.apb(en.BANK_A, False) == (False, nm.PASS_WORD0 & 0xFFFFFFFF)
+    assert write_word(engine, en.BANK_A, 5, 1)
+    assert not write_word(engine, en.BANK_B, 5, 0x1111)
+    assert engine.apb(en.MARKS0, False) == (False, 0)
+    assert not write_word(engine, en.BANK_B, 59, 0x2222)
+    assert engine.apb(en.MARKS0, False) == (False, 1 << 5)
+    engine.apb(en.PILOT + 4, True, 0xABCD)
+    assert engine.pilot[0] == (0xABCD << 32) | 0x2222
+    engine.apb(en.CTRL, True, 1)
+    assert engine.apb(en.BANK_B, False)[0]
+    assert engine.apb(0x100, False) == (True, 0)
+
+
+def test_swap_flips_marked_pairs_once():
+    engine = ready_engine()
+    engine.pilot[:64] = [nm.pack_words([16384, 0, 0, 0])] * 64
+    engine.pilot[3] = engine.pilot[61] = nm.pack_words([8192, 0, 8192, 0])
+    engine.apb(en.CTRL, True, 1)
+    assert engine.apb(en.SOLVE, True, 1) == (False, 0)
+    assert engine.apb(en.PILOT, False)[0]
+    engine.solver_finished()
+    engine.apb(en.SWAP_ROUND, True, 10)
+    assert engine.apb(en.SWAP_ARM, True, 1) == (False, 0)
+    assert engine.apb(en.SOLVE, True, 1)[0]
+    assert engine.apb(en.SWAP_ROUND, True, 11)[0]
+    _, _, tagged = engine.frame([0] * 128, 9)
+    assert not tagged and engine.pending
+    _, _, tagged = engine.frame([0] * 128, 10)
+    assert tagged and not engine.pending
+    assert engine.select[3] == 0 and engine.select[4] == 1 and engine.select[32] == 1
+    engine.apb(en.SWAP_ROUND, True, 12)
+    assert engine.apb(en.SWAP_ARM, True, 1) == (False, 0)
+    before = list(engine.select)
+    engine.frame([0] * 128, 12)
+    assert engine.select == before
+    engine.apb(en.SWAP_ROUND, True, 12)
+    assert engine.apb(en.SWAP_ARM, True, 1)[0]
+
+
+def test_round_wrap_and_due():
+    engine = ready_engine()
+    engine.apb(en.CTRL, True, 1)
+    engine.apb(en.SWAP_ROUND, True, 0x0002)
+    engine.frame([0] * 128, 0xFFFE)
+    assert engine.apb(en.SWAP_ARM, True, 1) == (False, 0)
+    engine.idle_slots(3)
+    assert not engine.due
+    engine.idle_slots(1)
+    assert engine.due and engine.round == 0x0002
+    _, _, tagged = engine.frame([0] * 128, 0x0001)
+    assert tagged
+
+
+def test_arm_before_first_frame_after_reset():
+    engine = ready_engine()
+    engine.apb(en.SWAP_ROUND, True, 0x0000)
+    assert engine.apb(en.SWAP_ARM, True, 1) == (False, 0)
+    engine.core_reset()
+    engine.init_done()
+    assert not engine.pending and engine.select == [0] * 33
+    assert engine.apb(en.ROUND, False) == (False, 0)
+
+
+def test_counters():
+    engine = ready_engine()
+    engine.apb(en.CTRL, True, 1)
+    engine.frame([5] * 128, 1, missing=range(3, 7))
+    engine.misaligned_sof()
+    assert engine.apb(en.ERR_BROKEN, False) == (False, 1)
+    assert engine.apb(en.ERR_ALIGN, False) == (False, 1)
+    assert engine.apb(en.FRAMES, False) == (False, 1)
+    engine.apb(en.ERR_BROKEN, True, 0x55)
+    assert engine.apb(en.ERR_BROKEN, False) == (False, 0)
+
+
+def main():
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for test in tests:
+        try:
+            test()
+        except Exception:
+            failed += 1
+            print(f"FAIL {test.__name__}")
+            traceback.print_exc()
+    print(f"{len(tests) - failed} of {len(tests)} model tests pass")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
