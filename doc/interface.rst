@@ -198,13 +198,15 @@ Resets
    * - APB transfer to the core while the core is in reset (including the 64 stretch cycles)
      - ends with ``pslverr``, takes no effect, ``prdata`` is 0
    * - APB transfer in progress when ``rst_n`` falls
-     - ends with ``pslverr``; a write that the core had already performed is undone by the reset, except a pilot memory write, whose word may or may not hold the new value
+     - ends with ``pslverr``; a write that the core had already performed is undone by the reset, except a pilot memory write, whose word may or may not hold the new value. A transfer whose acknowledge was already crossing to ``pclk`` (about two ``pclk`` cycles before ``pready``) ends without ``pslverr``
+   * - first transfer after the core leaves reset
+     - ``pslverr`` until the APB side sees the reset flag clear, two to three ``pclk`` cycles after the core leaves reset
    * - ``presetn`` low
      - the APB side of the bridge resets, ``pready`` and ``pslverr`` are low, core registers, frames and the solver are not affected
    * - APB transfer in progress when ``presetn`` falls
      - abandoned; it may or may not take effect in the core
    * - first transfer after ``presetn`` rises
-     - accepted, held with ``pready`` low until the bridge is idle, then performed normally
+     - accepted, held with ``pready`` low for two ``pclk`` cycles and until the bridge is idle, then performed normally
    * - first beat after the core is ready
      - ``in_ready`` rises the cycle after ``CTRL.enable`` is seen with the core initialised, and a beat with ``in_sof`` in that cycle starts a frame
 
@@ -215,7 +217,11 @@ Every transfer is 32 bits wide, with ``paddr`` a byte address whose two low bits
 are ignored. Transfers to the core take several ``pclk`` cycles, with
 ``pready`` low until the core answers. ``pslverr`` is set on an unmapped
 address and on every refusal below. A refused transfer has no effect, and a
-refused read returns 0.
+refused read returns 0. A write to a read-only register has no effect and no
+error. A write to ``SOLVE`` or ``SWAP_ARM`` with bit 0 clear does nothing, and
+the refusals apply only with bit 0 set. If a write to an error counter meets a
+counted error in the same cycle, the write wins. ``SOLVER_CYCLES`` counts from
+the accepted trigger to the solver's last cycle and saturates at 0xFFFF.
 
 Registers
 ~~~~~~~~~

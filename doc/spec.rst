@@ -62,9 +62,11 @@ The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 Uncertainty is 27 ps for setup and 8 ps for hold on every clock in every mode.
 Setup is judged at SS (0.63 V, 100 C) and hold at FF, with 5% OCV.
 
-ASAP7 scan flops have no asynchronous reset. Every register except the two
-reset synchronisers therefore uses a synchronous reset taken from its own
-domain's synchroniser. The core reset is stretched to 64 core cycles after the
+ASAP7 scan flops have no asynchronous reset. Every control register except
+the two reset synchronisers therefore uses a synchronous reset taken from its
+own domain's synchroniser. Data registers that a frame or a solve always writes
+before their value is used (delay lines, operand and pipeline registers) have
+no reset. The core reset is stretched to 64 core cycles after the
 synchroniser releases it (see Resets).
 
 Data flow
@@ -388,12 +390,14 @@ when the engine does not know the round.
 
 After a core reset every select bit names bank A and both banks are written
 with the pass-through matrix in 64 cycles, during which ``in_ready`` stays low
-and the solver and the windows are refused.
+and solver triggers and the bank windows are refused. The pilot memory is not
+touched by initialisation, so its window stays open.
 
 Solver
 ------
 
-The solver runs on a trigger from APB and visits the 33 pairs: pair 0 (DC and
+The solver runs on a trigger from APB, latches ``THRESHOLD`` at the trigger,
+and visits the 33 pairs: pair 0 (DC and
 Nyquist, word 0), pairs 1 to 31 (words ``k`` and ``64-k``) and pair 32
 (word 32). Pilot word ``w`` holds ``H0_w`` in bits 31:0 and ``H1_w`` in bits
 63:32, each as ``{Im, Re}``, 16-bit signed with 14 fraction bits. For a pair
