@@ -42,16 +42,19 @@ module fft64 (
   always_ff @(posedge clk) begin
     if (rst) begin
       first_0 <= 1'b0;
-      re_0 <= '0;
-      im_0 <= '0;
       tag_0 <= 1'b0;
     end else if (run) begin
       first_0 <= in_valid && in_first;
       if (in_valid) begin
-        re_0 <= 13'(in_re);
-        im_0 <= 13'(in_im);
         tag_0 <= in_tag;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      re_0 <= 13'(in_re);
+      im_0 <= 13'(in_im);
     end
   end
 

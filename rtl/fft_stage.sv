@@ -113,8 +113,8 @@ module fft_stage
   logic signed [WIDTH-1:0]    fill_re;
   logic signed [WIDTH-1:0]    fill_im;
 
-  assign early_re = delay_re[SPAN-1];
-  assign early_im = delay_im[SPAN-1];
+  assign early_re = SPAN % 2 == 0 ? ~delay_re[SPAN-1] : delay_re[SPAN-1];
+  assign early_im = SPAN % 2 == 0 ? ~delay_im[SPAN-1] : delay_im[SPAN-1];
   assign held_re = early_re[OUT_WIDTH-1:0];
   assign held_im = early_im[OUT_WIDTH-1:0];
   assign sum_re = early_re + in_re;
@@ -153,25 +153,24 @@ module fft_stage
     end
   end
 
+  // The delay line and the output register have no reset. A frame fills the
+  // delay line for SPAN cycles before its first sum, so no valid output sees
+  // a value from before reset.
+  // Odd taps hold the complement. The flow maps registers to flops whose only
+  // output is inverted, and alternating the polarity saves an inverter a tap.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      delay_re <= '0;
-      delay_im <= '0;
-    end else if (run) begin
+    if (run) begin
       delay_re[0] <= fill_re;
       delay_im[0] <= fill_im;
       for (int k = 1; k < SPAN; k++) begin
-        delay_re[k] <= delay_re[k-1];
-        delay_im[k] <= delay_im[k-1];
+        delay_re[k] <= ~delay_re[k-1];
+        delay_im[k] <= ~delay_im[k-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_re <= '0;
-      out_im <= '0;
-    end else if (run) begin
+    if (run) begin
       out_re <= next_re;
       out_im <= next_im;
     end
@@ -211,10 +210,13 @@ module fft_stage
       always_ff @(posedge clk) begin
         if (rst) begin
           position <= '0;
-          out_twiddle_re <= '0;
-          out_twiddle_im <= '0;
         end else if (run) begin
           position <= position_next;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (run) begin
           out_twiddle_re <= recode(W64_RE[power]);
           out_twiddle_im <= recode(CONJUGATE ? -W64_IM[power] : W64_IM[power]);
         end

@@ -86,10 +86,7 @@ module fft_twiddle #(
   logic [1:0][PRODUCT-1:0] partial_im;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      partial_re <= '0;
-      partial_im <= '0;
-    end else if (run) begin
+    if (run) begin
       partial_re <= reduce({booth(in_re, twiddle_re, 1'b0), booth(in_im, twiddle_im, 1'b1)});
       partial_im <= reduce({booth(in_re, twiddle_im, 1'b0), booth(in_im, twiddle_re, 1'b0)});
     end
@@ -103,12 +100,7 @@ module fft_twiddle #(
   logic [WIDTH+1:0]        high_im;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      low_re <= '0;
-      low_im <= '0;
-      high_re <= '0;
-      high_im <= '0;
-    end else if (run) begin
+    if (run) begin
       low_re <= partial_re[0][13:0] + partial_re[1][13:0];
       low_im <= partial_im[0][13:0] + partial_im[1][13:0];
       high_re <= partial_re[0][PRODUCT-1:14] + partial_re[1][PRODUCT-1:14];
@@ -136,10 +128,7 @@ module fft_twiddle #(
   endfunction
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_re <= '0;
-      out_im <= '0;
-    end else if (run) begin
+    if (run) begin
       out_re <= round14(low_re, high_re);
       out_im <= round14(low_im, high_im);
     end

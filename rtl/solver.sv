@@ -85,9 +85,7 @@ module solver (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      threshold_q <= '0;
-    end else if (trigger) begin
+    if (trigger) begin
       threshold_q <= threshold;
     end
   end
@@ -253,14 +251,7 @@ module solver (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      mul_conj_a <= 1'b0;
-      mul_negate_a <= 1'b0;
-      mul_conj_b <= 1'b0;
-      mul_narrow <= 1'b0;
-      rd_addr_a <= '0;
-      rd_addr_b <= '0;
-    end else if (issue_next) begin
+    if (issue_next) begin
       mul_conj_a <= conj_a_next;
       mul_negate_a <= negate_a_next;
       mul_conj_b <= conj_b_next;
@@ -318,10 +309,7 @@ module solver (
   assign rd_addr_d = {set_0, ENTRY_D2};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      add_a <= '0;
-      add_b <= '0;
-    end else if (add_issue) begin
+    if (add_issue) begin
       add_a <= rd_data_c;
       add_b <= rd_data_d;
     end
@@ -454,9 +442,7 @@ module solver (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pil_mem_addr <= '0;
-    end else if (window_req) begin
+    if (window_req) begin
       pil_mem_addr <= pil_row;
     end else if (pilot_read) begin
       pil_mem_addr <= pilot_word;
@@ -464,9 +450,7 @@ module solver (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pil_mem_wdata <= '0;
-    end else if (window_req && pil_write) begin
+    if (window_req && pil_write) begin
       pil_mem_wdata <= pil_wdata;
     end
   end
@@ -484,9 +468,7 @@ module solver (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pilot <= '0;
-    end else if (window_read || (live_0 && (phase == 4'd2 || phase == 4'd4))) begin
+    if (window_read || (live_0 && (phase == 4'd2 || phase == 4'd4))) begin
       pilot <= pil_mem_rdata;
     end
   end
@@ -503,17 +485,13 @@ module solver (
   assign result_16 = {mul_result[33:18], mul_result[15:0]};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      coef_a_m <= '0;
-    end else if (mul_valid && phase == 4'd6) begin
+    if (mul_valid && phase == 4'd6) begin
       coef_a_m <= result_16;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      coef_b_k <= '0;
-    end else if (mul_valid && phase == 4'd7) begin
+    if (mul_valid && phase == 4'd7) begin
       coef_b_k <= result_16;
     end
   end
@@ -526,12 +504,9 @@ module solver (
     end
   end
 
+  // the row registers are read only under coef_wr_en, so they have no reset
   always_ff @(posedge clk) begin
-    if (rst) begin
-      coef_wr_bank <= 1'b0;
-      coef_wr_row <= '0;
-      coef_wr_data <= '0;
-    end else if (mul_valid && phase == 4'd8) begin
+    if (mul_valid && phase == 4'd8) begin
       coef_wr_bank <= !select[pair_2];
       coef_wr_row <= {1'b0, pair_2};
       coef_wr_data <= {coef_b_k, result_16};
@@ -555,9 +530,7 @@ module solver (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      mark_pair <= '0;
-    end else if (live_2 && well_2 && phase == 4'd10) begin
+    if (live_2 && well_2 && phase == 4'd10) begin
       mark_pair <= pair_2;
     end
   end

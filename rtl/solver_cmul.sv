@@ -40,17 +40,7 @@ module solver_cmul (
   logic               valid_0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      a_re <= '0;
-      a_im <= '0;
-      a_sum <= '0;
-      b_re <= '0;
-      b_im <= '0;
-      b_sum <= '0;
-      negate_0 <= 1'b0;
-      cross_0 <= 1'b0;
-      narrow_0 <= 1'b0;
-    end else if (issue) begin
+    if (issue) begin
       a_re <= a_re_in;
       a_im <= a_im_in;
       a_sum <= conj_a ? 19'(a_re_in) - 19'(a_im_in) : 19'(a_re_in) + 19'(a_im_in);
@@ -76,17 +66,7 @@ module solver_cmul (
   logic               valid_1;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      p1_low <= '0;
-      p1_high <= '0;
-      p2_low <= '0;
-      p2_high <= '0;
-      p3_low <= '0;
-      p3_high <= '0;
-      negate_1 <= 1'b0;
-      cross_1 <= 1'b0;
-      narrow_1 <= 1'b0;
-    end else if (valid_0) begin
+    if (valid_0) begin
       p1_low <= a_re * signed'({1'b0, b_re[8:0]});
       p1_high <= a_re * signed'(b_re[17:9]);
       p2_low <= a_im * signed'({1'b0, b_im[8:0]});
@@ -127,14 +107,7 @@ module solver_cmul (
   logic        valid_2;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      term_1 <= '0;
-      term_2 <= '0;
-      term_3 <= '0;
-      ones_re <= '0;
-      ones_im <= '0;
-      narrow_2 <= 1'b0;
-    end else if (valid_1) begin
+    if (valid_1) begin
       term_1 <= p1 ^ {37{p1_minus}};
       term_2 <= p2 ^ {37{p2_minus}};
       term_3 <= p3 ^ {37{p3_minus}};
@@ -150,11 +123,7 @@ module solver_cmul (
   logic        narrow_3;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sum_re <= '0;
-      sum_im <= '0;
-      narrow_3 <= 1'b0;
-    end else if (valid_2) begin
+    if (valid_2) begin
       sum_re <= term_1 + term_2 + 37'(ones_re);
       sum_im <= term_3 + ~term_1 + term_2 + 37'(ones_im);
       narrow_3 <= narrow_2;

@@ -31,19 +31,22 @@ module solver_recip (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      norm <= '0;
-      remainder <= '0;
-      quotient <= '0;
       steps <= '0;
     end else if (load) begin
+      steps <= 4'd9;
+    end else if (steps != 4'd0) begin
+      steps <= steps - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
       norm <= norm_in;
       remainder <= 18'd1024;
       quotient <= '0;
-      steps <= 4'd9;
     end else if (steps != 4'd0) begin
       remainder <= remainder_low;
       quotient <= {quotient[15:0], bit_high, bit_low};
-      steps <= steps - 4'd1;
     end
   end
 

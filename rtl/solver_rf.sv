@@ -21,11 +21,10 @@ module solver_rf (
 
   logic [35:0] entry [16];
 
+  // entries have no reset, because a solve writes each one before reading it
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      if (rst) begin
-        entry[i] <= '0;
-      end else if (wr_en_a && wr_addr_a == 4'(i)) begin
+      if (wr_en_a && wr_addr_a == 4'(i)) begin
         entry[i] <= wr_data_a;
       end else if (wr_en_b && wr_addr_b == 4'(i)) begin
         entry[i] <= wr_data_b;
