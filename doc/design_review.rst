@@ -39,7 +39,7 @@ test or run that covers it. Bench runs are named as in ``design.json``.
      - high
      - The frame's lane round on ``in_frame``, a compare modulo 2\ :sup:`16` at or after the count, and ``pslverr``
        on an arm whose round has passed.
-     - bench runs ``reset_core`` (core reset alone and a dropped frame, then a swap) and ``swap`` (arm of a passed round)
+     - bench runs ``core_reset`` (core reset alone in mid-traffic, then a solve and a swap) and ``swap`` (arm of a passed round)
    * - R4
      - With every select bit on bank A and frames back to back, bank A's read port is busy in every cycle, so a
        window read either hangs APB or corrupts one row of a live frame. Window writes meet the solver.
@@ -54,7 +54,7 @@ test or run that covers it. Bench runs are named as in ``design.json``.
      - medium
      - Both banks are written with the pass-through matrix for 64 cycles after a core reset, with ``in_ready`` low.
        Marks clear when a swap is applied.
-     - bench run ``reset_core`` (pass-through after reset, an ill pair in the first solve) and ``swap`` (second swap
+     - bench run ``core_reset`` (pass-through after reset, an ill pair in the first solve) and ``swap`` (second swap
        without a solve)
    * - R6
      - The centre third held the register file, both splits, the precoder, the solver and three macros, about
@@ -88,7 +88,7 @@ test or run that covers it. Bench runs are named as in ``design.json``.
      - low
      - The split forms ``X[0] = Re Z[0] + Im Z[0]`` and ``X[64] = Re Z[0] - Im Z[0]``, ``X[32] = conj(Z[32])``, and
        the inverse split writes back the matching forms.
-     - model self-test and bench run ``tones`` (DC alone, Nyquist alone, a tone at bin 32)
+     - model self-test and bench run ``numerics`` (DC alone, Nyquist alone, a tone at bin 32)
    * - R11
      - The pilot memory has no write mask, so a second 32-bit transfer of a word destroys the first half.
      - low
@@ -99,7 +99,7 @@ test or run that covers it. Bench runs are named as in ``design.json``.
        and the reciprocal unit.
      - low
      - The second write port is shared by the adder, the reciprocal unit and the pilot read register.
-     - bench run ``solve`` with its cycle count printed
+     - every bench run that solves prints ``solver_cycles`` (557)
    * - R13
      - The ceiling of 100,000 cells lets synthesis hold 150,000 cells against about 50,000.
      - medium
@@ -113,26 +113,26 @@ test or run that covers it. Bench runs are named as in ``design.json``.
      - medium
      - ``engine_busy`` stays set until the last frame has left. Window reads are refused while it is set, and the
        slot timer keeps its phase until no frame is left.
-     - bench run ``drain``
+     - bench run ``disable``
    * - R15
      - The pass-through value ``a = 1``, ``b = 0`` in word 0 gives ``m00 = 1`` and ``m11 = 0``, which removes the
        Nyquist bin.
      - medium
      - Word 0 is initialised to ``m00 = m11 = 1``.
-     - bench run ``tones`` (Nyquist alone through pass-through, against the input)
+     - bench run ``numerics`` (Nyquist alone through pass-through, against the input)
    * - R16
      - An engine disabled for more than 2\ :sup:`15` rounds sees a pending swap round as still ahead, and after a
        reset an arm for a future round is refused against round 0.
      - medium
      - The round advances every 64 cycles while no frame arrives and a passed swap is marked due. The passed-round
        check is skipped until the first frame after reset.
-     - bench run ``rounds`` (round estimate across a pause near the wrap, arm before the first frame)
+     - bench runs ``round_wrap`` (round estimate across a pause near the wrap) and ``short_reset`` (arm before the first frame after reset)
    * - R17
      - A trigger or window write during the 64-cycle bank initialisation meets the initialisation writes on the
        same port.
      - medium
      - Initialisation is a busy state in ``STATUS``, and triggers and window accesses are refused during it.
-     - bench run ``reset_core``
+     - bench run ``core_reset`` (trigger during reset or initialisation)
    * - R18
      - A matrix written through the window is never activated, because only the solver sets marks.
      - medium
@@ -144,4 +144,4 @@ test or run that covers it. Bench runs are named as in ``design.json``.
      - medium
      - The core reset is stretched by 64 cycles and flagged to the APB side, which ends the transfer and withdraws
        its request before the core leaves reset.
-     - bench run ``reset_core`` (3 ns core reset during an APB write)
+     - bench run ``short_reset`` (3 ns core reset during an APB write and during a pilot write)
