@@ -118,10 +118,10 @@ module solver (
   assign well_2 = !ill[set_2];
 
   // register file
-  logic [3:0]  rd_addr_a;
-  logic [3:0]  rd_addr_b;
-  logic [3:0]  rd_addr_c;
-  logic [3:0]  rd_addr_d;
+  logic [15:0] rd_select_a;
+  logic [15:0] rd_select_b;
+  logic [15:0] rd_select_c;
+  logic [15:0] rd_select_d;
   logic [35:0] rd_data_a;
   logic [35:0] rd_data_b;
   logic [35:0] rd_data_c;
@@ -134,22 +134,22 @@ module solver (
   logic [35:0] wr_data_b;
 
   solver_rf u_solver_rf (
-    .clk       (clk),
-    .rst       (rst),
-    .rd_addr_a (rd_addr_a),
-    .rd_addr_b (rd_addr_b),
-    .rd_addr_c (rd_addr_c),
-    .rd_addr_d (rd_addr_d),
-    .rd_data_a (rd_data_a),
-    .rd_data_b (rd_data_b),
-    .rd_data_c (rd_data_c),
-    .rd_data_d (rd_data_d),
-    .wr_en_a   (wr_en_a),
-    .wr_addr_a (wr_addr_a),
-    .wr_data_a (wr_data_a),
-    .wr_en_b   (wr_en_b),
-    .wr_addr_b (wr_addr_b),
-    .wr_data_b (wr_data_b)
+    .clk         (clk),
+    .rst         (rst),
+    .rd_select_a (rd_select_a),
+    .rd_select_b (rd_select_b),
+    .rd_select_c (rd_select_c),
+    .rd_select_d (rd_select_d),
+    .rd_data_a   (rd_data_a),
+    .rd_data_b   (rd_data_b),
+    .rd_data_c   (rd_data_c),
+    .rd_data_d   (rd_data_d),
+    .wr_en_a     (wr_en_a),
+    .wr_addr_a   (wr_addr_a),
+    .wr_data_a   (wr_data_a),
+    .wr_en_b     (wr_en_b),
+    .wr_addr_b   (wr_addr_b),
+    .wr_data_b   (wr_data_b)
   );
 
   // multiplier issue
@@ -256,8 +256,8 @@ module solver (
       mul_negate_a <= negate_a_next;
       mul_conj_b <= conj_b_next;
       mul_narrow <= narrow_next;
-      rd_addr_a <= rd_addr_a_next;
-      rd_addr_b <= rd_addr_b_next;
+      rd_select_a <= 16'd1 << rd_addr_a_next;
+      rd_select_b <= 16'd1 << rd_addr_b_next;
     end
   end
 
@@ -305,8 +305,8 @@ module solver (
   logic        add_issue;
 
   assign add_issue = live_0 && phase == 4'd12;
-  assign rd_addr_c = {set_0, ENTRY_D1};
-  assign rd_addr_d = {set_0, ENTRY_D2};
+  assign rd_select_c = 16'd1 << {set_0, ENTRY_D1};
+  assign rd_select_d = 16'd1 << {set_0, ENTRY_D2};
 
   always_ff @(posedge clk) begin
     if (add_issue) begin

@@ -53,80 +53,165 @@ module solver_cmul (
     end
   end
 
-  // partial products, multiplier split at bit 9
-  logic signed [28:0] p1_low;
-  logic signed [28:0] p1_high;
-  logic signed [28:0] p2_low;
-  logic signed [28:0] p2_high;
-  logic signed [28:0] p3_low;
-  logic signed [28:0] p3_high;
-  logic               negate_1;
-  logic               cross_1;
-  logic               narrow_1;
-  logic               valid_1;
+  // partial products in carry-save form
+  // Both results fit 37 bits, so every sum is formed modulo 2^37. Each
+  // product is reduced to a sum and a carry vector here, and the carry
+  // propagates only in the next stage.
+  localparam int LEVELS = 7;
+  localparam int LEVEL_ROWS [LEVELS + 1] = '{20, 14, 10, 7, 5, 4, 3, 2};
+
+  function automatic logic [36:0] majority(input logic [36:0] x, input logic [36:0] y, input logic [36:0] z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  function automatic logic [73:0] carry_save(input logic signed [18:0] x, input logic [18:0] y);
+    logic [36:0] rows [LEVELS + 1][20];
+    for (int l = 0; l <= LEVELS; l++) begin
+      for (int r = 0; r < 20; r++) begin
+        rows[l][r] = '0;
+      end
+    end
+
+    // the top bit of y weighs -2^18, so its row is complemented and one is added
+    for (int i = 0; i < 18; i++) begin
+      rows[0][i] = y[i] ? 37'(x) << i : 37'd0;
+    end
+    rows[0][18] = y[18] ? ~(37'(x) << 18) : 37'd0;
+    rows[0][19] = 37'(y[18]);
+
+    for (int l = 0; l < LEVELS; l++) begin
+      for (int t = 0; t < LEVEL_ROWS[l] / 3; t++) begin
+        rows[l + 1][2 * t] = rows[l][3 * t] ^ rows[l][3 * t + 1] ^ rows[l][3 * t + 2];
+        rows[l + 1][2 * t + 1] = majority(rows[l][3 * t], rows[l][3 * t + 1], rows[l][3 * t + 2]);
+      end
+      for (int r = 3 * (LEVEL_ROWS[l] / 3); r < LEVEL_ROWS[l]; r++) begin
+        rows[l + 1][r - LEVEL_ROWS[l] / 3] = rows[l][r];
+      end
+    end
+    return {rows[LEVELS][1], rows[LEVELS][0]};
+  endfunction
+
+  logic [36:0] p1_sum;
+  logic [36:0] p1_carry;
+  logic [36:0] p2_sum;
+  logic [36:0] p2_carry;
+  logic [36:0] p3_sum;
+  logic [36:0] p3_carry;
+  logic        negate_1;
+  logic        cross_1;
+  logic        narrow_1;
+  logic        valid_1;
 
   always_ff @(posedge clk) begin
     if (valid_0) begin
-      p1_low <= a_re * signed'({1'b0, b_re[8:0]});
-      p1_high <= a_re * signed'(b_re[17:9]);
-      p2_low <= a_im * signed'({1'b0, b_im[8:0]});
-      p2_high <= a_im * signed'(b_im[17:9]);
-      p3_low <= a_sum * signed'({1'b0, b_sum[8:0]});
-      p3_high <= a_sum * signed'(b_sum[18:9]);
+      {p1_carry, p1_sum} <= carry_save(19'(a_re), 19'(b_re));
+      {p2_carry, p2_sum} <= carry_save(19'(a_im), 19'(b_im));
+      {p3_carry, p3_sum} <= carry_save(a_sum, b_sum);
       negate_1 <= negate_0;
       cross_1 <= cross_0;
       narrow_1 <= narrow_0;
     end
   end
 
-  // full products, with the signs applied
-  // Both results fit 37 bits, so the sums are formed modulo 2^37. A
-  // negated term is its complement plus one, and the ones are added as a
-  // small constant. The p1 term of the imaginary sum always has the
-  // opposite sign of the real one, so it is the complement of term_1.
-  logic [36:0] p1;
-  logic [36:0] p2;
-  logic [36:0] p3;
+  // complex sums
+  // A negated product is the complement of both of its vectors plus two.
+  // The p1 term of the imaginary sum always has the opposite sign of the
+  // real one.
   logic        p1_minus;
   logic        p2_minus;
   logic        p3_minus;
+  logic [36:0] ones_re;
+  logic [36:0] ones_im;
 
-  assign p1 = (37'(p1_high) <<< 9) + 37'(p1_low);
-  assign p2 = (37'(p2_high) <<< 9) + 37'(p2_low);
-  assign p3 = (37'(p3_high) <<< 9) + 37'(p3_low);
   assign p1_minus = negate_1;
   assign p2_minus = negate_1 ^ !cross_1;
   assign p3_minus = negate_1;
+  assign ones_re = 37'({p1_minus, 1'b0}) + 37'({p2_minus, 1'b0});
+  assign ones_im = 37'({!p1_minus, 1'b0}) + 37'({p2_minus, 1'b0}) + 37'({p3_minus, 1'b0});
 
-  logic [36:0] term_1;
-  logic [36:0] term_2;
-  logic [36:0] term_3;
-  logic [1:0]  ones_re;
-  logic [1:0]  ones_im;
+  logic [36:0] re_rows [5];
+  logic [36:0] re_next [4];
+  logic [36:0] re_last [3];
+  logic [36:0] re_sum;
+  logic [36:0] re_carry;
+
+  assign re_rows[0] = p1_sum ^ {37{p1_minus}};
+  assign re_rows[1] = p1_carry ^ {37{p1_minus}};
+  assign re_rows[2] = p2_sum ^ {37{p2_minus}};
+  assign re_rows[3] = p2_carry ^ {37{p2_minus}};
+  assign re_rows[4] = ones_re;
+  assign re_next[0] = re_rows[0] ^ re_rows[1] ^ re_rows[2];
+  assign re_next[1] = majority(re_rows[0], re_rows[1], re_rows[2]);
+  assign re_next[2] = re_rows[3];
+  assign re_next[3] = re_rows[4];
+  assign re_last[0] = re_next[0] ^ re_next[1] ^ re_next[2];
+  assign re_last[1] = majority(re_next[0], re_next[1], re_next[2]);
+  assign re_last[2] = re_next[3];
+  assign re_sum = re_last[0] ^ re_last[1] ^ re_last[2];
+  assign re_carry = majority(re_last[0], re_last[1], re_last[2]);
+
+  logic [36:0] im_rows [7];
+  logic [36:0] im_next [5];
+  logic [36:0] im_third [4];
+  logic [36:0] im_last [3];
+  logic [36:0] im_sum;
+  logic [36:0] im_carry;
+
+  assign im_rows[0] = p3_sum ^ {37{p3_minus}};
+  assign im_rows[1] = p3_carry ^ {37{p3_minus}};
+  assign im_rows[2] = p1_sum ^ {37{!p1_minus}};
+  assign im_rows[3] = p1_carry ^ {37{!p1_minus}};
+  assign im_rows[4] = p2_sum ^ {37{p2_minus}};
+  assign im_rows[5] = p2_carry ^ {37{p2_minus}};
+  assign im_rows[6] = ones_im;
+  assign im_next[0] = im_rows[0] ^ im_rows[1] ^ im_rows[2];
+  assign im_next[1] = majority(im_rows[0], im_rows[1], im_rows[2]);
+  assign im_next[2] = im_rows[3] ^ im_rows[4] ^ im_rows[5];
+  assign im_next[3] = majority(im_rows[3], im_rows[4], im_rows[5]);
+  assign im_next[4] = im_rows[6];
+  assign im_third[0] = im_next[0] ^ im_next[1] ^ im_next[2];
+  assign im_third[1] = majority(im_next[0], im_next[1], im_next[2]);
+  assign im_third[2] = im_next[3];
+  assign im_third[3] = im_next[4];
+  assign im_last[0] = im_third[0] ^ im_third[1] ^ im_third[2];
+  assign im_last[1] = majority(im_third[0], im_third[1], im_third[2]);
+  assign im_last[2] = im_third[3];
+  assign im_sum = im_last[0] ^ im_last[1] ^ im_last[2];
+  assign im_carry = majority(im_last[0], im_last[1], im_last[2]);
+
+  logic [36:0] sum_re;
+  logic [36:0] sum_im;
   logic        narrow_2;
   logic        valid_2;
 
   always_ff @(posedge clk) begin
     if (valid_1) begin
-      term_1 <= p1 ^ {37{p1_minus}};
-      term_2 <= p2 ^ {37{p2_minus}};
-      term_3 <= p3 ^ {37{p3_minus}};
-      ones_re <= 2'(p1_minus) + 2'(p2_minus);
-      ones_im <= 2'(!p1_minus) + 2'(p2_minus) + 2'(p3_minus);
+      sum_re <= re_sum + re_carry;
+      sum_im <= im_sum + im_carry;
       narrow_2 <= narrow_1;
     end
   end
 
-  // complex sums
-  logic [36:0] sum_re;
-  logic [36:0] sum_im;
-  logic        narrow_3;
+  // rounding and saturation, into the result register
+  logic [17:0] rounded_re;
+  logic [17:0] rounded_im;
+  logic        valid_3;
+
+  solver_round u_round_re (
+    .value  (sum_re),
+    .narrow (narrow_2),
+    .result (rounded_re)
+  );
+
+  solver_round u_round_im (
+    .value  (sum_im),
+    .narrow (narrow_2),
+    .result (rounded_im)
+  );
 
   always_ff @(posedge clk) begin
     if (valid_2) begin
-      sum_re <= term_1 + term_2 + 37'(ones_re);
-      sum_im <= term_3 + ~term_1 + term_2 + 37'(ones_im);
-      narrow_3 <= narrow_2;
+      result <= {rounded_im, rounded_re};
     end
   end
 
@@ -135,26 +220,15 @@ module solver_cmul (
       valid_0 <= 1'b0;
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
-      valid <= 1'b0;
+      valid_3 <= 1'b0;
     end else begin
       valid_0 <= issue;
       valid_1 <= valid_0;
       valid_2 <= valid_1;
-      valid <= valid_2;
+      valid_3 <= valid_2;
     end
   end
 
-  // rounding and saturation
-  solver_round u_round_re (
-    .value  (sum_re),
-    .narrow (narrow_3),
-    .result (result[17:0])
-  );
-
-  solver_round u_round_im (
-    .value  (sum_im),
-    .narrow (narrow_3),
-    .result (result[35:18])
-  );
+  assign valid = valid_3;
 
 endmodule

@@ -7,27 +7,43 @@ module solver_recip (
   output logic [17:0] recip
 );
 
-  // restoring division of 2^28 by norm, two quotient bits a cycle
+  // restoring division of 2^28 by norm, one radix-4 digit a cycle
   // The quotient has 18 bits, so the remainder starts at 2^28 / 2^18 = 1024.
   // Every norm above 2048 exceeds it, so no quotient bit above 17 is lost.
+  // The three trial subtractions run side by side, so a cycle holds one
+  // carry chain and not two.
   logic [17:0] remainder;
   logic [17:0] quotient;
+  logic [19:0] norm_3;
   logic [3:0]  steps;
 
-  logic [18:0] trial_high;
-  logic        bit_high;
-  logic [17:0] remainder_high;
-  logic [18:0] trial_low;
-  logic        bit_low;
-  logic [17:0] remainder_low;
+  logic [19:0] shifted;
+  logic [20:0] trial_1;
+  logic [20:0] trial_2;
+  logic [20:0] trial_3;
+  logic [1:0]  digit;
+  logic [17:0] remainder_next;
 
-  assign trial_high = {remainder, 1'b0} - {1'b0, norm};
-  assign bit_high = !trial_high[18];
-  assign remainder_high = bit_high ? trial_high[17:0] : {remainder[16:0], 1'b0};
+  assign shifted = {remainder, 2'b00};
+  assign trial_1 = {1'b0, shifted} - {3'b000, norm};
+  assign trial_2 = {1'b0, shifted} - {2'b00, norm, 1'b0};
+  assign trial_3 = {1'b0, shifted} - {1'b0, norm_3};
 
-  assign trial_low = {remainder_high, 1'b0} - {1'b0, norm};
-  assign bit_low = !trial_low[18];
-  assign remainder_low = bit_low ? trial_low[17:0] : {remainder_high[16:0], 1'b0};
+  always_comb begin
+    if (!trial_3[20]) begin
+      digit = 2'd3;
+      remainder_next = trial_3[17:0];
+    end else if (!trial_2[20]) begin
+      digit = 2'd2;
+      remainder_next = trial_2[17:0];
+    end else if (!trial_1[20]) begin
+      digit = 2'd1;
+      remainder_next = trial_1[17:0];
+    end else begin
+      digit = 2'd0;
+      remainder_next = shifted[17:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -42,11 +58,12 @@ module solver_recip (
   always_ff @(posedge clk) begin
     if (load) begin
       norm <= norm_in;
+      norm_3 <= 20'(norm_in) + 20'({norm_in, 1'b0});
       remainder <= 18'd1024;
       quotient <= '0;
     end else if (steps != 4'd0) begin
-      remainder <= remainder_low;
-      quotient <= {quotient[15:0], bit_high, bit_low};
+      remainder <= remainder_next;
+      quotient <= {quotient[15:0], digit};
     end
   end
 

@@ -2,10 +2,10 @@ module solver_rf (
   input  logic        clk,
   input  logic        rst,
 
-  input  logic [3:0]  rd_addr_a,
-  input  logic [3:0]  rd_addr_b,
-  input  logic [3:0]  rd_addr_c,
-  input  logic [3:0]  rd_addr_d,
+  input  logic [15:0] rd_select_a,
+  input  logic [15:0] rd_select_b,
+  input  logic [15:0] rd_select_c,
+  input  logic [15:0] rd_select_d,
   output logic [35:0] rd_data_a,
   output logic [35:0] rd_data_b,
   output logic [35:0] rd_data_c,
@@ -32,10 +32,19 @@ module solver_rf (
     end
   end
 
-  assign rd_data_a = entry[rd_addr_a];
-  assign rd_data_b = entry[rd_addr_b];
-  assign rd_data_c = entry[rd_addr_c];
-  assign rd_data_d = entry[rd_addr_d];
+  // one-hot read selects, so that no address bit fans out to the whole array
+  always_comb begin
+    rd_data_a = '0;
+    rd_data_b = '0;
+    rd_data_c = '0;
+    rd_data_d = '0;
+    for (int i = 0; i < 16; i++) begin
+      rd_data_a = rd_data_a | (entry[i] & {36{rd_select_a[i]}});
+      rd_data_b = rd_data_b | (entry[i] & {36{rd_select_b[i]}});
+      rd_data_c = rd_data_c | (entry[i] & {36{rd_select_c[i]}});
+      rd_data_d = rd_data_d | (entry[i] & {36{rd_select_d[i]}});
+    end
+  end
 
   // the solver schedule never writes one entry from both ports
   always @(posedge clk) begin
