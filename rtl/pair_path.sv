@@ -67,7 +67,6 @@ module pair_path (
 
   pair_rf u_pair_rf (
     .clk     (clk),
-    .rst     (rst),
     .w0_en   (w0_en),
     .w0_addr (w0_addr),
     .w0_data ({fft_im, fft_re}),
@@ -82,10 +81,7 @@ module pair_path (
 
   // operand register of read port R0
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ifft_re <= 12'd0;
-      ifft_im <= 12'd0;
-    end else if (r0_en) begin
+    if (r0_en) begin
       ifft_re <= r0_data[11:0];
       ifft_im <= r0_data[23:12];
     end

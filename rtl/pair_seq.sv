@@ -37,9 +37,9 @@ module pair_seq (
 
   // first cycle of each port activity, counted from fft_first
   localparam logic [5:0] R1_START = 6'd17;
-  localparam logic [5:0] COEF_START = 6'd22;
-  localparam logic [5:0] INV_START = 6'd29;
-  localparam logic [5:0] W1_START = 6'd34;
+  localparam logic [5:0] COEF_START = 6'd23;
+  localparam logic [5:0] INV_START = 6'd31;
+  localparam logic [5:0] W1_START = 6'd37;
 
   function automatic logic [5:0] bitrev6(input logic [5:0] value);
     bitrev6 = {value[0], value[1], value[2], value[3], value[4], value[5]};

@@ -40,10 +40,7 @@ module pair_twiddle #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      w1 <= 16'sd0;
-      w2 <= 16'sd0;
-    end else if (load) begin
+    if (load) begin
       w1 <= load_w1;
       w2 <= load_w2;
     end else if (first) begin
@@ -53,9 +50,13 @@ module pair_twiddle #(
   end
 
   // partial products in carry-save form
+  // the half of the later rounding is folded into the scaled sum here, as a + 1 for
+  // a 2^14 + p and a 2^14 - p and as 1 - a for p - a 2^14, to keep it off the adders
   logic                    array_valid;
   logic                    array_re;
-  logic signed [WIDTH-1:0] array_a;
+  logic signed [WIDTH-1:0] operand;
+  logic signed [WIDTH:0]   k_base;
+  logic signed [WIDTH:0]   m_base;
   logic [FULL-1:0]         r_sum;
   logic [FULL-1:0]         r_carry;
   logic [FULL-1:0]         i_sum;
@@ -79,25 +80,22 @@ module pair_twiddle #(
     .carry (i_carry_next)
   );
 
+  assign operand = first ? sum_re : sum_im;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       array_valid <= 1'b0;
+      array_re <= 1'b0;
     end else if (active) begin
       array_valid <= first || second;
+      array_re <= first;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      array_re <= 1'b0;
-      array_a <= '0;
-      r_sum <= '0;
-      r_carry <= '0;
-      i_sum <= '0;
-      i_carry <= '0;
-    end else if (first || second) begin
-      array_re <= first;
-      array_a <= first ? sum_re : sum_im;
+    if (first || second) begin
+      k_base <= (WIDTH + 1)'(operand) + (WIDTH + 1)'(1);
+      m_base <= first ? (WIDTH + 1)'(operand) + (WIDTH + 1)'(1) : (WIDTH + 1)'(1) - (WIDTH + 1)'(operand);
       r_sum <= r_sum_next;
       r_carry <= r_carry_next;
       i_sum <= i_sum_next;
@@ -105,74 +103,103 @@ module pair_twiddle #(
     end
   end
 
-  // product
-  logic                    product_valid;
-  logic                    product_re;
-  logic signed [WIDTH-1:0] product_a;
-  logic signed [FULL-1:0]  product;
-  logic [FULL-1:0]         product_sum;
-  logic [FULL-1:0]         product_carry;
+  // k and m in carry-save form
+  // a 2^14 - p takes the inverted product rows, and the four ones that complete their
+  // negation sit in bit 2 of the scaled row, which is zero below bit 14
+  logic                  tree_valid;
+  logic                  tree_re;
+  logic [FULL-1:0]       k_row;
+  logic [FULL-1:0]       m_row;
+  logic [FULL-1:0]       flip;
+  logic [FULL-1:0]       k_sum_next;
+  logic [FULL-1:0]       k_carry_next;
+  logic [FULL-1:0]       m_sum_next;
+  logic [FULL-1:0]       m_carry_next;
+  logic [FULL-1:0]       k_sum;
+  logic [FULL-1:0]       k_carry;
+  logic [FULL-1:0]       m_sum;
+  logic [FULL-1:0]       m_carry;
 
-  pair_csa_tree #(.ROWS(4), .WIDTH(FULL)) u_tree (
-    .rows  ({i_carry, i_sum, r_carry, r_sum}),
-    .sum   (product_sum),
-    .carry (product_carry)
+  assign k_row = FULL'(k_base) << 14;
+  assign m_row = (FULL'(m_base) << 14) | (FULL'(array_re) << 2);
+  assign flip = {FULL{array_re}};
+
+  pair_csa_tree #(.ROWS(5), .WIDTH(FULL)) u_tree_k (
+    .rows  ({k_row, i_carry, i_sum, r_carry, r_sum}),
+    .sum   (k_sum_next),
+    .carry (k_carry_next)
+  );
+
+  pair_csa_tree #(.ROWS(5), .WIDTH(FULL)) u_tree_m (
+    .rows  ({m_row, i_carry ^ flip, i_sum ^ flip, r_carry ^ flip, r_sum ^ flip}),
+    .sum   (m_sum_next),
+    .carry (m_carry_next)
   );
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      product_valid <= 1'b0;
+      tree_valid <= 1'b0;
+      tree_re <= 1'b0;
     end else if (active) begin
-      product_valid <= array_valid;
+      tree_valid <= array_valid;
+      tree_re <= array_re;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (array_valid) begin
+      k_sum <= k_sum_next;
+      k_carry <= k_carry_next;
+      m_sum <= m_sum_next;
+      m_carry <= m_carry_next;
+    end
+  end
+
+  // carry-propagate adds
+  logic                   total_valid;
+  logic                   total_re;
+  logic signed [FULL-1:0] k_total;
+  logic signed [FULL-1:0] m_total;
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      product_re <= 1'b0;
-      product_a <= '0;
-      product <= '0;
-    end else if (array_valid) begin
-      product_re <= array_re;
-      product_a <= array_a;
-      product <= product_sum + product_carry;
+      total_valid <= 1'b0;
+      total_re <= 1'b0;
+    end else if (active) begin
+      total_valid <= tree_valid;
+      total_re <= tree_re;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tree_valid) begin
+      k_total <= k_sum + k_carry;
+      m_total <= m_sum + m_carry;
     end
   end
 
   // k = rs(a 2^14 + p, 15, OUT), m = rs(a 2^14 - p, 15, OUT) for re and rs(p - a 2^14, 15, OUT) for im
-  logic signed [FULL-1:0] scaled;
-  logic signed [FULL-1:0] m_left;
-  logic signed [FULL-1:0] m_right;
-  logic signed [OUT-1:0]  k_value;
-  logic signed [OUT-1:0]  m_value;
+  logic signed [OUT-1:0] k_value;
+  logic signed [OUT-1:0] m_value;
 
-  assign scaled = FULL'(product_a) <<< 14;
-  assign m_left = product_re ? scaled : product;
-  assign m_right = product_re ? product : scaled;
-
-  pair_round #(.WIDTH(FULL), .SHIFT(15), .OUT(OUT), .SUBTRACT(1'b0)) u_round_k (
-    .a (scaled),
-    .b (product),
-    .y (k_value)
+  pair_round #(.WIDTH(FULL), .SHIFT(15), .OUT(OUT)) u_round_k (
+    .value (k_total),
+    .y     (k_value)
   );
 
-  pair_round #(.WIDTH(FULL), .SHIFT(15), .OUT(OUT), .SUBTRACT(1'b1)) u_round_m (
-    .a (m_left),
-    .b (m_right),
-    .y (m_value)
+  pair_round #(.WIDTH(FULL), .SHIFT(15), .OUT(OUT)) u_round_m (
+    .value (m_total),
+    .y     (m_value)
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      k_re <= '0;
-      m_re <= '0;
-    end else if (product_valid && product_re) begin
+    if (total_valid && total_re) begin
       k_re <= k_value;
       m_re <= m_value;
     end
   end
 
-  assign round_valid = product_valid && !product_re;
+  assign round_valid = total_valid && !total_re;
   assign k_im = k_value;
   assign m_im = m_value;
 

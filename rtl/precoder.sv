@@ -140,22 +140,15 @@ module precoder (
       operand_second <= 1'b0;
       operand_special <= 1'b0;
       operand_dc <= 1'b0;
-      a_x_re <= 13'sd0;
-      a_x_im <= 13'sd0;
-      a_x_sum <= 14'sd0;
-      b_x_re <= 13'sd0;
-      b_x_im <= 13'sd0;
-      b_x_sum <= 14'sd0;
-      a_re <= 16'sd0;
-      a_diff <= 17'sd0;
-      a_sum <= 17'sd0;
-      b_re <= 16'sd0;
-      b_diff <= 17'sd0;
-      b_sum <= 17'sd0;
     end else if (row_valid) begin
       operand_second <= second_row;
       operand_special <= in_valid ? in_special : second_special;
       operand_dc <= in_valid && in_special;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
       a_x_re <= x_re;
       a_x_im <= x_im;
       a_x_sum <= x_sum;
@@ -236,14 +229,15 @@ module precoder (
       array_second <= 1'b0;
       array_special <= 1'b0;
       array_dc <= 1'b0;
-      for (int i = 0; i < 6; i++) begin
-        product_sum[i] <= 32'd0;
-        product_carry[i] <= 32'd0;
-      end
     end else if (operand_valid) begin
       array_second <= operand_second;
       array_special <= operand_special;
       array_dc <= operand_dc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (operand_valid) begin
       for (int i = 0; i < 6; i++) begin
         product_sum[i] <= sum_next[i];
         product_carry[i] <= carry_next[i];
@@ -254,10 +248,12 @@ module precoder (
   // sums of the parts in carry-save form, re = t1 - t3 of a x plus t1 + t3 of b conj(xo)
   // and im = t1 + t2 of both; the difference adds both inverted rows and 2, and row 0
   // drops the real part of a x and the imaginary part of b conj(xo)
+  // the rounding half rides in the constant rows, so the next stage is one plain add
   logic        part_valid;
   logic        part_second;
   logic        part_special;
   logic [31:0] keep;
+  logic [31:0] re_constant;
   logic [31:0] re_sum_next;
   logic [31:0] re_carry_next;
   logic [31:0] im_sum_next;
@@ -268,16 +264,17 @@ module precoder (
   logic [31:0] im_carry;
 
   assign keep = {32{~array_dc}};
+  assign re_constant = {18'd0, 1'b1, 11'd0, !array_dc, 1'b0};
 
   pair_csa_tree #(.ROWS(9), .WIDTH(32)) u_tree_re (
-    .rows  ({product_carry[5], product_sum[5], product_carry[3], product_sum[3], 32'(~array_dc) << 1,
+    .rows  ({product_carry[5], product_sum[5], product_carry[3], product_sum[3], re_constant,
              ~product_carry[2] & keep, ~product_sum[2] & keep, product_carry[0] & keep, product_sum[0] & keep}),
     .sum   (re_sum_next),
     .carry (re_carry_next)
   );
 
-  pair_csa_tree #(.ROWS(8), .WIDTH(32)) u_tree_im (
-    .rows  ({product_carry[4] & keep, product_sum[4] & keep, product_carry[3] & keep, product_sum[3] & keep,
+  pair_csa_tree #(.ROWS(9), .WIDTH(32)) u_tree_im (
+    .rows  ({32'd1 << 13, product_carry[4] & keep, product_sum[4] & keep, product_carry[3] & keep, product_sum[3] & keep,
              product_carry[1], product_sum[1], product_carry[0], product_sum[0]}),
     .sum   (im_sum_next),
     .carry (im_carry_next)
@@ -295,13 +292,14 @@ module precoder (
     if (rst) begin
       part_second <= 1'b0;
       part_special <= 1'b0;
-      re_sum <= 32'd0;
-      re_carry <= 32'd0;
-      im_sum <= 32'd0;
-      im_carry <= 32'd0;
     end else if (array_valid) begin
       part_second <= array_second;
       part_special <= array_special;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (array_valid) begin
       re_sum <= re_sum_next;
       re_carry <= re_carry_next;
       im_sum <= im_sum_next;
@@ -309,27 +307,57 @@ module precoder (
     end
   end
 
+  // carry-propagate adds
+  logic               total_valid;
+  logic               total_second;
+  logic               total_special;
+  logic signed [31:0] re_total;
+  logic signed [31:0] im_total;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      total_valid <= 1'b0;
+    end else if (active) begin
+      total_valid <= part_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      total_second <= 1'b0;
+      total_special <= 1'b0;
+    end else if (part_valid) begin
+      total_second <= part_second;
+      total_special <= part_special;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (part_valid) begin
+      re_total <= re_sum + re_carry;
+      im_total <= im_sum + im_carry;
+    end
+  end
+
   // Y = rs(a x + b conj(xo), 14, 13)
   logic signed [12:0] y_re;
   logic signed [12:0] y_im;
 
-  pair_round #(.WIDTH(32), .SHIFT(14), .OUT(13), .SUBTRACT(1'b0)) u_round_re (
-    .a (re_sum),
-    .b (re_carry),
-    .y (y_re)
+  pair_round #(.WIDTH(32), .SHIFT(14), .OUT(13)) u_round_re (
+    .value (re_total),
+    .y     (y_re)
   );
 
-  pair_round #(.WIDTH(32), .SHIFT(14), .OUT(13), .SUBTRACT(1'b0)) u_round_im (
-    .a (im_sum),
-    .b (im_carry),
-    .y (y_im)
+  pair_round #(.WIDTH(32), .SHIFT(14), .OUT(13)) u_round_im (
+    .value (im_total),
+    .y     (y_im)
   );
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
     end else if (active) begin
-      out_valid <= part_valid;
+      out_valid <= total_valid;
     end
   end
 
@@ -337,11 +365,14 @@ module precoder (
     if (rst) begin
       out_second <= 1'b0;
       out_special <= 1'b0;
-      out_re <= 13'sd0;
-      out_im <= 13'sd0;
-    end else if (part_valid) begin
-      out_second <= part_second;
-      out_special <= part_special;
+    end else if (total_valid) begin
+      out_second <= total_second;
+      out_special <= total_special;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (total_valid) begin
       out_re <= y_re;
       out_im <= y_im;
     end

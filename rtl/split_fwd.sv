@@ -30,18 +30,22 @@ module split_fwd
       read_valid <= 1'b0;
       read_second <= 1'b0;
       read_special <= 1'b0;
-      read_pair <= 5'd0;
-      read_re <= 12'sd0;
-      read_im <= 12'sd0;
     end else if (active) begin
       read_valid <= in_valid;
       if (in_valid) begin
         read_second <= in_second;
         read_special <= in_special;
-        read_pair <= in_pair;
-        read_re <= in_data[11:0];
-        read_im <= in_data[23:12];
       end
+    end
+  end
+
+  // the read multiplexer of pair_rf ends here, so this register takes no reset
+  // and no other input, and its enable goes to the clock gate
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      read_pair <= in_pair;
+      read_re <= in_data[11:0];
+      read_im <= in_data[23:12];
     end
   end
 
@@ -50,10 +54,7 @@ module split_fwd
   logic signed [11:0] first_im;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      first_re <= 12'sd0;
-      first_im <= 12'sd0;
-    end else if (read_valid && !read_second) begin
+    if (read_valid && !read_second) begin
       first_re <= read_re;
       first_im <= read_im;
     end
@@ -75,12 +76,7 @@ module split_fwd
   assign other_im = read_special ? first_im : read_im;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      a_re <= 13'sd0;
-      a_im <= 13'sd0;
-      b_re <= 13'sd0;
-      b_im <= 13'sd0;
-    end else if (pair_valid) begin
+    if (pair_valid) begin
       a_re <= 13'(first_re) + 13'(other_re);
       b_im <= 13'(first_im) + 13'(other_im);
       if (read_special) begin
@@ -118,13 +114,13 @@ module split_fwd
     .m_im        (m_im)
   );
 
-  logic [3:0] special_line;
+  logic [4:0] special_line;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      special_line <= 4'd0;
+      special_line <= 5'd0;
     end else if (active) begin
-      special_line <= {special_line[2:0], pair_valid && read_special};
+      special_line <= {special_line[3:0], pair_valid && read_special};
     end
   end
 
@@ -140,12 +136,13 @@ module split_fwd
   always_ff @(posedge clk) begin
     if (rst) begin
       out_special <= 1'b0;
-      out_k_re <= 13'sd0;
-      out_k_im <= 13'sd0;
-      out_m_re <= 13'sd0;
-      out_m_im <= 13'sd0;
     end else if (round_valid) begin
-      out_special <= special_line[3];
+      out_special <= special_line[4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (round_valid) begin
       out_k_re <= k_re;
       out_k_im <= k_im;
       out_m_re <= m_re;

@@ -19,10 +19,7 @@ module split_inv
   logic signed [12:0] first_im;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      first_re <= 13'sd0;
-      first_im <= 13'sd0;
-    end else if (in_valid && !in_second) begin
+    if (in_valid && !in_second) begin
       first_re <= in_re;
       first_im <= in_im;
     end
@@ -44,12 +41,7 @@ module split_inv
   assign w2 = in_special ? 16'sd0 : -W128_RE[7'(in_pair)];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      c_re <= 14'sd0;
-      c_im <= 14'sd0;
-      d_re <= 14'sd0;
-      d_im <= 14'sd0;
-    end else if (pair_valid) begin
+    if (pair_valid) begin
       if (in_special) begin
         c_re <= 14'(first_im);
         d_re <= 14'(first_re);
@@ -89,13 +81,13 @@ module split_inv
     .m_im        (m_im)
   );
 
-  logic [3:0] special_line;
+  logic [4:0] special_line;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      special_line <= 4'd0;
+      special_line <= 5'd0;
     end else if (active) begin
-      special_line <= {special_line[2:0], pair_valid && in_special};
+      special_line <= {special_line[3:0], pair_valid && in_special};
     end
   end
 
@@ -114,11 +106,8 @@ module split_inv
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_data <= 24'd0;
-      second_data <= 24'd0;
-    end else if (round_valid) begin
-      if (special_line[3]) begin
+    if (round_valid) begin
+      if (special_line[4]) begin
         out_data <= {m_re, k_re};
         second_data <= {m_im, k_im};
       end else begin
