@@ -1,0 +1,174 @@
+source flow/setup.tcl
+
+read_kit_lefs
+read_kit_liberty
+read_verilog $build/1_synth.v
+link_design $top
+set_kit_rc
+read_constraints func
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+proc dbu {value} {
+  return [expr {round($value * $::micron)}]
+}
+
+# scan flops in place of the plain ones
+# Unstitched scan inputs take the flop's own output until placement orders the chains.
+set scan [$db findMaster $scan_master]
+set scan_enable [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $plain_flop} continue
+  set name [$inst getName]
+  set scanned 1
+  foreach pattern $unscanned_flops {
+    if {[string match $pattern $name]} {
+      set scanned 0
+    }
+  }
+  if {!$scanned} continue
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  if {[dict get $nets QN] eq "NULL"} {
+    dict set nets QN [odb::dbNet_create $block ${name}_qn]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $scan $name]
+  dict for {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SE] connect $scan_enable
+  [$flop findITerm SI] connect [dict get $nets QN]
+  incr swapped
+}
+puts "scan flops: $swapped"
+
+# outline from the cell area
+# Scan is in the area already. Placement repair, the clock tree and hold buffers added 12.5% in the first run
+# through hold repair, and routing repair adds a little more.
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilisation 0.53
+set growth 1.14
+set aspect 5.0
+set site_width 0.054
+set row_height 0.270
+set core_area [expr {($cell_area * $growth + $macro_area) / $utilisation}]
+set core_height [expr {2 * $row_height * round(sqrt($core_area / $aspect) / (2 * $row_height))}]
+set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
+set margin 1.08
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# macros
+# Banks A and B face each other across the centre channel, so the precoder sits between their pins. They are
+# taller than half the core, hence the offset in x. Every macro keeps its pins on M4 along one edge.
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($micron)}]
+set core_bottom [expr {[$core yMin] / double($micron)}]
+set core_right [expr {[$core xMax] / double($micron)}]
+set core_top [expr {[$core yMax] / double($micron)}]
+set centre [expr {($core_left + $core_right) / 2}]
+set channel 20.0
+set west_band 15.0
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] macros match $pattern"
+  }
+  return [lindex $found 0]
+}
+proc snap {value pitch origin} {
+  return [expr {$origin + $pitch * floor(($value - $origin) / $pitch + 1e-6)}]
+}
+proc place_memory {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+}
+set bank_a [find_macro *coef_mem_a*]
+set bank_b [find_macro *coef_mem_b*]
+set pilot [find_macro *pilot_mem*]
+set output [find_macro *out_mem*]
+proc width {inst} {
+  return [expr {[[$inst getMaster] getWidth] / double($::micron)}]
+}
+proc height {inst} {
+  return [expr {[[$inst getMaster] getHeight] / double($::micron)}]
+}
+place_memory $bank_a [snap [expr {$centre - $channel / 2 - [width $bank_a]}] $site_width $core_left] \
+  [expr {$core_top - [height $bank_a]}] MY
+place_memory $bank_b [snap [expr {$centre + $channel / 2}] $site_width $core_left] $core_bottom R0
+place_memory $pilot [snap [expr {$core_left + $west_band}] $site_width $core_left] $core_bottom MY
+place_memory $output [expr {$core_right - [width $output]}] [expr {$core_top - [height $output]}] R0
+
+# keep-outs
+# The tap step cuts the rows a halo wide around every macro. A soft blockage in front of the pins keeps global
+# placement out, so that the hold buffers that every memory input takes can be legalised there later.
+set halo 2.16
+set pin_room 6.0
+foreach inst [list $bank_a $bank_b $pilot $output] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + [dbu $pin_room]}]
+  } else {
+    set x0 [expr {[$box xMin] - [dbu $pin_room]}]
+    set x1 [$box xMin]
+  }
+  set room [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $room setSoft
+}
+
+# bin-pair register file among its readers
+# The file's flops, the R1 operand registers of the split and the R0 read registers of the inverse transform share
+# one region in the centre, so that the one-cycle reads stay short. Other cells may still use the region, and
+# placement removes it after global placement.
+set pair_region [odb::dbRegion_create $block pair_file]
+$pair_region setRegionType INCLUSIVE
+set pair_width 70.0
+odb::dbBox_create $pair_region [dbu [expr {$centre - $pair_width / 2}]] [dbu $core_bottom] \
+  [dbu [expr {$centre + $pair_width / 2}]] [dbu $core_top]
+set pair_group [odb::dbGroup_create $pair_region pair_file]
+set grouped 0
+foreach inst [$block getInsts] {
+  foreach pattern {u_pair_path.u_pair_rf.* u_pair_path.u_split_fwd.read_* u_pair_path.ifft_*} {
+    if {[string match $pattern [$inst getName]]} {
+      $pair_group addInst $inst
+      incr grouped
+    }
+  }
+}
+puts "pair file region: $grouped registers"
+
+place_edge_pins
+
+# taps
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $halo -halo_width_y $halo
+
+save_stage 2_floorplan

@@ -1,0 +1,114 @@
+source flow/setup.tcl
+
+open_stage 3_pdn
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+set block [ord::get_db_block]
+
+# global placement, then pins by the placed logic, then again with the pins fixed
+global_placement -skip_io -skip_nesterov_place -density 0.62
+place_edge_pins
+global_placement -timing_driven -density 0.62
+
+# The pair-file region only guides global placement. Legalisation would treat it as a fence and fail on the
+# buffers that repair puts beside the file, so it goes before them.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# scan chains by placement
+# Core flops are split by height into one band a chain, and each chain runs west to east through its band. The
+# pclk flops form their own chain.
+proc centre_x {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+proc centre_y {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+# port names of bus bits are escaped in the database
+proc find_port {name} {
+  return [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+}
+proc stitch {flops in_port out_port} {
+  set previous [[find_port $in_port] getNet]
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set out [find_port $out_port]
+  set old [$out getNet]
+  $out disconnect
+  $out connect $previous
+  foreach iterm [$old getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+    odb::dbNet_destroy $old
+  }
+}
+set core_flops {}
+set apb_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_master} continue
+  switch [lindex [clock_source $inst] 0] {
+    clk {lappend core_flops [list [centre_x $inst] [centre_y $inst] $inst]}
+    pclk {lappend apb_flops [list [centre_x $inst] [centre_y $inst] $inst]}
+    default {error "[$inst getName] is clocked by neither clk nor pclk"}
+  }
+}
+set chains 8
+set core_flops [lsort -integer -index 1 $core_flops]
+set length [expr {([llength $core_flops] + $chains - 1) / $chains}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set band [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set flops {}
+  foreach entry [lsort -integer -index 0 $band] {
+    lappend flops [lindex $entry 2]
+  }
+  stitch $flops "scan_in\[$chain\]" "scan_out\[$chain\]"
+  puts "scan chain $chain: [llength $flops] flops"
+}
+set flops {}
+foreach entry [lsort -integer -index 0 $apb_flops] {
+  lappend flops [lindex $entry 2]
+}
+stitch $flops scan_apb_in scan_apb_out
+puts "scan chain apb: [llength $flops] flops"
+
+# electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+global_connect
+
+# legal placement
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+check_placement
+
+# checks
+check_supplies
+estimate_parasitics -placement
+check_constrained
+
+# reports
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_wns -digits 1
+report_design_area
+report_cell_usage
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build/reports/place_setup.txt
+
+save_stage 4_place

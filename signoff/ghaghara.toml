@@ -1,0 +1,63 @@
+include = "signoff/ghaghara.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/7_final.odb"
+gds = "build/flow/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the kit ships no usable model of these memories
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*", "scan_apb_*"]
+stage = "layout"
+reason = "scan flops replace the plain ones at the floorplan and the chains are stitched by placement; the clock gates' test pin is tied to test_mode at synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through their own two-flop synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan shift keeps the same reset synchronisers, which are not scanned"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req", "u_apb_regs.ack", "u_core_reset.in_reset"]
+reason = "the APB request, the core acknowledge and the core reset flag each pass a two-flop synchroniser (sync2)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.core_write", "u_apb_bridge.core_addr", "u_apb_bridge.core_wdata"]
+gated_by = ["u_apb_bridge.u_req_sync.stage2"]
+reason = "the request words are held from the request until the acknowledge and taken by the core only once the synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.ack_err", "u_apb_regs.ack_rdata"]
+gated_by = ["u_apb_bridge.u_ack_sync.stage2"]
+reason = "the response words are held with the acknowledge and taken by the APB side only once the synchronised acknowledge is seen"
