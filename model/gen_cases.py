@@ -445,6 +445,32 @@ def set_real_pair(words, pair, value):
     return words
 
 
+def extreme_pilots(words):
+    """Pairs 1 to 5 drive the determinant, the norm and the coefficients into saturation."""
+    words = list(words)
+    low = -0x8000
+    high = 0x7FFF
+
+    # a determinant of 8 and a coefficient of 2 both saturate
+    words[1] = nm.pack_words([low, low, 0, 0])
+    words[63] = nm.pack_words([low, low, 0, 0])
+
+    # d1 - d2 overflows upward
+    words[2] = nm.pack_words([low, low, low, low])
+    words[62] = nm.pack_words([low, low, high, high])
+
+    # d1 - d2 overflows downward
+    words[3] = nm.pack_words([low, low, high, high])
+    words[61] = nm.pack_words([high, high, high, high])
+
+    # near-singular pairs above a low threshold: the coefficients saturate both ways
+    words[4] = nm.pack_words([16384, 0, 13926, 0])
+    words[60] = nm.pack_words([16384, 0, 13926, 0])
+    words[5] = nm.pack_words([-16384, 0, 13926, 2000])
+    words[59] = nm.pack_words([-16384, 0, 13926, -2000])
+    return words
+
+
 def random_coefficient(rng, full_scale=False):
     if full_scale:
         return rng.choice([0x7FFF, -0x8000, 0x7FFF, -0x8000, 0, 0x4000, -0x4000])
@@ -737,16 +763,26 @@ def run_input_errors():
     run.frame(random_samples(rng), base + 10)
     run.drain()
     run.check_registers()
-    run.write(en.ERR_ALIGN, 0)
     run.write(en.ERR_BROKEN, 0x1234)
+    run.write(en.ERR_ALIGN, 0)
     run.read(en.ERR_ALIGN)
     run.read(en.ERR_BROKEN)
 
     # the timer stopped, so a frame may start at any cycle
+    # Each clear is the last transfer before the errors that follow it, so a
+    # clear that outlived its transfer would wipe them.
+    run.write(en.ERR_ALIGN, 0)
     run.wait_ns(37)
     run.frame(random_samples(rng), base + 20, start=START_NOW)
-    run.frame(random_samples(rng), base + 21)
+    run.frame(random_samples(rng), base + 21, extra_sof=12)
     run.frame(random_samples(rng), base + 22, gap=(20, 44))
+    run.drain()
+    run.read(en.ERR_ALIGN)
+    run.read(en.ERR_BROKEN)
+    run.write(en.ERR_BROKEN, 0)
+    run.wait_ns(23)
+    run.frame(random_samples(rng), base + 30, start=START_NOW, gap=(3, 1))
+    run.frame(random_samples(rng), base + 31, extra_sof=40)
     run.drain()
     run.check_registers()
     run.end()
@@ -890,6 +926,24 @@ def run_numerics():
     target = run.next_round() + 4
     run.arm(target)
     for n, samples in enumerate(signals[1:5] + signals[10:12] + [random_samples(rng, 2047)]):
+        run.frame(samples, target + n)
+    run.drain()
+
+    # a solve at the edges of the solver's ranges, read back through the window
+    run.write(en.CTRL, 0)
+    run.write(en.THRESHOLD, 0x0100)
+    pilots = extreme_pilots(pilot_words(rng))
+    run.write_pilots(pilots)
+    well = run.solve()
+    assert {1, 2, 3, 4, 5} <= well
+    for pair in (1, 2, 3, 4, 5):
+        bank = 1 - run.model.select[pair]
+        run.read_row(bank, pair)
+        run.read_row(bank, 64 - pair)
+    run.write(en.CTRL, 1)
+    target = run.next_round() + 4
+    run.arm(target)
+    for n, samples in enumerate(signals[:4]):
         run.frame(samples, target + n)
     run.drain()
     run.check_registers()
