@@ -323,8 +323,12 @@ the pairs whose two entries W0 has already written. A schedule model
 (``model/schedule.py``) checks every read and write of this sequence. It meets
 every deadline for a pipeline of up to 31 cycles from the first read of a pair
 to the write-back of its second entry, where a write-back must land in a cycle
-before R0 reads the entry. The pipeline is built with ``D`` = 20 or less.
-Taken strictly in the order of the earlier write, the bound would be 18.
+before R0 reads the entry. Taken strictly in the order of the earlier write,
+the bound would be 18. The pipeline is built with ``D`` = 20, counted from the
+read of an entry to its write-back, which is a depth of 21 in the model's
+terms. R1 reads step ``i`` of the sequence at ``S + 17 + i``, the coefficient
+row is requested at ``S + 23 + i``, and W1 writes the entry back at
+``S + 37 + i``.
 
 Under this schedule W0 and W1 never address the same entry in one cycle, R1
 never reads an entry before W0 has written it, and W1 always lands before R0
@@ -345,18 +349,23 @@ Latency
      - cycles
    * - input registers and packing
      - 3
-   * - ``fft64`` (63 for the delay lines, the rest pipeline)
-     - ``L_fft``
+   * - ``fft64`` (63 for the delay lines, 13 pipeline)
+     - 76
    * - register file slot and R0 read register
      - 65
-   * - ``ifft64``
-     - ``L_ifft``
+   * - ``ifft64`` (63 plus 13)
+     - 76
    * - output memory, overlap discard, rounding, output register
-     - ``L_out``
+     - 37
    * - total, first beat in to first beat out
-     - fixed, at most 360
+     - 257, against the limit of 360
 
-The measured values are recorded in the results table of the README.
+The output stage writes the kept words 4 to 27 of each frame and starts reading
+them 34 cycles after its first input, the earliest cycle at which the read of
+word 27 (beat 23) still follows its write. Every bench run measures the
+latency and its spread over all frames (``latency_cycles``,
+``latency_spread_cycles``).
+
 
 Coefficient banks and swap
 --------------------------

@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size engine, named by the commit of the RTL and flow scripts that it
+used. A run that decided something has a record beside this table. WNS and TNS are setup at SS with the functional
+SDC (27 ps uncertainty, 5% derates), from placement parasitics unless the stage says otherwise. Hold is at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um\ :sup:`2`)
+     - record
+   * - 01
+     - b781eff to d85fa7d (working tree), flow before ca66572
+     - placement
+     - -423.1
+     - -81,488
+     - not run
+     - not run
+     - not run
+     - 76,663 placed (67,905 synthesised)
+     - 12,022
+     - 01_first_place.rst
+   * - 02
+     - bd3fc88 RTL, ABC speed script of ca66572
+     - placement
+     - -58.5
+     - -702
+     - not run
+     - not run
+     - not run
+     - 80,399 placed (78,340 synthesised)
+     - 12,560
+     - 02_abc_speed.rst
+   * - 03
+     - 0b0134e RTL, ca66572 flow
+     - placement
+     - -183.6
+     - -2,662
+     - not run
+     - not run
+     - not run
+     - 78,616 placed (77,189 synthesised)
+     - 12,601
+     - 03_pipelined_rtl.rst
