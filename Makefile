@@ -14,71 +14,176 @@ export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 
 B := $(BUILD_DIR)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
-SETUP := flow/setup.tcl constraints/func.sdc
 CONFIG := signoff/ghaghara.toml
+ECO_CONFIG := signoff/ghaghara_eco.toml
 
-.PHONY: all synth floorplan pdn place cts route finish eco image checks check-floorplan check-bbox check-vt \
-        early bench ci signoff clean-flow
+.PHONY: all synth floorplan pdn place cts route finish eco gds image views checks check-floorplan check-bbox \
+        check-vt check-size check-clocks check-scan check-reset final-checks early bench ci signoff clean-flow \
+        FORCE
 
 all: finish
 
 $(B)/.dirs:
-	mkdir -p $(B)/logs $(B)/reports
+	mkdir -p $(B)/logs $(B)/reports $(B)/stamps
 	touch $@
+
+# input stamps
+# A stage is rebuilt when the content of its inputs changes, not their dates: each stamp holds the hashes of a
+# stage's files and the settings that shape it, and is rewritten only when one of them changes. Stamps are kept
+# even under make -n, so that a dry run lists only the stages that a real run would rebuild.
+S := $(B)/stamps
+OPENROAD_VERSION := $(strip $(shell openroad -version 2>/dev/null))
+YOSYS_VERSION := $(strip $(shell yosys -V 2>/dev/null))
+STAGE_SETUP := flow/setup.tcl constraints/func.sdc /opt/signoff/sdc.tcl
+STAGE_VALUES := --value "openroad=$(OPENROAD_VERSION)" --value platform=$(PLATFORM_DIR)
+
+INPUTS_synth := design.json flow/synth.tcl $(RTL_FILES) $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v \
+                $(FLOW_HOME)/scripts/abc_speed.script --value "yosys=$(YOSYS_VERSION)" --value platform=$(PLATFORM_DIR) \
+                --value ABC_DELAY_PS=$(ABC_DELAY_PS)
+INPUTS_floorplan := flow/floorplan.tcl $(STAGE_SETUP) $(STAGE_VALUES)
+INPUTS_pdn := flow/pdn.tcl $(STAGE_SETUP) $(STAGE_VALUES)
+INPUTS_place := flow/place.tcl $(STAGE_SETUP) $(STAGE_VALUES)
+INPUTS_cts := flow/cts.tcl $(STAGE_SETUP) $(STAGE_VALUES)
+INPUTS_route := flow/route.tcl $(STAGE_SETUP) $(STAGE_VALUES)
+INPUTS_finish := flow/finish.tcl $(STAGE_SETUP) $(STAGE_VALUES)
+INPUTS_eco := flow/eco.tcl $(STAGE_SETUP) $(STAGE_VALUES)
+INPUTS_gds := scripts/write_def.tcl $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py \
+              $(PLATFORM_DIR)/KLayout/asap7.lyt --value "openroad=$(OPENROAD_VERSION)" --value platform=$(PLATFORM_DIR)
+
+$(S)/%: FORCE | $(B)/.dirs
+	+@python3 scripts/stamp.py $@ $(INPUTS_$*)
+
+FORCE:
 
 # stages
 synth: $(B)/1_synth.v
-$(B)/1_synth.v: $(RTL_FILES) design.json flow/synth.tcl | $(B)/.dirs
+$(B)/1_synth.v: $(S)/synth | $(B)/.dirs
 	yosys -q -l $(B)/logs/1_synth.log -c flow/synth.tcl
 
 floorplan: $(B)/2_floorplan.odb
-$(B)/2_floorplan.odb: $(B)/1_synth.v flow/floorplan.tcl $(SETUP)
+$(B)/2_floorplan.odb: $(B)/1_synth.v $(S)/floorplan
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/logs/2_floorplan.log
 
 pdn: $(B)/3_pdn.odb
-$(B)/3_pdn.odb: $(B)/2_floorplan.odb flow/pdn.tcl $(SETUP)
+$(B)/3_pdn.odb: $(B)/2_floorplan.odb $(S)/pdn
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/logs/3_pdn.log
 
 place: $(B)/4_place.odb
-$(B)/4_place.odb: $(B)/3_pdn.odb flow/place.tcl $(SETUP)
+$(B)/4_place.odb: $(B)/3_pdn.odb $(S)/place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/logs/4_place.log
 
 cts: $(B)/5_cts.odb
-$(B)/5_cts.odb: $(B)/4_place.odb flow/cts.tcl $(SETUP)
+$(B)/5_cts.odb: $(B)/4_place.odb $(S)/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/logs/5_cts.log
 
 route: $(B)/6_route.odb
-$(B)/6_route.odb: $(B)/5_cts.odb flow/route.tcl $(SETUP)
+$(B)/6_route.odb: $(B)/5_cts.odb $(S)/route
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/logs/6_route.log
 
 finish: $(B)/7_final.odb
-$(B)/7_final.odb: $(B)/6_route.odb flow/finish.tcl $(SETUP)
+$(B)/7_final.odb: $(B)/6_route.odb $(S)/finish
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/logs/7_final.log
 
 eco: $(B)/8_eco.odb
-$(B)/8_eco.odb: $(B)/7_final.odb flow/eco.tcl $(SETUP)
+$(B)/8_eco.odb: $(B)/7_final.odb $(S)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/8_eco.log
 
-# layout picture of the placed block
+# The ECO's database is final once its own sign-off configuration exists.
+FINAL := $(if $(wildcard $(ECO_CONFIG)),$(B)/8_eco,$(B)/7_final)
+
+# GDS from the DEF of a database, merged with the kit's cell layouts
+# The technology file is written with absolute LEF paths, because klayout reads relative ones from the DEF's
+# folder and a missing LEF only loses the vias with a warning. The fake memories have no layout in the kit.
 LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
         asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef \
         fakeregfile_128x64.lef fakeregfile_64x64.lef)
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
+gds: $(FINAL).gds
+%.gds: %.odb $(S)/gds
+	mkdir -p $(@D)/gds
+	DEF_DB=$< DEF_OUT=$(@D)/gds/$(*F).def $(OPENROAD) scripts/write_def.tcl > $(@D)/gds/$(*F).log 2>&1
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/gds/klayout.lyt --lef-files $(LEFS) --reference-dir $(@D)/gds >> $(@D)/gds/$(*F).log
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(@D)/gds/$(*F).def \
+	  -rd "in_files=$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/gds/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(@D)/gds/$(*F).log
+	rm $(@D)/gds/$(*F).def
+
+# layout picture of the placed block
 image: $(B)/4_place.png
 $(B)/4_place.png: $(B)/4_place.odb scripts/layout_image.py
 	$(OPENROAD) <(echo "read_db $(B)/4_place.odb; write_def $(B)/4_place.def") > $(B)/logs/image.log 2>&1
 	klayout -b -r scripts/layout_image.py -rd layout=$(B)/4_place.def -rd "lefs=$(LEFS)" -rd png=$@ >> $(B)/logs/image.log 2>&1
 
-# own checks on the placed database
-checks: check-floorplan check-bbox check-vt
+# hand-off views
+# VIEW_DB and VIEW_GDS name another database for a trial, such as a copy of the placed one.
+VIEWS ?= build/views
+VIEW_DB ?= $(FINAL).odb
+VIEW_GDS ?= $(FINAL).gds
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .sdc _ss.lib _ff.lib _ss.spef _ff.spef)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/.dirs:
+	mkdir -p $(VIEWS)/logs
+	touch $@
+
+$(VIEWS)/$(TOP).gds: $(VIEW_GDS) | $(VIEWS)/.dirs
+	cp $< $@
+
+$(VIEWS)/$(TOP).sdc: constraints/func.sdc | $(VIEWS)/.dirs
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef: $(VIEW_DB) scripts/views.tcl | $(VIEWS)/.dirs
+	VIEW=lef VIEW_DB=$< VIEW_OUT=$@ $(OPENROAD) scripts/views.tcl 2>&1 | tee $(VIEWS)/logs/lef.log
+
+$(VIEWS)/$(TOP).v: $(VIEW_DB) scripts/views.tcl | $(VIEWS)/.dirs
+	VIEW=verilog VIEW_DB=$< VIEW_OUT=$@ $(OPENROAD) scripts/views.tcl 2>&1 | tee $(VIEWS)/logs/verilog.log
+
+$(VIEWS)/$(TOP)_%.spef: $(VIEW_DB) scripts/views.tcl scripts/corner.tcl | $(VIEWS)/.dirs
+	VIEW=spef VIEW_CORNER=$* VIEW_DB=$< VIEW_OUT=$@ $(OPENROAD) scripts/views.tcl 2>&1 | tee $(VIEWS)/logs/spef_$*.log
+
+# write_timing_model counts the clock port's driving cell into every arc, so the model is timed from the
+# functional constraints without set_driving_cell
+$(VIEWS)/model.sdc: constraints/func.sdc | $(VIEWS)/.dirs
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS)/model.sdc $(VIEW_DB) scripts/views.tcl scripts/corner.tcl
+	VIEW=liberty VIEW_CORNER=$* VIEW_DB=$(VIEW_DB) VIEW_OUT=$@ VIEW_SPEF=$< VIEW_SDC=$(VIEWS)/model.sdc \
+	  $(OPENROAD) scripts/views.tcl 2>&1 | tee $(VIEWS)/logs/liberty_$*.log
+
+# own checks
+# The floorplan and the register-file boxes are judged on the placed database, where the floorplan's utilisation
+# holds. Size, threshold voltages, clocks and scan are judged on the database named by CHECK_DB.
+CHECK_DB ?= $(B)/4_place.odb
+CLOCK_DB ?= $(B)/5_cts.odb
+checks: check-floorplan check-bbox check-vt check-size check-clocks check-scan check-reset
 
 check-floorplan: $(B)/4_place.odb
-	python3 scripts/check_floorplan.py $(B)/4_place.odb
+	python3 scripts/check_floorplan.py $<
 
 check-bbox: $(B)/4_place.odb
-	python3 scripts/check_bbox.py $(B)/4_place.odb
+	python3 scripts/check_bbox.py $<
 
-check-vt: $(B)/4_place.odb
-	python3 scripts/check_vt.py $(B)/4_place.odb
+check-vt: $(CHECK_DB)
+	python3 scripts/check_vt.py $<
+
+check-size: $(CHECK_DB)
+	python3 scripts/check_size.py $<
+
+check-clocks: $(CLOCK_DB)
+	python3 scripts/check_clocks.py $<
+
+check-scan: $(CHECK_DB)
+	python3 scripts/check_scan.py $< --out build/scan
+
+check-reset:
+	python3 scripts/xcheck_reset.py
+
+# the later checks again on the final database
+final-checks: $(FINAL).odb
+	$(MAKE) check-vt check-size check-scan CHECK_DB=$(FINAL).odb
+	$(MAKE) check-clocks CLOCK_DB=$(FINAL).odb
 
 # sign-off
 bench:
@@ -87,8 +192,17 @@ bench:
 early: $(B)/4_place.odb
 	signoff run $(CONFIG) --early $(B)/4_place.odb
 
-signoff: finish checks
-	signoff run $(CONFIG)
+# Every stage is rebuilt as its stamps require, the sign-off command runs on the final layout, and the
+# project's own checks run even when it fails, so that one run reports every miss. The checks are called
+# through SUBMAKE, not MAKE, because make -n runs any recipe line that names MAKE, sign-off included.
+SUBMAKE = $(firstword $(MAKE))
+signoff: $(B)/7_final.gds $(FINAL).gds
+	status=0; \
+	signoff run $(CONFIG) || status=1; \
+	if [ -f $(ECO_CONFIG) ]; then signoff run $(ECO_CONFIG) || status=1; fi; \
+	$(SUBMAKE) check-floorplan check-bbox check-reset || status=1; \
+	$(SUBMAKE) final-checks || status=1; \
+	exit $$status
 
 # every landing
 ci:

@@ -201,12 +201,28 @@ def main(odb):
         return found
 
     port_nets = {fields[0]: fields[2] for fields in ports}
+    net_ports = {fields[2]: fields[0] for fields in ports}
+
+    # clock port of a flop, through the tree's buffers and the clock gates
+    def clock_port(flop):
+        net = pins.get(flop, {}).get("CLK")
+        for _ in range(64):
+            if net is None or net in net_ports:
+                break
+            driver = drivers.get(net)
+            master = insts.get(driver, {}).get("master", "")
+            net = pins[driver].get("CLK") if master.startswith("ICG") else \
+                pins[driver].get("A") if master.startswith(("BUF", "CKINV", "INV")) else None
+        return net_ports.get(net)
+
     visited = set()
     heads = [f"scan_in[{chain}]" for chain in range(CHAINS)] + ["scan_apb_in"]
     tails = [f"scan_out[{chain}]" for chain in range(CHAINS)] + ["scan_apb_out"]
-    for head, tail in zip(heads, tails):
+    domains = ["clk"] * CHAINS + ["pclk"]
+    for head, tail, domain in zip(heads, tails, domains):
         net = port_nets.get(head)
         length = 0
+        strangers = []
         while True:
             following = [flop for item in reach(net) for flop in by_input.get(item, [])]
             if len(following) != 1:
@@ -216,6 +232,8 @@ def main(odb):
                 faults.append(f"chain from {head} loops at {flop}")
                 break
             visited.add(flop)
+            if clock_port(flop) != domain:
+                strangers.append(flop)
             length += 1
             net = pins[flop].get("QN")
         print(f"chain {head} to {tail}: {length} flops")
@@ -223,6 +241,15 @@ def main(odb):
             faults.append(f"chain from {head} does not end at {tail}")
         if length == 0:
             faults.append(f"chain from {head} is empty")
+        if strangers:
+            faults.append(f"{len(strangers)} flops on the {domain} chain from {head} are not clocked by {domain}, "
+                          f"such as {strangers[0]} ({clock_port(strangers[0])})")
+    # A net that keeps a port's name after the port moved to another net is written as that port in a netlist,
+    # which then has two drivers on it.
+    named_nets = {net for connections in pins.values() for net in connections.values()}
+    for name, kind, net, *_ in ports:
+        if net not in ("-", name) and name in named_nets:
+            faults.append(f"port {name} is on net {net}, but another net named {name} remains")
     missing = scan_flops - visited
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")

@@ -1,0 +1,36 @@
+source flow/setup.tcl
+source scripts/corner.tcl
+
+set view $::env(VIEW)
+set database $::env(VIEW_DB)
+set out $::env(VIEW_OUT)
+
+switch $view {
+  lef {
+    read_db $database
+    write_abstract_lef -bloat_occupied_layers $out
+  }
+  verilog {
+    read_db $database
+    write_verilog $out
+  }
+  spef {
+    read_corner_liberty $::env(VIEW_CORNER)
+    read_db $database
+    set_kit_rc
+    load_parasitics $out
+  }
+  liberty {
+    set corner $::env(VIEW_CORNER)
+    read_corner_liberty $corner
+    read_db $database
+    set_kit_rc
+    read_spef $::env(VIEW_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    write_timing_model -library_name ${top}_$corner $out
+  }
+  default {
+    error "unknown view $view"
+  }
+}
