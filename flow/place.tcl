@@ -53,8 +53,11 @@ proc stitch {flops in_port out_port} {
       odb::dbInst_destroy $inst
     }
   }
+  # a tie net that also feeds other loads would keep the port's name and drive the port a second time in the netlist
   if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
     odb::dbNet_destroy $old
+  } elseif {[$old getName] eq [$out getName]} {
+    $old rename "[$old getName]_tie"
   }
 }
 set core_flops {}
