@@ -187,7 +187,7 @@ final-checks: $(FINAL).odb
 
 # sign-off
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 early: $(B)/4_place.odb
 	signoff run $(CONFIG) --early $(B)/4_place.odb
