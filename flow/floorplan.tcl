@@ -144,26 +144,6 @@ foreach inst [list $bank_a $bank_b $pilot $output] {
   $room setSoft
 }
 
-# bin-pair register file among its readers
-# The file's flops, the R1 operand registers of the split and the R0 read registers of the inverse transform share
-# one region in the centre, so that the one-cycle reads stay short. Other cells may still use the region, and
-# placement removes it after global placement.
-set pair_region [odb::dbRegion_create $block pair_file]
-$pair_region setRegionType INCLUSIVE
-set pair_width 70.0
-odb::dbBox_create $pair_region [dbu [expr {$centre - $pair_width / 2}]] [dbu $core_bottom] \
-  [dbu [expr {$centre + $pair_width / 2}]] [dbu $core_top]
-set pair_group [odb::dbGroup_create $pair_region pair_file]
-set grouped 0
-foreach inst [$block getInsts] {
-  foreach pattern {u_pair_path.u_pair_rf.* u_pair_path.u_split_fwd.read_* u_pair_path.ifft_*} {
-    if {[string match $pattern [$inst getName]]} {
-      $pair_group addInst $inst
-      incr grouped
-    }
-  }
-}
-puts "pair file region: $grouped registers"
 
 place_edge_pins
 

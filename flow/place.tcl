@@ -11,15 +11,6 @@ global_placement -skip_io -skip_nesterov_place -density 0.62
 place_edge_pins
 global_placement -timing_driven -density 0.62
 
-# The pair-file region only guides global placement. Legalisation would treat it as a fence and fail on the
-# buffers that repair puts beside the file, so it goes before them.
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
-
 # scan chains by placement
 # Core flops are split by height into one band a chain, and each chain runs west to east through its band. The
 # pclk flops form their own chain.
@@ -94,6 +85,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 global_connect
+
+# setup repair
+repair_timing -setup -repair_tns 100 -max_passes 10
 
 # legal placement
 detailed_placement
