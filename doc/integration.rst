@@ -301,11 +301,11 @@ placement out so that the hold buffers of the memory inputs can be legalised
 there. The two coefficient banks are taller than half the core, so they are
 offset in x and face each other across the channel that holds the precoder.
 
-The bin-pair register file and its two groups of operand registers are guided
-into a 70 um wide region at the centre of the core during global placement.
-The region is removed before legalisation. ``scripts/check_bbox.py`` reports
-the bounding boxes of each register file and of its readers, and each pair
-must overlap.
+The bin-pair register file is placed by timing-driven global placement alone.
+A region that held it and its operand registers at the centre left a narrow
+column of flops and pushed the precoder away from the banks (runs/, run 04).
+``scripts/check_bbox.py`` reports the bounding boxes of each register file and
+of its readers, and each pair must overlap.
 
 Power grid
 ----------
