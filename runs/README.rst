@@ -52,3 +52,14 @@ SDC (27 ps uncertainty, 5% derates), from placement parasitics unless the stage 
      - 78,616 placed (77,189 synthesised)
      - 12,601
      - 03_pipelined_rtl.rst
+   * - 04
+     - 3afb4fa (flow), 0b0134e (RTL)
+     - placement
+     - +15.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 78,258 placed (77,189 synthesised)
+     - 12,559
+     - 04_place_repair.rst
