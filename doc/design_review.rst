@@ -62,19 +62,19 @@ test or run that covers it. Bench runs are named as in ``design.json``.
      - medium
      - Solver and pilot memory move west beside the APB side. The centre keeps the register file, the splits, the
        precoder and the two banks.
-     - density map and bounding-box report of the first placed run (runs/)
+     - placed layout and bounding-box report of runs 01 to 04 (runs/); both register files overlap their readers
    * - R7
      - 53,600 synthesised cells fill a 290 x 58 um core to 53%, but scan, hold buffers and the clock tree bring it
        to at least 56.6%.
      - medium
      - The outline is sized from a run through hold repair, and the cell count is judged after placement.
-     - first run through hold repair (runs/), outline at RTL freeze
+     - run 05 through clock tree and hold repair (52% utilisation in the run 04 outline); outline fixed at RTL freeze in doc/spec.rst
    * - R8
      - At 256 points the latency is about 445 cycles, the output memory cannot hold two frames and the solver needs
        about 1,190 cycles. At 64 points pair (1,31) leaves 15 cycles of pipeline.
      - medium
      - The accepted lengths are 64 (with a pipeline of at most 15 cycles) and 128.
-     - first placed cell count (runs/), which decides between them
+     - placed count of run 04 (75,259 cells at 128 points); the 64-point engine is not built (README, signoff/pending)
    * - R9
      - A latency goal that reads only the workload run passes a reset run whose first frame leaves one slot late,
        and the worst solver run is not bound.
@@ -105,7 +105,7 @@ test or run that covers it. Bench runs are named as in ``design.json``.
      - medium
      - No change. The ceiling is twice the estimate because synthesis settings alone move the count by half. The
        size is held by the sizing parameter and by the placed cell count.
-     - placed cell count against 50,000 in runs/
+     - ``scripts/check_size.py`` on every placed database (75,259 cells in run 04)
    * - R14
      - A frame is in the engine when software disables it. A window read accepted because the engine is disabled
        would take the read port from the precoder, and a re-enable would restart the slot timer under the old
