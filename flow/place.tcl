@@ -81,9 +81,17 @@ stitch $flops scan_apb_in scan_apb_out
 puts "scan chain apb: [llength $flops] flops"
 
 # electrical repair
+# Synthesis leaves one tie cell for every constant of the netlist, so each load takes a tie cell of its own beside it.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Repair skips nets that case analysis holds constant, and scan_en and test_mode reach every flop and clock gate, so
+# their trees are built with the functional case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 
 # setup repair
