@@ -30,6 +30,13 @@ up to 128 points. At 64 points the pair pipeline would have to be at most
 value that comes nearest the planned 50,000 placed cells (see runs/). Every
 figure below is for ``N = 128``.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 0b0134e, its last change, together with the
+outline given under Floorplan. A later change to the RTL needs a reason from a
+report, a review or a failing test, and is recorded in runs/.
+
 Clocks, resets and modes
 ------------------------
 
@@ -483,8 +490,30 @@ Floorplan
 
 The outline is a 5:1 strip, west to east, with sibling engines abutting both
 long edges. Frame input and APB enter on the west edge, and sub-DAC outputs
-leave on the east edge. The main sizes are derived in the floorplan section of
-doc/integration.rst, from the cell area of the first run through hold repair.
+leave on the east edge.
+
+The outline is fixed at RTL freeze from run 05, the first run through clock
+tree and hold repair, which placed 13,752 um\ :sup:`2` of cells and macros. At
+53% utilisation that needs a core of 25,947 um\ :sup:`2`, which at 5:1 is
+360.2 x 72.0 um. Rounded to whole pairs of 0.27 um rows and to the 0.054 um
+site, the core is 359.10 x 71.82 um (25,791 um\ :sup:`2`, 53.3% for the cells
+of run 05). With a 1.08 um margin on every side the die is 361.26 x 73.98 um
+(26,726 um\ :sup:`2`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 361.26 x 73.98 um, 26,726 um\ :sup:`2`
+   * - core
+     - 359.10 x 71.82 um, 25,791 um\ :sup:`2`, 266 rows
+   * - cell and macro area of run 05
+     - 13,752 um\ :sup:`2` (macros 1,157 um\ :sup:`2`)
+
+Runs 01 to 05 used an outline computed from the synthesised area with a growth
+allowance (core 364.50 x 72.90 um in runs 02 to 05).
 
 .. list-table::
    :header-rows: 1

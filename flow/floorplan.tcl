@@ -47,32 +47,15 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
-# outline from the cell area
-# Scan is in the area already. Placement repair, the clock tree and hold buffers added 12.5% in the first run
-# through hold repair, and routing repair adds a little more.
-set cell_area 0
-set macro_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set utilisation 0.53
-set growth 1.14
-set aspect 5.0
+# outline, fixed at RTL freeze
+# 53% of the 13,752 um2 of cells and macros that run 05 placed through hold repair, at 5:1 and in whole row pairs
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area * $growth + $macro_area) / $utilisation}]
-set core_height [expr {2 * $row_height * round(sqrt($core_area / $aspect) / (2 * $row_height))}]
-set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
+set core_width 359.100
+set core_height 71.820
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

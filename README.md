@@ -10,7 +10,8 @@ engines of a lane switch coefficient banks on the same frame round. The block is
 
 ![placed layout, run 04](runs/layout.png)
 
-**The design is not signed off.** No complete `signoff` run has passed yet; signoff/pending lists every open item
+The RTL is frozen as of 0b0134e, with a core of 359.10 x 71.82 um and a die of 361.26 x 73.98 um (26,726 um2),
+derived in doc/spec.rst from the cell area of run 05. **The design is not signed off.** No complete `signoff` run has passed yet; signoff/pending lists every open item
 with its figure and cause.
 
 ## Targets and results
