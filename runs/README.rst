@@ -63,3 +63,14 @@ SDC (27 ps uncertainty, 5% derates), from placement parasitics unless the stage 
      - 78,258 placed (77,189 synthesised)
      - 12,559
      - 04_place_repair.rst
+   * - 05
+     - 3afb4fa (flow), 0b0134e (RTL), clock-tree script of the working tree
+     - clock tree, hold repair
+     - -0.5
+     - -1.2
+     - -85.7
+     - not run
+     - not run
+     - 91,232 with taps and macros
+     - 13,752
+     - 05_clock_tree.rst
