@@ -1,20 +1,37 @@
 source flow/setup.tcl
 
-# A round of hold repair on the final database. Only new and resized cells move, and only their nets are routed again.
+# Repairs what the routed database still misses. Only new and resized cells move, and only their nets are routed
+# again.
 set ::clock_tree_built 1
 open_stage 7_final
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 remove_fillers
-estimate_parasitics -global_routing
+set before {}
 foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# repair
 global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 foreach inst [$block getInsts] {
@@ -23,14 +40,49 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
+
+# the wires of every net on a new, resized or moved cell are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net 1
+    }
+  }
+}
+puts "nets routed again: [dict size $touched]"
+foreach net [dict keys $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 global_route -end_incremental
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/reports/eco_drc.rpt -verbose 0
-filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
+detailed_route -output_drc $build/reports/eco_drc.rpt \
+  -drc_report_iter_step 0 -verbose 1
+
+# fill
+set fillers {}
+foreach vt $vts {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
+check_placement
 check_supplies
 
+save_stage 8_eco
+write_def $build/8_eco.def
+write_verilog $build/8_eco.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
-save_stage 8_eco
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -4,18 +4,35 @@ set ::clock_tree_built 1
 open_stage 5_cts
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+set block [ord::get_db_block]
 
-global_route -congestion_report_file $build/reports/congestion.rpt
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The tree builder gives its upper nets double spacing. With that, the global router spends its overflow passes
+# taking the rule off one clock net at a time, so every clock net is routed at the normal rule.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# global route
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_connect
-global_route -start_incremental
-global_route -end_incremental
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build/reports/groute_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/groute_hold.txt
 
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/reports/route_drc.rpt -verbose 0
+# detailed route
+# The kit's LEF carries no antenna rules and the library no diode, so there is nothing to repair. check_antennas
+# ran for over 20 minutes on the global routes here without a result, and sign-off runs it on the final wires.
+detailed_route -output_drc $build/reports/route_drc.rpt \
+  -drc_report_iter_step 0 -verbose 1
 check_supplies
 
 save_stage 6_route

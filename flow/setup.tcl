@@ -13,6 +13,9 @@ set corner_tags {slow SS fast FF}
 set site asap7sc7p5t
 set signal_layers M2-M7
 set clock_layers M4-M7
+# The east-west data flow loads the horizontal layers, while M5 and M7 stay under 5% used. The horizontal layers
+# therefore keep their full capacity at global route, and M2 keeps a little for pin access.
+set route_adjustments {M2 0.10 M3 0.25 M4 0.0 M5 0.25 M6 0.0 M7 0.25}
 set pin_layers {M4 M6}
 set tap_master TAPCELL_ASAP7_75t_L
 set hold_buffer BUFx2_ASAP7_75t_L
