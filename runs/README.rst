@@ -74,3 +74,14 @@ SDC (27 ps uncertainty, 5% derates), from placement parasitics unless the stage 
      - 91,232 with taps and macros
      - 13,752
      - 05_clock_tree.rst
+   * - 06
+     - 0f23ab5 (flow), 0b0134e (RTL), run 05 database
+     - global route
+     - -27.8
+     - -1,092
+     - -73.2
+     - 0
+     - not run
+     - 91,232 with taps and macros
+     - 13,752
+     - 06_global_route.rst
