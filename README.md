@@ -22,7 +22,10 @@ clock tree and hold repair.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.889 ps | WNS +15.1 ps, TNS 0 at placement | run 04, 3afb4fa |
-| hold at FF, 8 ps uncertainty | no violation | not yet measured on a routed database | |
+| core clock after the clock tree and global route | 888.889 ps | WNS -0.5 ps after the tree, -27.8 ps (TNS -1,092 ps) at global route | runs 05 and 06, 0f23ab5 |
+| hold at FF, 8 ps uncertainty | no violation | -85.7 ps after the tree and 10,600 hold buffers, -73.2 ps at global route | runs 05 and 06, 0f23ab5 |
+| port registers against the mean clock arrival | within 44.4 ps (5% of the period) | 44 ps early to 57 ps late at SS | run 05 |
+| routing on M1 to M7 | no overflow, no violation | global route: no overflow; detailed route not finished | run 06 |
 | throughput | one frame every 64 cycles, 1.5 new samples per cycle | 64 cycles, 1.5 | bench `workload`, ed78231 |
 | latency, first sample in to first sample out | fixed, at most 360 cycles | 257 cycles in every frame of every run, spread 0 | all ten bench runs, ed78231 |
 | solver, trigger to done | at most 1,200 cycles | 557 cycles | bench runs that solve, ed78231 |
@@ -36,6 +39,9 @@ clock tree and hold repair.
 | coverage | 90% of lines and branches | 99.86% of lines, 99.35% of branches | `signoff --only coverage`, adb6f29 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, adb6f29 |
 | no unknown output after reset | none | none (four-state Icarus run) | `scripts/xcheck_reset.py`, adb6f29 |
+
+Detailed routing, the GDS and a complete `signoff` run have not finished yet, so the layout checks have no figures.
+The clock skew between gated and ungated branches causes most of the hold buffers, and stays open.
 
 The transform length is 128 points. The placed count is 1.5 times the planned 50,000, and a 64-point engine, which
 the specification also accepts, is estimated at about 63,000 placed cells, nearer the plan. The RTL is written for
@@ -70,7 +76,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/ghaghara.toml --only lock,design,bench,coverage,mutants`, the flow through placement
 (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply), `signoff run --early` on the placed database and the floorplan check.
+supply), `signoff run --early` on the placed database and the floorplan check. On a clean checkout it takes
+about 35 minutes, against an aim of 20: synthesis with the ABC speed script alone takes 8.
 
 | target | result |
 |---|---|
