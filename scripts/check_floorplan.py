@@ -177,18 +177,7 @@ def main(odb):
     plain_flop = settings.get("plain_flop")
     unscanned = settings.get("unscanned_flops", "").split()
     scan_flops = {name for name, inst in insts.items() if inst["master"] == scan_master}
-    for name, inst in insts.items():
-        if inst["master"] == plain_flop and not any(fnmatch.fnmatch(name, pattern) for pattern in unscanned):
-            faults.append(f"{name} is not scanned")
-        if inst["master"].startswith("ICG") and pins.get(name, {}).get("SE") != "test_mode":
-            faults.append(f"clock gate {name} has its test pin off test_mode")
-    for name in scan_flops:
-        if pins.get(name, {}).get("SE") != "scan_en":
-            faults.append(f"{name} has its scan enable off scan_en")
-    # chains, followed through the buffers that repair puts on long nets
-    by_input = {}
-    for name in scan_flops:
-        by_input.setdefault(pins.get(name, {}).get("SI"), []).append(name)
+    # enables and chains are followed through the buffers that repair puts on long nets
     buffered = {}
     for name, inst in insts.items():
         if inst["master"].startswith("BUF") and "A" in pins.get(name, {}) and "Y" in pins.get(name, {}):
@@ -199,6 +188,20 @@ def main(odb):
         for item in found:
             found.extend(buffered.get(item, []))
         return found
+
+    scan_enable = set(reach("scan_en"))
+    test_enable = set(reach("test_mode"))
+    for name, inst in insts.items():
+        if inst["master"] == plain_flop and not any(fnmatch.fnmatch(name, pattern) for pattern in unscanned):
+            faults.append(f"{name} is not scanned")
+        if inst["master"].startswith("ICG") and pins.get(name, {}).get("SE") not in test_enable:
+            faults.append(f"clock gate {name} has its test pin off test_mode")
+    for name in scan_flops:
+        if pins.get(name, {}).get("SE") not in scan_enable:
+            faults.append(f"{name} has its scan enable off scan_en")
+    by_input = {}
+    for name in scan_flops:
+        by_input.setdefault(pins.get(name, {}).get("SI"), []).append(name)
 
     port_nets = {fields[0]: fields[2] for fields in ports}
     net_ports = {fields[2]: fields[0] for fields in ports}
