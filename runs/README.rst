@@ -85,3 +85,14 @@ SDC (27 ps uncertainty, 5% derates), from placement parasitics unless the stage 
      - 91,232 with taps and macros
      - 13,752
      - 06_global_route.rst
+   * - 07
+     - a4a9421, clean checkout
+     - placement
+     - +11.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 78,856 placed (77,189 synthesised)
+     - 12,708
+     - 07_clean_checkout.rst

@@ -21,7 +21,7 @@ clock tree and hold repair.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.889 ps | WNS +15.1 ps, TNS 0 at placement | run 04, 3afb4fa |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.889 ps | WNS +11.4 ps, TNS 0 at placement | run 07, a4a9421 (clean checkout) |
 | core clock after the clock tree and global route | 888.889 ps | WNS -0.5 ps after the tree, -27.8 ps (TNS -1,092 ps) at global route | runs 05 and 06, 0f23ab5 |
 | hold at FF, 8 ps uncertainty | no violation | -85.7 ps after the tree and 10,600 hold buffers, -73.2 ps at global route | runs 05 and 06, 0f23ab5 |
 | port registers against the mean clock arrival | within 44.4 ps (5% of the period) | 44 ps early to 57 ps late at SS | run 05 |
@@ -30,11 +30,11 @@ clock tree and hold repair.
 | latency, first sample in to first sample out | fixed, at most 360 cycles | 257 cycles in every frame of every run, spread 0 | all ten bench runs, ed78231 |
 | solver, trigger to done | at most 1,200 cycles | 557 cycles | bench runs that solve, ed78231 |
 | register-file read to operand register | one cycle | one cycle in both files (by construction, `pair_rf`, `solver_rf`) | RTL, ed78231 |
-| register files against their readers | bounding boxes overlap | both overlap | run 04, `scripts/check_bbox.py` |
-| SLVT share | at most 25% of cells | 11.0% | run 04, `scripts/check_vt.py` |
-| utilisation | 53% | 47.3% at placement, before clock tree and hold buffers | run 04, `scripts/check_size.py` |
-| aspect ratio | 5:1 | 5.00 (core 364.5 x 72.9 um, die 366.7 x 75.1 um) | run 04, `scripts/check_floorplan.py` |
-| placed cells | about 50,000 | 75,259 standard cells (78,258 with taps and macros) | run 04 |
+| register files against their readers | bounding boxes overlap | both overlap | run 07, `scripts/check_bbox.py` |
+| SLVT share | at most 25% of cells | 10.9% | run 07, `scripts/check_vt.py` |
+| utilisation | 53% | 49.3% at placement in the frozen outline, 52% after the clock tree and hold buffers (run 05) | run 07, `scripts/check_size.py` |
+| aspect ratio | 5:1 | 5.00 (core 359.10 x 71.82 um, die 361.26 x 73.98 um) | run 07, `scripts/check_floorplan.py` |
+| placed cells | about 50,000 | 75,900 standard cells (78,856 with taps and macros) | run 07 |
 | static IR drop | at most 3% per rail, 1.5 mW per SRAM | not yet measured | |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.35% of branches | `signoff --only coverage`, adb6f29 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, adb6f29 |
