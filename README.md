@@ -76,8 +76,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/ghaghara.toml --only lock,design,bench,coverage,mutants`, the flow through placement
 (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply), `signoff run --early` on the placed database and the floorplan check. On a clean checkout it takes
-about 35 minutes, against an aim of 20: synthesis with the ABC speed script alone takes 8.
+supply), `signoff run --early` on the placed database and the floorplan check. On a clean checkout it took
+40 minutes at six threads (run 07), against an aim of 20: synthesis with the ABC speed script alone takes 8.
 
 | target | result |
 |---|---|
