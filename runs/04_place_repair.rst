@@ -40,7 +40,7 @@ This run starts from the same netlist and power grid as run 03. The region is dr
 
 Both register files still overlap their readers (``scripts/check_bbox.py``: PASS). The region was removed from the
 flow in 3afb4fa, which also adds the setup repair. This run dropped the region at the start of placement instead of
-never creating it, which leaves the same database for placement; the committed scripts were not rerun end to end
-in this session.
+never creating it, which leaves the same database for placement. Run 07 rebuilt the committed scripts from a clean
+checkout.
 
 Not checked here: hold, the clock tree and routing.

@@ -34,6 +34,12 @@ nets, because the global router spent its overflow passes taking the tree's doub
 a time (0f23ab5). ``check_antennas`` on the global routes ran for over 20 minutes without finishing and was removed,
 since the kit's LEF has no antenna rules.
 
-Detailed routing of this database was started with the committed routing script and had not finished when this
-record was written. It reported ``DRT-0255`` (maze route cannot find a path) on pilot-memory nets near x = 32 um in
-its first pass.
+Detailed routing of this database with the committed routing script stopped after 25 minutes (20% of the first
+pass, no violations up to then) with an error::
+
+    [ERROR DRT-0255] Maze Route cannot find path ...
+    Error: route.tcl, 35 DRT-0255
+
+The nets are pilot-memory data pins (``pil_mem_rdata[13]``, ``pil_mem_rdata[48]``, ``pil_mem_wdata[62]``) near
+x = 32 um, where the memory's 128 data pins on M4 face east into the soft blockage in front of them. The pin access
+there has not been examined yet, so there is no routed database, no GDS and no complete sign-off run.
