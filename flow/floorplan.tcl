@@ -103,11 +103,69 @@ proc width {inst} {
 proc height {inst} {
   return [expr {[[$inst getMaster] getHeight] / double($::micron)}]
 }
-place_memory $bank_a [snap [expr {$centre - $channel / 2 - [width $bank_a]}] $site_width $core_left] \
-  [expr {$core_top - [height $bank_a]}] MY
-place_memory $bank_b [snap [expr {$centre + $channel / 2}] $site_width $core_left] $core_bottom R0
-place_memory $pilot [snap [expr {$core_left + $west_band}] $site_width $core_left] $core_bottom MY
-place_memory $output [expr {$core_right - [width $output]}] [expr {$core_top - [height $output]}] R0
+
+# Pin access
+# Every memory pin lies 0.012 um above a multiple of the M4 track pitch (0.048 um) from the memory's origin, and the
+# M4 tracks start 0.012 um above the die's origin, so a memory whose origin is a multiple of 0.048 um in y has every
+# pin on a track. A memory placed off that grid gave the router off-track pins (DRT-0419) and unroutable
+# pilot-memory nets (DRT-0255). The pins also need the M4 lanes in front of them free of the core's M5 strap pairs
+# and their vias, so the memory is moved by whole sites until no pair lies within 1.2 um in front of its pin edge
+# or 0.3 um behind it.
+set m4_pitch 0.048
+set strap_origin [expr {$core_left + 0.3}]
+set strap_pitch 5.4
+set strap_width 0.312
+set strap_front 1.2
+set strap_behind 0.3
+# whether a strap pair overlaps the interval [low, high]
+proc strap_in {low high} {
+  set first [expr {int(floor(($low - $::strap_origin - $::strap_width) / $::strap_pitch))}]
+  for {set k $first} {$k <= $first + 2} {incr k} {
+    set start [expr {$::strap_origin + $k * $::strap_pitch}]
+    if {$start <= $high && $start + $::strap_width >= $low} {
+      return 1
+    }
+  }
+  return 0
+}
+proc pins_blocked {edge orient} {
+  if {$orient eq "MY"} {
+    return [strap_in [expr {$edge - $::strap_behind}] [expr {$edge + $::strap_front}]]
+  }
+  return [strap_in [expr {$edge - $::strap_front}] [expr {$edge + $::strap_behind}]]
+}
+proc clear_of_straps {x width orient limit_low limit_high} {
+  set edge_offset [expr {$orient eq "MY" ? $width : 0.0}]
+  for {set step 0} {$step < 100} {incr step} {
+    foreach sign {1 -1} {
+      set candidate [expr {$x + $sign * $step * $::site_width}]
+      if {$candidate < $limit_low - 1e-6 || $candidate + $width > $limit_high + 1e-6} continue
+      if {![pins_blocked [expr {$candidate + $edge_offset}] $orient]} {
+        return $candidate
+      }
+    }
+  }
+  error "no memory position clear of the M5 straps near $x"
+}
+proc on_m4_grid {y direction} {
+  set steps [expr {$y / $::m4_pitch}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {$steps * $::m4_pitch}]
+}
+proc place_memory_clear {inst x y orient direction} {
+  set x [clear_of_straps $x [width $inst] $orient $::core_left $::core_right]
+  set y [on_m4_grid $y $direction]
+  place_memory $inst $x $y $orient
+  set box [$inst getBBox]
+  puts [format "%s %s at %.3f %.3f" [$inst getName] $orient [expr {[$box xMin] / double($::micron)}] \
+    [expr {[$box yMin] / double($::micron)}]]
+}
+place_memory_clear $bank_a [snap [expr {$centre - $channel / 2 - [width $bank_a]}] $site_width $core_left] \
+  [expr {$core_top - [height $bank_a]}] MY down
+place_memory_clear $bank_b [snap [expr {$centre + $channel / 2}] $site_width $core_left] $core_bottom R0 up
+place_memory_clear $pilot [snap [expr {$core_left + $west_band}] $site_width $core_left] $core_bottom MY up
+place_memory_clear $output [snap [expr {$core_right - [width $output]}] $site_width $core_left] \
+  [expr {$core_top - [height $output]}] R0 down
 
 # keep-outs
 # The tap step cuts the rows a halo wide around every macro. A soft blockage in front of the pins keeps global
