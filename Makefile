@@ -15,7 +15,6 @@ export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 B := $(BUILD_DIR)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 CONFIG := signoff/ghaghara.toml
-ECO_CONFIG := signoff/ghaghara_eco.toml
 
 .PHONY: all synth floorplan pdn place cts route finish eco gds image views checks check-floorplan check-bbox \
         check-vt check-size check-clocks check-scan check-reset final-checks early bench ci signoff clean-flow \
@@ -88,8 +87,8 @@ eco: $(B)/8_eco.odb
 $(B)/8_eco.odb: $(B)/7_final.odb $(S)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/8_eco.log
 
-# The ECO's database is final once its own sign-off configuration exists.
-FINAL := $(if $(wildcard $(ECO_CONFIG)),$(B)/8_eco,$(B)/7_final)
+# The scripted ECO on the routed database is the flow's last stage.
+FINAL := $(B)/8_eco
 
 # GDS from the DEF of a database, merged with the kit's cell layouts
 # The technology file is written with absolute LEF paths, because klayout reads relative ones from the DEF's
@@ -196,10 +195,9 @@ early: $(B)/4_place.odb
 # project's own checks run even when it fails, so that one run reports every miss. The checks are called
 # through SUBMAKE, not MAKE, because make -n runs any recipe line that names MAKE, sign-off included.
 SUBMAKE = $(firstword $(MAKE))
-signoff: $(B)/7_final.gds $(FINAL).gds
+signoff: $(FINAL).gds
 	status=0; \
 	signoff run $(CONFIG) || status=1; \
-	if [ -f $(ECO_CONFIG) ]; then signoff run $(ECO_CONFIG) || status=1; fi; \
 	$(SUBMAKE) check-floorplan check-bbox check-reset || status=1; \
 	$(SUBMAKE) final-checks || status=1; \
 	exit $$status

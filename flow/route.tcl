@@ -28,6 +28,26 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -digits 1 > $build/reports/groute_setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/groute_hold.txt
 
+# repair on the global routes
+# Setup and hold are repaired once more with the parasitics of the routes, and only the changed nets are routed
+# again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build/reports/groute_repair_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/groute_repair_hold.txt
+save_stage 6_groute
+
 # detailed route
 # The kit's LEF carries no antenna rules and the library no diode, so there is nothing to repair. check_antennas
 # ran for over 20 minutes on the global routes here without a result, and sign-off runs it on the final wires.

@@ -1,10 +1,12 @@
 include = "signoff/ghaghara.limits.toml"
 design = "design.json"
+# a flat block of about 90,000 cells with fill: every tool gets four times its default time
+patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/7_final.odb"
-gds = "build/flow/7_final.gds"
+odb = "build/flow/8_eco.odb"
+gds = "build/flow/8_eco.gds"
 
 [[mode]]
 name = "func"
