@@ -397,9 +397,11 @@ with an odd number of flops returns the pattern inverted.
 
 The chain lengths are those of the placed database of the current outline
 (``4_place``) and can change with every placement. The
-flow splits the ``clk`` flops by height into eight bands and stitches each band
-west to east, so the chains differ in length by at most a few flops. No chain
-mixes the two clocks. In shift mode ``scan_en`` and ``test_mode`` are 1, and
+flow splits the ``clk`` flops by height into eight bands, so the chains differ
+in length by at most a few flops. Within a band the chain takes the flops of one
+clock gate, or of the ungated clock, together and west to east, and the groups
+in the order of their mean position, so that few links join two clock branches
+(25 to 75 branches a chain in run 09). No chain mixes the two clocks. In shift mode ``scan_en`` and ``test_mode`` are 1, and
 ``test_mode`` opens every clock gate through its test pin.
 ``scripts/check_scan.py`` shifts a random pattern through every chain of the
 netlist at 100 MHz and requires it to arrive after exactly the chain's length.

@@ -550,7 +550,8 @@ Scan and clock gating
 Every register is scanned except the two reset synchronisers and the first
 stages of the clock-domain synchronisers. Eight core chains run from
 ``scan_in[7:0]`` on the west edge to ``scan_out[7:0]`` on the east edge,
-stitched by placement, and the ``pclk`` registers form their own chain from
+stitched by placement with the flops of each clock gate kept together, and the
+``pclk`` registers form their own chain from
 ``scan_apb_in`` to ``scan_apb_out``. Clock gates are ICG cells inferred from
 register enables, with their test pin driven by ``test_mode``.
 

@@ -75,8 +75,11 @@ detailed_placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 40
 
-# Each memory joins the ungated clock net whose driving buffer is nearest to its clock pin, on the register tree
-# or on the branches that feed the clock gates.
+# Each memory takes a clock buffer of its own in front of its pins, driven from the ungated clock net, on the register
+# tree or on the branches that feed the clock gates, whose buffer is nearest. In run 08 the memories' pins joined
+# such a net directly: the output memory's two pins then hung 70 um away on a delay buffer that also fed clock
+# gates, whose slew of 94 ps made those gates 150 ps slow and their registers the latest of the design. Leaves of
+# the ungated register tree alone lie up to 225 um from the output memory.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]] || ![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
@@ -91,8 +94,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set memory_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set micron [$block getDbUnitsPerMicron]
+set memory_pins {}
 foreach iterm $memory_clocks {
-  set box [$iterm getBBox]
+  dict lappend memory_pins [$iterm getInst] $iterm
+}
+dict for {memory pins} $memory_pins {
+  set box [[lindex $pins 0] getBBox]
   set x [$box xMin]
   set y [$box yMin]
   set best {}
@@ -104,9 +113,21 @@ foreach iterm $memory_clocks {
       set best $net
     }
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
-    [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  # 2 um in front of the pin edge
+  set offset [expr {([$memory getOrient] eq "MY" ? 2 : -2) * $micron}]
+  set name "[$memory getName]_clkbuf"
+  set buffer [odb::dbInst_create $block $memory_buffer [string map {. _} $name]]
+  set memory_net [odb::dbNet_create $block "[string map {. _} [$memory getName]]_clk"]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $memory_net
+  foreach iterm $pins {
+    $iterm connect $memory_net
+  }
+  $buffer setLocation [expr {$x + $offset}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: clock buffer on %s, %.1f um away" [$memory getName] [$best getName] \
+    [expr {$distance / double($micron)}]]
 }
 
 # port budgets now count from the built tree
@@ -153,6 +174,9 @@ puts "port registers: [dict size $port_registers]"
 # port registers to the mean arrival
 # Most registers sit behind clock gates and arrive later than the ungated port registers. Sign-off holds port
 # registers to the mean arrival at every corner, so each early one gets a buffer ahead of its clock pin per round.
+# A late one behind a clock gate has that gate's clock pin moved one buffer up the tree per round. In run 09 the
+# late ones (up to 87 ps) were ungated output registers at the east edge, behind a long-wire buffer on a sparse leaf
+# of the register tree, which this does not move.
 proc port_skew {port_registers} {
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
   set sum 0.0
@@ -169,6 +193,34 @@ proc port_skew {port_registers} {
   }
   return [lsort -real -index 0 $offsets]
 }
+# the driver of a net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+# the clock gate above a register, through clock buffers, or NULL
+proc register_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set cell [[$driver getMaster] getName]
+    if {[string match ICG* $cell]} {
+      return $driver
+    }
+    if {![string match BUF* $cell]} {
+      return NULL
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
 set micron [$block getDbUnitsPerMicron]
 set count 0
 for {set round 0} {$round < 4} {incr round} {
@@ -184,7 +236,32 @@ for {set round 0} {$round < 4} {incr round} {
       dict lappend early [[$inst findITerm CLK] getNet] $inst
     }
   }
-  if {![dict size $early]} break
+  set late {}
+  foreach entry $offsets {
+    lassign $entry offset inst
+    if {$offset > 30} {
+      set gate [register_gate $inst]
+      if {$gate ne "NULL"} {
+        dict set late $gate 1
+      }
+    }
+  }
+  foreach gate [dict keys $late] {
+    set clock_pin [$gate findITerm CLK]
+    set driver [net_driver [$clock_pin getNet]]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set upper [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    set lower [[$driver findITerm Y] getNet]
+    puts "clock gate [$gate getName]: clock pin moved from [$lower getName] to [$upper getName]"
+    # a buffer left without loads goes
+    if {[llength [$lower getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $lower
+    }
+  }
+  if {![dict size $early] && ![dict size $late]} break
   dict for {net insts} $early {
     set x 0
     set y 0

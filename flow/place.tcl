@@ -12,8 +12,11 @@ place_edge_pins
 global_placement -timing_driven -density 0.62
 
 # scan chains by placement
-# Core flops are split by height into one band a chain, and each chain runs west to east through its band. The
-# pclk flops form their own chain.
+# Core flops are split by height into one band a chain. Within a band the chain takes the flops of one clock gate
+# (or of the ungated clock) together, west to east, and the groups in the order of their mean x. A link between two
+# flops of different branches sees their clock skew as hold, with almost no delay of its own: interleaved by x alone,
+# most links crossed branches, and run 05 needed 10,600 hold buffers on the scan inputs. The pclk flops form their
+# own chain.
 proc centre_x {inst} {
   set box [$inst getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -61,17 +64,41 @@ foreach inst [$block getInsts] {
     default {error "[$inst getName] is clocked by neither clk nor pclk"}
   }
 }
+# the clock gate that drives a register's clock pin, or the clock net's name when none does
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
 set chains 8
 set core_flops [lsort -integer -index 1 $core_flops]
 set length [expr {([llength $core_flops] + $chains - 1) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set band [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set groups {}
+  foreach entry $band {
+    dict lappend groups [clock_branch [lindex $entry 2]] $entry
+  }
+  set order {}
+  dict for {branch entries} $groups {
+    set sum 0
+    foreach entry $entries {
+      incr sum [lindex $entry 0]
+    }
+    lappend order [list [expr {$sum / [llength $entries]}] $branch]
+  }
   set flops {}
-  foreach entry [lsort -integer -index 0 $band] {
-    lappend flops [lindex $entry 2]
+  foreach group [lsort -integer -index 0 $order] {
+    foreach entry [lsort -integer -index 0 [dict get $groups [lindex $group 1]]] {
+      lappend flops [lindex $entry 2]
+    }
   }
   stitch $flops "scan_in\[$chain\]" "scan_out\[$chain\]"
-  puts "scan chain $chain: [llength $flops] flops"
+  puts "scan chain $chain: [llength $flops] flops, [dict size $groups] clock branches"
 }
 set flops {}
 foreach entry [lsort -integer -index 0 $apb_flops] {

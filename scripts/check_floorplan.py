@@ -13,7 +13,8 @@ UTILISATION_MIN = 53.0 / 1.14
 ASPECT = 5.0
 ASPECT_TOLERANCE = 0.01
 HALO = 2.0
-FLUSH = 0.01
+# a memory flush with an edge may stand off it by less than one M4 track pitch, since its origin lies on that grid
+FLUSH = 0.048
 WEST = ["clk", "rst_n", "in_*", "pclk", "presetn", "paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*",
         "pready", "pslverr", "scan_en", "test_mode", "scan_in*", "scan_apb_in", "scan_apb_out"]
 EAST = ["out_even_*", "out_odd_*", "scan_out*"]

@@ -3,10 +3,14 @@ design = "design.json"
 # a flat block of about 90,000 cells with fill: every tool gets four times its default time
 patience = 4
 
+# the flow's build folder; -D flow=FOLDER judges the databases of another run
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/8_eco.odb"
-gds = "build/flow/8_eco.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/8_eco.odb"
+gds = "$flow/8_eco.gds"
 
 [[mode]]
 name = "func"
