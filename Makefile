@@ -16,7 +16,7 @@ B := $(BUILD_DIR)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 CONFIG := signoff/ghaghara.toml
 
-.PHONY: all synth floorplan pdn place cts route finish eco gds image views checks check-floorplan check-bbox \
+.PHONY: all synth floorplan pdn place cts groute route finish eco gds image views checks check-floorplan check-bbox \
         check-vt check-size check-clocks check-scan check-reset final-checks early bench ci signoff clean-flow \
         FORCE
 
@@ -43,6 +43,7 @@ INPUTS_floorplan := flow/floorplan.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_pdn := flow/pdn.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_place := flow/place.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_cts := flow/cts.tcl $(STAGE_SETUP) $(STAGE_VALUES)
+INPUTS_groute := flow/groute.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_route := flow/route.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_finish := flow/finish.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_eco := flow/eco.tcl $(STAGE_SETUP) $(STAGE_VALUES)
@@ -75,8 +76,12 @@ cts: $(B)/5_cts.odb
 $(B)/5_cts.odb: $(B)/4_place.odb $(S)/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/logs/5_cts.log
 
+groute: $(B)/6_groute.odb
+$(B)/6_groute.odb: $(B)/5_cts.odb $(S)/groute
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(B)/logs/6_groute.log
+
 route: $(B)/6_route.odb
-$(B)/6_route.odb: $(B)/5_cts.odb $(S)/route
+$(B)/6_route.odb: $(B)/6_groute.odb $(S)/route
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/logs/6_route.log
 
 finish: $(B)/7_final.odb

@@ -30,7 +30,10 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
+# as at placement, the scan enable and test-mode trees are repaired with the functional case analysis lifted
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10
 detailed_placement

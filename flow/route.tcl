@@ -1,52 +1,13 @@
 source flow/setup.tcl
 
+# detailed route of the repaired global routes
+# Global routing, its repair and the guides are a stage of their own (groute.tcl), so that a detailed route can be
+# started again without them.
 set ::clock_tree_built 1
-open_stage 5_cts
+open_stage 6_groute
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-
-dict for {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# The tree builder gives its upper nets double spacing. With that, the global router spends its overflow passes
-# taking the rule off one clock net at a time, so every clock net is routed at the normal rule.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-
-# global route
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -digits 1 > $build/reports/groute_setup.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/groute_hold.txt
-
-# repair on the global routes
-# Setup and hold are repaired once more with the parasitics of the routes, and only the changed nets are routed
-# again.
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 10
-detailed_placement
-check_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
-global_connect
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -digits 1 > $build/reports/groute_repair_setup.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/groute_repair_hold.txt
-save_stage 6_groute
 
 # detailed route
 # The kit's LEF carries no antenna rules and the library no diode, so there is nothing to repair. check_antennas
