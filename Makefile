@@ -202,7 +202,7 @@ early: $(B)/4_place.odb
 SUBMAKE = $(firstword $(MAKE))
 signoff: $(FINAL).gds
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) --record -j $(THREADS) || status=1; \
 	$(SUBMAKE) check-floorplan check-bbox check-reset || status=1; \
 	$(SUBMAKE) final-checks || status=1; \
 	exit $$status
