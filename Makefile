@@ -92,8 +92,9 @@ eco: $(B)/8_eco.odb
 $(B)/8_eco.odb: $(B)/7_final.odb $(S)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/8_eco.log
 
-# The scripted ECO on the routed database is the flow's last stage.
-FINAL := $(B)/8_eco
+# The routed and filled database is final. The scripted ECO on it (make eco) is not part of sign-off: on run 09 its
+# detailed route did not converge (signoff/pending).
+FINAL := $(B)/7_final
 
 # GDS from the DEF of a database, merged with the kit's cell layouts
 # The technology file is written with absolute LEF paths, because klayout reads relative ones from the DEF's

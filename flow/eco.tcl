@@ -65,7 +65,10 @@ foreach net [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+# Restoring the global routes of a routed database misses pins that detailed routing reached off its guides
+# (GRT-0304), and on the run 09 database the incremental route then stopped on congestion (GRT-0116). The ECO's
+# global routes are only guides for the detailed route that follows, which must end without a violation.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
 detailed_route -output_drc $build/reports/eco_drc.rpt \
   -drc_report_iter_step 0 -verbose 1
 

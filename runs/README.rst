@@ -4,6 +4,7 @@ Runs
 Each row is one run of the flow on the full-size engine, named by the commit of the RTL and flow scripts that it
 used. A run that decided something has a record beside this table. WNS and TNS are setup at SS with the functional
 SDC (27 ps uncertainty, 5% derates), from placement parasitics unless the stage says otherwise. Hold is at FF.
+runs/signoff.csv holds the figures that sign-off wrote for run 09 (``--record``).
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +97,25 @@ SDC (27 ps uncertainty, 5% derates), from placement parasitics unless the stage 
      - 78,856 placed (77,189 synthesised)
      - 12,708
      - 07_clean_checkout.rst
+   * - 08
+     - a8e0d9b (floorplan), e5c3e84 (routing), 0b0134e (RTL)
+     - detailed route, stopped in its second pass
+     - -1.8 (global route, repaired)
+     - -1.8
+     - +9.6
+     - 0
+     - 14,613 at 50% of the second pass
+     - 90,909 with taps and macros
+     - 13,879 after the tree
+     - 08_pin_access.rst
+   * - 09
+     - 5d67714 (placement, tree), f224b87 (routing), 0b0134e (RTL)
+     - GDS and a full sign-off (OPEN); the ECO did not converge
+     - +8.5 (sign-off, extracted)
+     - 0
+     - -21.2 (3 endpoints)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 87,337 placed (77,185 synthesised)
+     - 12,550
+     - 09_first_route.rst, 09_signoff.txt

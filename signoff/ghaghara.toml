@@ -9,8 +9,8 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/1_synth.v"
-odb = "$flow/8_eco.odb"
-gds = "$flow/8_eco.gds"
+odb = "$flow/7_final.odb"
+gds = "$flow/7_final.gds"
 
 [[mode]]
 name = "func"
@@ -54,7 +54,14 @@ reason = "scan shift keeps the same reset synchronisers, which are not scanned"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.req", "u_apb_regs.ack", "u_core_reset.in_reset"]
-reason = "the APB request, the core acknowledge and the core reset flag each pass a two-flop synchroniser (sync2)"
+gated_by = ["u_core_reset.stretch"]
+reason = "the APB request, the core acknowledge and the core reset flag each pass a two-flop synchroniser (sync2); the request's synchroniser in the core domain is cleared by the stretched core reset, a register of its own destination domain"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "paddr is a byte address of 32-bit registers, and its two low bits are ignored (interface, APB)"
 
 [[crossing]]
 scheme = "qualified"
