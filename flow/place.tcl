@@ -25,9 +25,18 @@ proc centre_y {inst} {
   set box [$inst getBBox]
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-# port names of bus bits are escaped in the database
+# a bus bit's name is escaped in the database when synthesis wrote the bit as a port of its own, and plain when it
+# wrote the bus
 proc find_port {name} {
-  return [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  return $bterm
 }
 proc stitch {flops in_port out_port} {
   set previous [[find_port $in_port] getNet]

@@ -93,7 +93,9 @@ puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $file "set_load 3.898"
 close $file
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $::env(ABC_DELAY_PS) -constr $constraints {*}$liberty_args {*}$dont_use
-splitnets -ports
+# The ports stay buses, as in the RTL: with splitnets -ports every bus bit became a port of its own, and sign-off's
+# gate-level simulation, power and RTL comparison could not bind the bench to either netlist (run 09).
+splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 opt_clean -purge

@@ -8,42 +8,56 @@ and odd samples to the two sub-DACs. A solver inverts the pilot responses writte
 engines of a lane switch coefficient banks on the same frame round. The block is implemented flat on ASAP7 at
 1.125 GHz as the level `ghaghara`, a 5:1 strip with four SRAM macros.
 
-![placed layout, run 04](runs/layout.png)
+![routed and filled layout of run 09, drawn by scripts/layout_image.py from flow/finish.tcl](runs/layout.png)
 
 The RTL is frozen as of 0b0134e, with a core of 359.10 x 71.82 um and a die of 361.26 x 73.98 um (26,726 um2),
-derived in doc/spec.rst from the cell area of run 05. **The design is not signed off.** No complete `signoff` run has passed yet; signoff/pending lists every open item
-with its figure and cause.
+derived in doc/spec.rst from the cell area of run 05. **The design is not signed off.** Run 09 is routed with no
+violation and has a GDS, and its complete `signoff` run in both modes ended SIGNOFF OPEN: 21 checks passed (DRC and
+LVS among them), and seven are open, each listed in signoff/pending with its figure and cause.
 
 ## Targets and results
 
-Figures name the run in runs/ and the commit behind them. Placement figures are from placement parasitics, before the
-clock tree and hold repair.
+Figures name the run in runs/ and the commit behind them. Run 09 used the placement and clock-tree scripts of
+5d67714 and the routing scripts of f224b87; its sign-off ran with the configuration and pending list of 180adfd.
+Sign-off figures are on extracted parasitics of the routed database.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.889 ps | WNS +11.4 ps, TNS 0 at placement | run 07, a4a9421 (clean checkout) |
-| core clock after the clock tree and global route | 888.889 ps | WNS -0.5 ps after the tree, -27.8 ps (TNS -1,092 ps) at global route | runs 05 and 06, 0f23ab5 |
-| hold at FF, 8 ps uncertainty | no violation | -85.7 ps after the tree and 10,600 hold buffers, -73.2 ps at global route | runs 05 and 06, 0f23ab5 |
-| port registers against the mean clock arrival | within 44.4 ps (5% of the period) | 44 ps early to 57 ps late at SS | run 05 |
-| routing on M1 to M7 | no overflow, no violation | global route: no overflow; detailed route not finished | run 06 |
-| throughput | one frame every 64 cycles, 1.5 new samples per cycle | 64 cycles, 1.5 | bench `workload`, ed78231 |
-| latency, first sample in to first sample out | fixed, at most 360 cycles | 257 cycles in every frame of every run, spread 0 | all ten bench runs, ed78231 |
-| solver, trigger to done | at most 1,200 cycles | 557 cycles | bench runs that solve, ed78231 |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.889 ps | met, worst slack +8.5 ps (sign-off, both modes) | run 09, 180adfd |
+| hold at FF, 8 ps uncertainty | no violation | -21.2 ps on 3 of 22,284 endpoints (sign-off, both modes); open | run 09, 180adfd |
+| port registers against the mean clock arrival | within 44.4 ps (5% of the period) | one register 73 ps late at SS, 66 at TT, 62 at FF (sign-off); open | run 09, 180adfd |
+| clock slew | at most 60 ps at TT (sign-off's bar) | 214 ps on the worst of 32 of 10,918 clock pins; open | run 09, 180adfd |
+| data slew | at most 320 ps (Liberty) | 344 ps on 8 buffers of the scan-enable tree at SS; open | run 09, 180adfd |
+| routing on M1 to M7 | no overflow, no violation | global route without overflow; detailed route with 0 violations; sign-off routing, DRC and LVS pass | run 09, 180adfd |
+| static IR drop | at most 3% per rail, 1.5 mW per SRAM | not measured: sign-off's workload cannot run on the netlist, whose bus ports synthesis split (fixed in synthesis after run 09, not yet rerun) | run 09 |
+| throughput | one frame every 64 cycles, 1.5 new samples per cycle | 64 cycles, 1.5 | sign-off bench, run 09 |
+| latency, first sample in to first sample out | fixed, at most 360 cycles | 257 cycles in every frame of every run, spread 0 | sign-off bench, run 09 |
+| solver, trigger to done | at most 1,200 cycles | 557 cycles | sign-off bench, run 09 |
 | register-file read to operand register | one cycle | one cycle in both files (by construction, `pair_rf`, `solver_rf`) | RTL, ed78231 |
-| register files against their readers | bounding boxes overlap | both overlap | run 07, `scripts/check_bbox.py` |
-| SLVT share | at most 25% of cells | 10.9% | run 07, `scripts/check_vt.py` |
-| utilisation | 53% | 49.3% at placement in the frozen outline, 52% after the clock tree and hold buffers (run 05) | run 07, `scripts/check_size.py` |
-| aspect ratio | 5:1 | 5.00 (core 359.10 x 71.82 um, die 361.26 x 73.98 um) | run 07, `scripts/check_floorplan.py` |
-| placed cells | about 50,000 | 75,900 standard cells (78,856 with taps and macros) | run 07 |
-| static IR drop | at most 3% per rail, 1.5 mW per SRAM | not yet measured | |
-| coverage | 90% of lines and branches | 99.86% of lines, 99.35% of branches | `signoff --only coverage`, adb6f29 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, adb6f29 |
-| no unknown output after reset | none | none (four-state Icarus run) | `scripts/xcheck_reset.py`, adb6f29 |
+| register files against their readers | bounding boxes overlap | both overlap | run 09, `scripts/check_bbox.py` |
+| SLVT share | at most 25% of cells | 10.9% of the placed cells at placement; 8.8% of all cells with fill in the final database | run 09, `scripts/check_vt.py` |
+| utilisation | 53% | 49% at placement, 53.5% in the final database | run 09, `scripts/check_size.py` |
+| aspect ratio | 5:1 | 5.00 (core 359.10 x 71.82 um, die 361.26 x 73.98 um) | run 09, `scripts/check_floorplan.py` |
+| placed cells | about 50,000 | 87,337 standard cells in the final database (77,185 synthesised) | run 09 |
+| scan | every chain shifts | all nine chains (10,911 flops) arrive after exactly their length | run 09, `scripts/check_scan.py` |
+| coverage | 90% of lines and branches | 99.86% of lines, 99.35% of branches | sign-off, run 09 |
+| mutants | 85% of all, 70% in control (sign-off's bars) | 27 of 30 caught, 18 of 20 in control (90% each) | sign-off, run 09 |
+| no unknown output after reset | none | none in 1,079 core and 92 APB cycles (four-state Icarus run) | `scripts/xcheck_reset.py`, run 09 |
 
-Detailed routing, the GDS and a complete `signoff` run have not finished yet, so the layout checks have no figures.
-The clock skew between gated and ungated branches causes most of the hold buffers, and stays open.
+Open after run 09 (signoff/pending):
 
-The transform length is 128 points. The placed count is 1.5 times the planned 50,000, and a 64-point engine, which
+- Gate-level simulation, power, IR drop and the netlist's comparison with the RTL could not bind the bench, because
+  synthesis split the bus ports into bits. Synthesis now keeps the buses; on a scratch synthesis and placement with
+  that change, sign-off's gate-level simulation passed every bench run on both netlists, and the floorplan check,
+  `signoff --early` and the scan check passed. The full flow has not been rerun with it.
+- The RTL comparison also reports 343 of 11,103 registers whose next states differ from the RTL, among them the
+  carry-save registers of the precoder. The cause is not yet examined.
+- Hold at FF misses by 21 ps on three endpoints, and 8 buffers of the scan-enable tree exceed the slew limit. The
+  scripted ECO that should repair both (`make eco`) did not converge on run 09 and is not part of sign-off.
+- One ungated output register lies 73 ps after the mean clock arrival, and 32 clock pins exceed the 60 ps clock slew
+  at TT.
+
+The transform length is 128 points. The placed count is 1.75 times the planned 50,000, and a 64-point engine, which
 the specification also accepts, is estimated at about 63,000 placed cells, nearer the plan. The RTL is written for
 128 points only, so the 64-point variant has not been built, and this stays an open item.
 
@@ -81,7 +95,7 @@ supply), `signoff run --early` on the placed database and the floorplan check. O
 
 | target | result |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish`, `eco` | stage databases in `build/flow/`; a stage reruns when the content of its inputs changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `finish`, `eco` | stage databases in `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make gds` | the final GDS |
 | `make views` | GDS, LEF, Liberty at SS and at FF, netlist, SPEF and SDC in `build/views/` |
 | `make checks` | the project's own checks on the current database |
