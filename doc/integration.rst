@@ -17,9 +17,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final
-database. The final database is the ECO database (stage ``8_eco``) once the
-ECO has its own sign-off configuration, and the finished layout (stage
-``7_final``) before that. Every Liberty and SPEF view is written in an
+database, the routed and filled layout (stage ``7_final``) that sign-off reads.
+The scripted ECO (stage ``8_eco``) did not converge on run 09 and is not part
+of it (signoff/pending). Every Liberty and SPEF view is written in an
 OpenROAD session with one corner loaded, because a session with several
 corners gives every view the slow corner's clock-to-output.
 

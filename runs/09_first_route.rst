@@ -112,3 +112,11 @@ differ from sign-off's.
 
 A scratch synthesis without ``splitnets -ports`` kept the bus ports. ``signoff --only gatesim`` on it and on its
 floorplan database passed every bench run on both netlists (20 of 20 items).
+
+Hand-off views
+--------------
+
+``make views`` wrote every view from a copy of 7_final and its GDS in 3 min 19 s (four threads, three jobs): GDS,
+LEF, netlist, SDC, SPEF and Liberty for SS and FF, each Liberty and SPEF in a session with one corner loaded. The
+Liberty models give ``out_even_valid`` a clock-to-output of 657 ps at SS and 402 ps at FF (first table entry, clock
+insertion included). The two SPEF files are the same size, because one set of RC rules serves both corners.
