@@ -11,9 +11,12 @@ dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# parasitics of the routed wires, as extracted by the finishing stage
+# Extracting here drops the router's patches: on run 09 the ECO's detailed route then stood at 2.3 million markers
+# after its first pass. With the parasitics read from SPEF it had 97 at 90% of the first pass, and then stopped on
+# DRT-1231 (u_ifft.u_stage_6.delay_re[246]/SE without an access point, on a net that the ECO had not touched).
+read_spef -corner slow $build/7_final.spef
+read_spef -corner fast $build/7_final.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -65,9 +68,9 @@ foreach net [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-# Restoring the global routes of a routed database misses pins that detailed routing reached off its guides
-# (GRT-0304), and on the run 09 database the incremental route then stopped on congestion (GRT-0116). The ECO's
-# global routes are only guides for the detailed route that follows, which must end without a violation.
+# On the run 09 database, after an extraction in this session, restoring the global routes missed pins (GRT-0304)
+# and the incremental route stopped on congestion (GRT-0116); with the parasitics read from SPEF neither showed. The
+# ECO's global routes are only guides for the detailed route that follows, which must end without a violation.
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
 detailed_route -output_drc $build/reports/eco_drc.rpt \
   -drc_report_iter_step 0 -verbose 1

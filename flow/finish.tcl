@@ -32,9 +32,11 @@ foreach macro $macros {
 exec klayout -b -r scripts/layout_image.py -rd layout=$build/7_final.def -rd lefs=[join $lefs] \
   -rd png=$build/reports/7_final.png >& $build/logs/7_final_image.log
 
-# Extraction drops the router's patches, so it comes after the database is written.
+# Extraction drops the router's patches, so it comes after the database is written. The ECO reads its SPEF, since
+# extracting in the ECO's own session would drop the patches that its detailed route then has to keep.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_final.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

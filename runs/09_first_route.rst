@@ -120,3 +120,14 @@ Hand-off views
 LEF, netlist, SDC, SPEF and Liberty for SS and FF, each Liberty and SPEF in a session with one corner loaded. The
 Liberty models give ``out_even_valid`` a clock-to-output of 657 ps at SS and 402 ps at FF (first table entry, clock
 insertion included). The two SPEF files are the same size, because one set of RC rules serves both corners.
+
+ECO with parasitics from SPEF
+-----------------------------
+
+A scratch run of the ECO on a copy of 7_final read the SPEF of the views in place of its own extraction. With the
+same parasitics as sign-off it read setup +8.5 ps and hold -21.2 ps, repaired hold on 42 endpoints with 50 buffers,
+routed 105 nets again, and its incremental global route ended without congestion and without GRT-0304. Its detailed
+route had 97 markers at 90% of the first pass (against 2.3 million with the extraction), and then stopped on
+DRT-1231: ``u_ifft.u_stage_6.delay_re[246]/SE`` had no access point, on a scan-enable net that the ECO had not
+touched. The finishing stage now writes its SPEF and the ECO reads it; destroying the wires of such nets too and
+routing again is the next step, and has not been run.
