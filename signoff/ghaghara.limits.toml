@@ -4,7 +4,7 @@ kind = "block"
 kit = "asap7"
 
 # a ceiling, twice the estimated 50,000 cells, because synthesis settings alone move the count by half;
-# the size check allows 1.5 times this at synthesis, and the placed count is held to 50,000 by the sizing parameter
+# the size check allows 1.5 times this at synthesis, and the placed count is the project's own figure
 cells = 100000
 
 [limits]
@@ -116,3 +116,9 @@ max = 0
 [[goal]]
 figure = "bench_max_solver_cycles"
 max = 1200
+
+# outline fixed at RTL freeze: 53% utilisation at 5:1 gives a core of 359.10 x 71.82 um and a die of 361.26 x 73.98 um
+[[goal]]
+figure = "die_area_um2"
+min = 26725
+max = 26727
