@@ -3,8 +3,8 @@ Ghaghara-FDP engine interface
 
 This document gives what is seen at the ports and registers of ``ghaghara``,
 fully enough to verify the engine from. The arithmetic that turns input frames
-into output samples is in the specification (doc/spec.rst), and the bit-exact
-reference is ``model/``.
+into output samples is in the engine specification, and the bit-exact
+reference is the model in ``model/``.
 
 Ports
 -----
@@ -178,10 +178,10 @@ Output
 ------
 
 Each frame gives 24 beats on consecutive cycles, with ``out_even_valid`` and
-``out_odd_valid`` high. The first beat leaves a fixed number of cycles after the
-frame's first beat entered (the latency, in the README's results table), the
-same for every frame, and consecutive frames leave 64 cycles apart. Outside the
-beats the valids are low and the data is zero.
+``out_odd_valid`` high. The first beat leaves 257 cycles after the frame's
+first beat was on the input ports, the same for every frame (the engine
+specification, section Latency), and consecutive frames leave 64 cycles apart.
+Outside the beats the valids are low and the data is zero.
 
 Resets
 ------
@@ -194,21 +194,23 @@ Resets
    * - ``rst_n`` low, any length
      - the core domain resets: frames in flight are lost, ``in_ready`` and the valids fall, registers return to their reset values, select bits name bank A, marks clear, a pending swap is dropped, the round is unknown
    * - ``rst_n`` released
-     - the core stays in reset 2 + 64 cycles, then initialises both banks for 64 cycles with ``STATUS.init`` set, then waits for ``CTRL.enable``
+     - the core stays in reset 2 + 64 cycles, then initialises both banks for 64 cycles with ``STATUS.init`` set; ``CTRL.enable`` is 0, so ``in_ready`` stays low until software sets it
+   * - ``rst_n`` low during a solve or with a swap pending
+     - the solve stops and its partial rows are overwritten by initialisation, the marks clear, the swap is dropped and ``SWAP_ROUND`` returns to 0; the pilot memory keeps its contents
    * - APB transfer to the core while the core is in reset (including the 64 stretch cycles)
      - ends with ``pslverr``, takes no effect, ``prdata`` is 0
    * - APB transfer in progress when ``rst_n`` falls
-     - ends with ``pslverr``; a write that the core had already performed is undone by the reset, except a pilot memory write, whose word may or may not hold the new value. A transfer whose acknowledge was already crossing to ``pclk`` (about two ``pclk`` cycles before ``pready``) ends without ``pslverr``
+     - ends with ``pslverr`` and ``prdata`` at 0. A register write that the core had already performed is undone by the reset, and so is a bank write to rows 0 to 63, which initialisation overwrites. A bank write to rows 64 to 127 stays, and a pilot memory write may or may not have taken place, but never changes part of a word. A transfer whose acknowledge was already crossing to ``pclk`` (about two ``pclk`` cycles before ``pready``) ends without ``pslverr``, and its ``prdata`` and ``pslverr`` are sampled from the core's response register, which the reset may clear at any instant, so a read can then return 0, or a mix of the read value and 0, without an error
    * - first transfer after the core leaves reset
      - ``pslverr`` until the APB side sees the reset flag clear, two to three ``pclk`` cycles after the core leaves reset
    * - ``presetn`` low
      - the APB side of the bridge resets, ``pready`` and ``pslverr`` are low, core registers, frames and the solver are not affected
    * - APB transfer in progress when ``presetn`` falls
-     - abandoned; it may or may not take effect in the core
+     - abandoned without an answer; it takes effect in the core if the core had already seen the request, and not otherwise. A transfer that the requester still presents after ``presetn`` rises is started again, so a write can then take effect twice
    * - first transfer after ``presetn`` rises
-     - accepted, held with ``pready`` low for two ``pclk`` cycles and until the bridge is idle, then performed normally
+     - held with ``pready`` low, taken up four to five ``pclk`` cycles after ``presetn`` rises, and later while the core still holds the acknowledge of a transfer that the reset cut short, then performed normally
    * - first beat after the core is ready
-     - ``in_ready`` rises the cycle after ``CTRL.enable`` is seen with the core initialised, and a beat with ``in_sof`` in that cycle starts a frame
+     - ``in_ready`` rises the cycle after ``CTRL.enable`` is seen with the core initialised, and a beat with ``in_sof`` in that cycle starts a frame; ``ROUND.round_known`` is 0 until that frame starts
 
 APB
 ---
@@ -216,12 +218,13 @@ APB
 Every transfer is 32 bits wide, with ``paddr`` a byte address whose two low bits
 are ignored. Transfers to the core take several ``pclk`` cycles, with
 ``pready`` low until the core answers. ``pslverr`` is set on an unmapped
-address and on every refusal below. A refused transfer has no effect, and a
-refused read returns 0. A write to a read-only register has no effect and no
-error. A write to ``SOLVE`` or ``SWAP_ARM`` with bit 0 clear does nothing, and
-the refusals apply only with bit 0 set. If a write to an error counter meets a
-counted error in the same cycle, the write wins. ``SOLVER_CYCLES`` counts from
-the accepted trigger to the solver's last cycle and saturates at 0xFFFF.
+address (0x03C to 0x3FC) and on every refusal below. A refused transfer has no
+effect, and a refused read returns 0. A write to a read-only register has no
+effect and no error. A write to ``SOLVE`` or ``SWAP_ARM`` with bit 0 clear does
+nothing, and the refusals apply only with bit 0 set. If a write to an error
+counter meets a counted error in the same cycle, the write wins.
+``SOLVER_CYCLES`` counts from the accepted trigger to the solver's last cycle
+and saturates at 0xFFFF.
 
 Registers
 ~~~~~~~~~
@@ -338,14 +341,24 @@ only loads a 32-bit staging register, shared by all three windows. A write to a
 high half writes the whole word, with the high half from ``pwdata`` and the low
 half from the staging register. Software writes the low half and then the high
 half of each word. A write of a high half alone writes the staging register's
-current value as the low half, which is 0 after a core reset. A
-read of either half reads the word from the memory and returns that half.
+current value as the low half, which is 0 after a core reset. Only an accepted
+low-half write loads the staging register, so a refused one leaves it as it
+was, and a low half written to one window is taken by the next high-half write
+to any window. A read of either half reads the word from the memory and
+returns that half, and leaves the staging register as it was.
 
 Row ``r`` of a bank belongs to pair ``min(r, 64 - r)`` for ``r`` below 64.
-Rows 64 to 127 belong to no pair and are not read by the precoder.
+Rows 64 to 127 belong to no pair. The precoder never reads them,
+initialisation does not write them, and a write to them sets no mark.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
+
+The core performs one APB transfer at a time and judges its refusals from the
+state in the cycle in which it checks the transfer. No other transfer can
+change that state before the transfer takes effect, so APB requests never meet
+each other. The tables below give the outcome wherever an APB request meets
+the datapath, the solver, a swap or initialisation.
 
 .. list-table::
    :header-rows: 1
@@ -357,8 +370,11 @@ Where requests meet
      - ``init``, ``solver_busy`` or ``swap_pending``
      - ``pslverr``, no solve
    * - ``SOLVE`` trigger
-     - otherwise
+     - otherwise, frames running or not
      - marks clear, the solver runs, ``solver_busy`` is set
+   * - ``THRESHOLD`` write
+     - ``solver_busy``
+     - accepted; the running solve keeps the value it took at its trigger
    * - ``SWAP_ARM``
      - ``init``, ``solver_busy`` or ``swap_pending``
      - ``pslverr``
@@ -366,17 +382,29 @@ Where requests meet
      - ``round_known`` and ``(ROUND - SWAP_ROUND) mod 2^16 < 2^15``
      - ``pslverr``, the round has passed
    * - ``SWAP_ARM``
+     - checked in the cycle in which the first beat of the frame of round ``SWAP_ROUND`` is on the ports, or in the cycle before, while ``ROUND`` still reads the round before
+     - accepted, but too late to tag that frame, so the swap applies to the next frame (one round late)
+   * - ``SWAP_ARM``
      - otherwise
      - ``swap_pending`` is set with the current marks
    * - ``SWAP_ROUND`` write
      - ``swap_pending``
      - ``pslverr``
-   * - ``PILOT`` read or write
+   * - ``CTRL`` write
+     - any state, ``init`` included
+     - accepted
+   * - ``PILOT`` read or write, either half
      - ``solver_busy``
      - ``pslverr``
+   * - ``PILOT`` read or write
+     - ``init``, frames running or a swap pending
+     - performed
    * - ``BANK_A`` or ``BANK_B`` read
      - ``enable``, ``engine_busy`` or ``init``
      - ``pslverr``, since the precoder uses the read ports in every cycle of a frame
+   * - ``BANK_A`` or ``BANK_B`` read
+     - otherwise, a swap pending included
+     - the row as it is; a pending swap cannot apply meanwhile, since no frame runs
    * - ``BANK_A`` or ``BANK_B`` write, either half
      - ``init``, ``solver_busy`` or ``swap_pending``
      - ``pslverr``
@@ -384,11 +412,17 @@ Where requests meet
      - row below 64 whose pair's select bit names this bank
      - ``pslverr``, the row is active
    * - ``BANK_A`` or ``BANK_B`` high-half write
-     - otherwise
+     - otherwise, frames running or not
      - the row is written; once every row of its pair has been written since the last solve or swap, the pair's mark is set
-   * - register transfer
+   * - ``BANK_A`` or ``BANK_B`` high-half write
+     - shadow row of a pair that the last solve marked
+     - the solver's row is overwritten and the mark stays set
+   * - register read of ``STATUS``, ``ROUND``, ``FRAMES``, ``SELECT``, ``MARKS`` or a counter
+     - the value changes in the cycle in which the core reads it
+     - the value before the change
+   * - any transfer
      - core in reset
-     - ``pslverr``
+     - ``pslverr`` (see Resets)
    * - swap application
      - tagged frame's first row at the precoder
      - select bits of marked pairs flip, marks clear, ``swap_pending`` clears
@@ -396,11 +430,40 @@ Where requests meet
 A swap is tagged to the first frame whose round is at or after ``SWAP_ROUND``,
 compared modulo 2\ :sup:`16` as above. While no frame arrives, the round
 advances by one every 64 cycles, and a pending swap whose round is passed this
-way applies to the next frame that arrives. The solver writes only shadow rows
-and the precoder reads only active rows, so the two never meet on one row.
-Only one of initialisation, the solver and window writes can use the bank write
-ports at a time, and only the solver or APB can use the pilot memory at a time,
-by the refusals above.
+way applies to the next frame that arrives. This also holds while the engine
+is disabled. Before the first frame after a core reset the round is unknown,
+an arm is not checked against it, and the swap applies to the first frame
+whose round is at or after ``SWAP_ROUND``. To stay clear of the late case in
+the table, software arms while ``ROUND`` is at least two rounds before
+``SWAP_ROUND``, counting the rounds that pass during its own transfers (one
+every 64 core cycles, about six ``pclk`` cycles).
+
+Inside the core, requests meet on these resources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - bank read ports
+     - precoder rows and window reads
+     - never together, because window reads are refused while frames can run
+   * - bank rows
+     - precoder reads, solver and window writes
+     - never on one row, because the precoder reads only active rows and the solver and the window write only shadow rows or rows 64 to 127
+   * - bank write ports
+     - initialisation, solver, window writes
+     - one at a time by the refusals; if two met, initialisation would win over the solver and the solver over a window write
+   * - pilot memory
+     - solver reads, window reads and writes
+     - never together, because the window is refused while the solver runs
+   * - select bits
+     - swap application and a solver or window write
+     - never together, because both writes are refused while a swap is pending, and the solver takes each row's bank when it writes it
+   * - ``pair_rf`` entries
+     - write ports W0 and W1
+     - never on one entry under the slot schedule; if they met, W0 would win
 
 Latency and throughput
 ----------------------
@@ -415,6 +478,6 @@ Latency and throughput
    * - new samples per cycle
      - 1.5
    * - latency, first beat in to first beat out
-     - fixed, at most 360 cycles (measured value in the README)
+     - 257 cycles in every frame, against the specification's limit of 360
    * - solver, trigger to done
      - at most 1,200 cycles

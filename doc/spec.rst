@@ -16,19 +16,150 @@ frame, gives exactly the 1.5 new samples per cycle that the lane needs.
 
 The engine is implemented and signed off flat on ASAP7 as the level
 ``ghaghara``, which is also the name of the top module. The port and register
-behaviour is given in the interface specification (doc/interface.rst). This
-document describes the architecture, the arithmetic and the implementation.
+behaviour is given in the interface specification. This document describes the
+architecture, the arithmetic and the implementation.
 
 Sizing
 ------
 
-The transform length ``N`` (parameter ``POINTS``) is 128. The latency grows as
-about 1.5N + 61 cycles, so 256 points (about 445 cycles) cannot meet the
-360-cycle limit, and the output memory holds two frames of 16-bit samples only
-up to 128 points. At 64 points the pair pipeline would have to be at most
-15 cycles deep. The accepted values are therefore 64 and 128, and 128 is the
-value that comes nearest the planned 50,000 placed cells (see runs/). Every
-figure below is for ``N = 128``.
+The transform length ``N`` is 128, and the RTL is written for that length
+alone. The latency grows as about 1.5N + 61 cycles, so 256 points (about
+445 cycles) cannot meet the 360-cycle limit, and the output memory holds two
+frames of 16-bit samples only up to 128 points. At 64 points the pair
+pipeline would have to be at most 15 cycles deep. The accepted lengths are
+therefore 64 and 128. Every figure in this document is for ``N = 128``.
+
+The plan estimated about 54,000 synthesised and 50,000 placed cells at
+128 points. The engine measures far more, and by the project's own estimate a
+64-point engine (about 63,000 placed cells) would come nearer the plan. The
+length stays 128 all the same, because the bin-pair register file is
+specified with 64 entries, and at 64 points it would hold 32 and half of
+every memory would go unused. The planned size is corrected instead to the
+measured one, about 77,000 synthesised and 87,000 placed cells, and the design
+is neither padded nor cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of run 09
+     - cells
+   * - synthesis, flat netlist
+     - 77,185
+   * - placement, with taps and macros
+     - 78,903
+   * - after the clock tree and hold repair, with taps and macros
+     - 89,836
+   * - final database, standard cells without taps, macros and fill
+     - 87,337
+
+The units were counted in a hierarchical run of the flow's synthesis script
+on the frozen RTL, with the same Liberty, passes and ABC script, in which each
+unit below was kept as a module of its own and everything inside it was
+flattened. The script was that of the current checkout, which differs from
+run 09's only in keeping the bus ports. That run
+gives 83,310 standard cells, 6,125 (7.9%) more than the flat netlist, because
+no optimisation crosses a unit boundary and ABC maps each unit on its own. Its
+figures therefore show where the cells are, and are not exact parts of the
+flat count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plan
+     - synthesised
+     - of which flops
+     - ratio
+   * - ``fft64``
+     - 11,500
+     - 15,523
+     - 2,392
+     - 1.35
+   * - ``ifft64``
+     - 11,500
+     - 15,254
+     - 2,541
+     - 1.33
+   * - ``pair_rf``
+     - 6,500
+     - 11,143
+     - 1,536
+     - 1.71
+   * - ``pair_seq`` and the R0 operand register
+     - not estimated
+     - 573
+     - 70
+     -
+   * - ``split_fwd``
+     - 3,000
+     - 4,577
+     - 550
+     - 1.53
+   * - ``precoder``
+     - 6,500
+     - 11,033
+     - 755
+     - 1.70
+   * - ``split_inv``
+     - 3,000
+     - 4,970
+     - 530
+     - 1.66
+   * - ``solver`` (``solver_rf`` 4,288 of it)
+     - 8,500
+     - 15,570
+     - 1,523
+     - 1.83
+   * - ``in_stage``, ``out_stage``, ``apb_regs``, ``apb_bridge``,
+       ``coef_banks``, resets and top level
+     - 3,200
+     - 4,667
+     - 1,029
+     - 1.46
+   * - total
+     - about 54,000
+     - 83,310
+     - 10,926
+     - 1.54
+
+Every unit is over its estimate, and these causes account for it:
+
+- Bit widths. The specification forms every sum and product exactly and
+  rounds once, so the products run at full width (29 and 30 bits in the
+  transforms' twiddle multipliers, 31 and 32 bits in the splits, 32 bits in
+  the precoder and 37 bits in the solver's complex multiplier) ahead of each
+  rounding and saturation stage.
+- Multipliers. Each transform has two complex twiddle multipliers of four
+  real Booth multipliers each. The precoder has six real multipliers (two
+  complex products in the three-multiplication form) with two 9-row
+  carry-save trees, each split has one complex twiddle product, and the
+  solver has an 18 x 18-bit complex multiplier and a radix-4 reciprocal unit.
+- Pipelining. The delay lines of the transforms account for 1,638 and
+  1,764 flops, and the other 754 and 777 flops of ``fft64`` and ``ifft64``
+  are the pipeline registers of the butterflies and twiddle multipliers that
+  1.125 GHz needs, and their control. The precoder, the splits and the solver
+  hold their carry-save vectors in registers for the same reason.
+- Register files in flops. ``pair_rf`` is 1,536 flops with two 24-bit 64:1
+  read trees and a choice between W0 and W1 ahead of every flop.
+  ``solver_rf`` is 576 flops with four 36-bit read
+  ports and two write ports.
+- Control. ``apb_regs`` holds 491 flops (select and next select, marks and
+  written-row flags, the staging and window registers, the counters and the
+  transfer registers), and ``coef_banks`` and ``pair_seq``, which the plan
+  did not count, add 1,326 cells.
+- Mapping for speed. The flow maps carries with a Kogge-Stone tree, and ABC's
+  speed script, which buffers and sizes after mapping and keeps more of the
+  prefix adders, took the same RTL from 67,905 to 78,340 synthesised cells
+  between runs 01 and 02.
+
+Scan and clock gating add area but few cells. Each flop becomes a scan flop
+one for one, and the flat netlist has 164 clock gates, of which the
+hierarchical run puts 64 on the entries of ``pair_rf``.
+
+From synthesis to the final database the count grows by about 10,000, mostly
+hold buffers (8,609 after the clock tree of run 09) and the 1,403 buffers of
+the clock tree, where the plan allowed about 2,900 hold buffers and the
+tree.
 
 RTL freeze
 ~~~~~~~~~~
@@ -458,7 +589,8 @@ multiplier's two operands and the adder. One write port takes the multiplier's
 result, and the second is shared by the adder, the reciprocal unit and the
 pilot read register. Each pair takes eight multiplier operations, and two pairs
 are interleaved to hide the multiplier and reciprocal latency. All 33 pairs
-finish within 1,200 cycles of the trigger.
+finish 557 cycles after the trigger (every solving run of the sign-off bench,
+run 09), against the limit of 1,200.
 
 Register files
 --------------
@@ -542,7 +674,9 @@ Power grid
 Signals route on M1 to M7, and M8 and M9 carry only power. Rails on M1 and M2,
 straps on M5 and M6 and a sparse M7 layer join M8 and M9 straps, whose M9
 shapes are the block's supply pins. Each SRAM is taken as 1.5 mW, and the static
-drop stays within 3% on VDD and on VSS.
+drop must stay within 3% on VDD and on VSS. No drop has been measured yet,
+because run 09's netlist could not carry the workload (see the integration
+notes, section Static IR drop).
 
 Scan and clock gating
 ---------------------
@@ -634,7 +768,9 @@ it holds any part of a frame. Data buses are signed two's complement.
      - ``prdata``, ``pready``, ``pslverr``, core-side request
      - four-phase request and acknowledge, two-flop synchronisers
 
-``select_next`` is ``select`` with the bits of the marked pairs inverted.
+``select_next`` is a register that follows ``select`` with the bits of the
+marked pairs inverted, one cycle behind. The marks are frozen while a swap is
+pending, so the lag never shows at a swap.
 ``pair_path`` chooses the bank of each row from ``select_next`` in the cycle in
 which it raises ``swap_apply`` (the first row request of a tagged frame) and
 from ``select`` otherwise, and ``apb_regs`` loads ``select`` from
@@ -645,4 +781,8 @@ The memory wrappers are instantiated at the top as ``u_pilot_mem``
 (``sram_pilot``), ``u_coef_mem_a`` and ``u_coef_mem_b`` (``sram_coef``) and
 ``u_out_mem`` (``sram_out``), each holding its macro as ``u_macro``. Their read
 data is valid in the cycle after the read and is registered by the user before
-any logic. The macros' simulation models are in ``rtl/sim/``.
+any logic. The macros' simulation models are in ``rtl/sim/``, because the
+kit's models are empty or have other ports. The kit gives the macros an
+abstract and a typical-only Liberty model and no layout, so their paths carry a
+10% derate and every timing, power and drop figure that rests on them is an
+estimate.

@@ -1,0 +1,24 @@
+#!/usr/bin/env python3
+"""Runs the model's self-test, then writes every file in tests/cases/: the top-level bench runs from the reference
+model and the unit vectors from their generators in tests/units/."""
+
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+
+def main():
+    unit_generators = sorted(path.relative_to(ROOT) for path in (ROOT / "tests" / "units").glob("gen_*.py"))
+    if not unit_generators:
+        raise SystemExit("regenerate: no unit generator found in tests/units/")
+    steps = [pathlib.Path("tests/model_test.py"), pathlib.Path("model/gen_cases.py"), *unit_generators]
+    for step in steps:
+        result = subprocess.run([sys.executable, str(step)], cwd=ROOT)
+        if result.returncode:
+            raise SystemExit(f"regenerate: {step} failed (exit {result.returncode})")
+
+
+if __name__ == "__main__":
+    main()
