@@ -80,7 +80,8 @@
       "+test=core_reset",
       "+test=short_reset",
       "+test=apb_reset",
-      "+test=round_wrap"
+      "+test=round_wrap",
+      "+test=init_refusal +core_period_ns=8"
     ]
   },
   "spec": "doc/spec.rst",

@@ -132,7 +132,9 @@ test or run that covers it. Bench runs are named as in ``design.json``.
        same port.
      - medium
      - Initialisation is a busy state in ``STATUS``, and triggers and window accesses are refused during it.
-     - bench run ``core_reset`` (trigger during reset or initialisation)
+     - bench run ``init_refusal`` (core clock 8 ns): a trigger, an arm, each bank-write half and a bank read, each refused
+       between two reads that show ``init`` without ``pslverr`` and taken once initialisation ends, and a
+       pilot read taken during it
    * - R18
      - A matrix written through the window is never activated, because only the solver sets marks.
      - medium

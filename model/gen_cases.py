@@ -41,6 +41,7 @@ APB_DRAINED = 1 << 10
 APB_RANGE = 1 << 11
 APB_CORE_RESET_DURING = 1 << 12
 APB_APB_RESET_DURING = 1 << 13
+APB_BUSY_CHECK = 1 << 14
 
 # frame start and expectation (field c)
 START_GRID = 0
@@ -401,6 +402,28 @@ def random_samples(rng, amplitude=1500):
 
 def tone(bin_index, amplitude, phase=0.0):
     return [clip12(round(amplitude * math.cos(2 * math.pi * bin_index * n / 128 + phase))) for n in range(128)]
+
+
+def split_weights(k, part):
+    """Weight of each input sample in the real or imaginary part of the split's X[64 - k], before rounding."""
+    c, s = (v / 16384 for v in nm.W128[k])
+    w = complex(s, -c)
+    weights = []
+    for i in range(128):
+        unit = 1 if i % 2 == 0 else 1j
+        angle = 2 * math.pi * k * (i // 2) / 64
+        zk = unit * complex(math.cos(angle), -math.sin(angle)) / 64
+        zm = unit * complex(math.cos(angle), math.sin(angle)) / 64
+        a = zk + zm.conjugate()
+        b = zk - zm.conjugate()
+        m = (a - w * b).conjugate() / 2
+        weights.append(m.real if part == "re" else m.imag)
+    return weights
+
+
+def split_peak(k, part):
+    """Full-scale samples signed like their weights, the largest X[64 - k] that a frame can give."""
+    return [2047 if g > 0 else -2048 for g in split_weights(k, part)]
 
 
 def complex16(value):
@@ -911,6 +934,11 @@ def run_numerics():
         tone(63, 2047, 0.3),
         random_samples(rng, 2047),
         [rng.choice([2047, -2048]) for _ in range(128)],
+
+        # the largest values that the split stage can meet, far inside its 13-bit output
+        split_peak(11, "re"),
+        split_peak(1, "im"),
+        [-1 - v for v in split_peak(11, "re")],
     ]
     for n, samples in enumerate(signals):
         run.frame(samples, base + n)
@@ -933,13 +961,17 @@ def run_numerics():
     run.write(en.CTRL, 0)
     run.write(en.THRESHOLD, 0x0100)
     pilots = extreme_pilots(pilot_words(rng))
+
+    # norms of 2048 and 2049, on either side of the reciprocal's saturation
+    pilots = set_real_pair(pilots, 6, 9742)
+    pilots = set_real_pair(pilots, 7, 9743)
     run.write_pilots(pilots)
     well = run.solve()
-    assert {1, 2, 3, 4, 5} <= well
-    for pair in (1, 2, 3, 4, 5):
-        bank = 1 - run.model.select[pair]
-        run.read_row(bank, pair)
-        run.read_row(bank, 64 - pair)
+    assert {1, 2, 3, 4, 5, 6, 7} <= well
+
+    # every shadow row read back, so each reciprocal is checked at 16 bits and not only through 8-bit samples
+    for row in range(64):
+        run.read_row(1 - run.model.select[nm.pair_of_row(row)], row)
     run.write(en.CTRL, 1)
     target = run.next_round() + 4
     run.arm(target)
@@ -984,13 +1016,77 @@ def run_disable():
     run.model.frames = 0
     run.model.err_broken = 0
     run.frame(random_samples(rng), base + 20, start=START_NOW)
-    run.frame(random_samples(rng), base + 21)
+    last = run.frame(random_samples(rng), base + 21)
+    run.wait_start(last)
+    run.emit(OP_APB, en.STATUS, 0, en.STATUS_ENGINE_BUSY, 0, APB_POLL | APB_BUSY_CHECK | (200 << 16),
+             comment="engine_busy against the output ports until it clears")
+    run.end()
+    return run
+
+
+def run_init_refusal():
+    """Accesses that initialisation refuses, each between two reads of STATUS that show it."""
+    run = Run("init_refusal", 11)
+    rng = run.rng
+
+    # The core clock of this run is 8 ns (design.json), so the 64 initialisation cycles
+    # last longer than three APB transfers. A read that shows init without pslverr
+    # proves that the APB side saw the core out of reset, and the next read that
+    # still shows init proves that initialisation lasted past the access between them.
+    def during_init(access, what):
+        run.model.reset_released()
+        run.poll(en.STATUS, FULL, en.STATUS_INIT, tries=60, retry_err=True, slots=2,
+                 comment="out of reset and initialising")
+        access()
+        run.read(en.STATUS, mask=FULL, comment=f"still initialising after the {what}")
+        run.wait_ready()
+
+    # after power-up
+    run.release(apb=True)
+    run.read(en.STATUS, comment="core still in reset")
+    run.release(core=True)
+    during_init(lambda: run.write(en.SOLVE, 1, comment="trigger refused in initialisation"), "trigger")
+    run.write_pilots(pilot_words(rng))
+    run.solve()
+
+    # a core reset alone, then each refused access, and the same access once initialisation ends
+    run.core_reset(40)
+    during_init(lambda: run.write(en.SWAP_ARM, 1, comment="arm refused in initialisation"), "arm")
+    run.read(en.STATUS)
+    err, _ = run.write(en.SWAP_ARM, 1, comment="arm taken after initialisation")
+    assert not err
+    run.read(en.STATUS)
+
+    run.core_reset(40)
+    during_init(lambda: run.write(bank_address(1, 1, 0), 0xDEADBEEF, comment="low half refused"), "low half")
+    run.write(bank_address(1, 1, 1), 0x12345678, comment="high half alone, staging still 0")
+    run.read_row(1, 1)
+    run.write_row(1, 100, random_row(rng))
+
+    run.core_reset(40)
+    during_init(lambda: run.write(bank_address(1, 100, 1), 0x0BADF00D, comment="high half refused"), "high half")
+    run.read_row(1, 100)
+    run.read(en.MARKS0)
+
+    run.core_reset(40)
+    during_init(lambda: run.read(bank_address(1, 100, 0), comment="bank read refused"), "bank read")
+    run.read(bank_address(1, 100, 0), comment="bank read taken after initialisation")
+
+    # the pilot window is not refused during initialisation
+    run.core_reset(40)
+    during_init(lambda: run.read(pilot_address(9, 1), comment="pilot read taken in initialisation"),
+                "pilot read")
+
+    # frames through the pass-through rows of the last initialisation
+    run.frame(random_samples(rng), 0x0040, start=START_READY)
+    run.write(en.CTRL, 1, order="before")
+    run.frame(random_samples(rng), 0x0041)
     run.end()
     return run
 
 
 RUNS = [run_workload, run_swap, run_round_wrap, run_core_reset, run_short_reset, run_apb_reset,
-        run_input_errors, run_windows, run_numerics, run_disable]
+        run_input_errors, run_windows, run_numerics, run_disable, run_init_refusal]
 
 
 def main():

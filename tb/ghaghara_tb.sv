@@ -8,6 +8,7 @@ module ghaghara_tb;
   localparam int VARIANTS = 65 * 24 * 8;
   localparam int POINTS = 128;
   localparam int LATENCY_LIMIT = 360;
+  localparam int BUSY_TAIL = 8;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_WAIT_CYCLES = 8'h01;
@@ -35,6 +36,7 @@ module ghaghara_tb;
   localparam int APB_RANGE = 1 << 11;
   localparam int APB_CORE_RESET_DURING = 1 << 12;
   localparam int APB_APB_RESET_DURING = 1 << 13;
+  localparam int APB_BUSY_CHECK = 1 << 14;
 
   localparam int START_GRID = 0;
   localparam int START_NOW = 1;
@@ -114,13 +116,19 @@ module ghaghara_tb;
 
   // clocks
   real period_ns = 0.8889;
+  real core_period_ns = 0.0;
   int  high_ps = 444;
   int  low_ps = 445;
   longint cycle = 0;
 
+  // A run may slow the core clock with +core_period_ns. The init_refusal run does, so that
+  // several APB transfers fit into the 64 cycles of bank initialisation.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.8889;
+    end
+    if ($value$plusargs("core_period_ns=%f", core_period_ns)) begin
+      period_ns = core_period_ns;
     end
     high_ps = int'(period_ns * 1000.0) / 2;
     low_ps = int'(period_ns * 1000.0) - high_ps;
@@ -334,6 +342,7 @@ module ghaghara_tb;
   bit     out_variant = 1'b0;
   int     last_out_ident = -1;
   int     frames_out = 0;
+  longint last_beat_cycle = -1;
   int     reset_cycles = 0;
   int     latency_first = -1;
   int     latency_max = 0;
@@ -424,6 +433,7 @@ module ghaghara_tb;
                      seen[31:16], seen[15:0], wanted[31:16], wanted[15:0]));
     end
     out_beat = out_beat + 1;
+    last_beat_cycle = cycle;
     stream_end = $realtime;
     if (out_beat == 24) begin
       out_active = 1'b0;
@@ -501,6 +511,23 @@ module ghaghara_tb;
     penable = 1'b0;
   endtask
 
+  function automatic bit frames_due();
+    return driving || frame_queue.size() != 0 || out_active || expected_ident.size() != 0;
+  endfunction
+
+  // STATUS.engine_busy against the output ports
+  // The core samples the flag after the transfer starts and before it ends. The flag may outlast the
+  // last output beat by a few cycles of the output pipeline, so BUSY_TAIL allows for that.
+  task automatic check_engine_busy(input bit busy, input bit due_at_start, input longint start_cycle);
+    if (!busy && frames_due()) begin
+      fail("STATUS.engine_busy clear while output beats are still due");
+    end
+    if (busy && !due_at_start && start_cycle > last_beat_cycle + BUSY_TAIL) begin
+      fail($sformatf("STATUS.engine_busy set in a read that began %0d cycles after the last output beat",
+                     start_cycle - last_beat_cycle));
+    end
+  endtask
+
   int     watchdog_us = 400;
   longint solve_mark = 0;
   int     solver_max = -1;
@@ -519,6 +546,8 @@ module ghaghara_tb;
     logic [31:0] wanted;
     bit          err;
     bit          abandoned;
+    bit          due_at_start;
+    longint      start_cycle;
     address = record[139:128];
     value = record[127:96];
     mask = record[95:64];
@@ -536,9 +565,14 @@ module ghaghara_tb;
     attempt = 0;
     forever begin
       attempt = attempt + 1;
+      due_at_start = frames_due();
+      start_cycle = cycle;
       apb_transfer(write, address, value, cut, int'(other), rdata, err, abandoned);
       if (abandoned) begin
         return;
+      end
+      if ((flags & APB_BUSY_CHECK) != 0 && !err) begin
+        check_engine_busy(rdata[3], due_at_start, start_cycle);
       end
       if (attempt >= tries) begin
         break;

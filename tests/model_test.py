@@ -9,6 +9,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 import engine as en  # noqa: E402
+import gen_cases as gc  # noqa: E402
 import numerics as nm  # noqa: E402
 
 PASS_WORDS = nm.pass_through_words()
@@ -87,6 +88,42 @@ def test_refusals_in_init_and_reset():
     assert engine.apb(en.BANK_B + 8 * 3 + 4, True, 1)[0]
     assert engine.apb(en.BANK_A, False)[0]
     assert engine.apb(en.STATUS, False) == (False, en.STATUS_INIT)
+
+
+def test_init_refuses_only_its_list():
+    engine = en.Engine()
+    engine.reset_released()
+    assert engine.apb(en.STATUS, False) == (False, en.STATUS_INIT)
+    for addr, write in ((en.SOLVE, True), (en.SWAP_ARM, True), (en.BANK_B + 8, True), (en.BANK_B + 12, True),
+                        (en.BANK_A, False)):
+        assert engine.apb(addr, write, 1) == (True, 0)
+    for addr, write in ((en.CTRL, True), (en.THRESHOLD, True), (en.SWAP_ROUND, True), (en.PILOT, True),
+                        (en.PILOT + 4, True), (en.PILOT + 4, False)):
+        assert not engine.apb(addr, write, 1)[0]
+
+
+def split_raw(samples, k):
+    """Real and imaginary part of the split's X[64 - k] before rounding and saturation."""
+    emitted = nm.fft64([(samples[2 * n], samples[2 * n + 1]) for n in range(64)])
+    entries = [None] * 64
+    for p in range(64):
+        entries[nm.bitrev6(p)] = emitted[p]
+    c, s = nm.W128[k]
+    a = nm.cadd(entries[k], nm.conj(entries[64 - k]))
+    t = nm.cmul((s, -c), nm.csub(entries[k], nm.conj(entries[64 - k])))
+    return (a[0] * 16384 - t[0]) / 32768, (t[1] - a[1] * 16384) / 32768
+
+
+def test_split_output_never_saturates():
+    # the largest X[64 - k] of any frame is that of full-scale samples signed like their weights,
+    # and rounding in the transform adds a few units at most, far below the 13-bit limit of 4095
+    for k in range(1, 32):
+        for part in ("re", "im"):
+            bound = sum(max(2047 * g, -2048 * g) for g in gc.split_weights(k, part))
+            assert bound < 2610
+    assert split_raw(gc.split_peak(11, "re"), 11)[0] > 2607
+    assert split_raw(gc.split_peak(1, "im"), 1)[1] > 2607
+    assert split_raw([-1 - v for v in gc.split_peak(11, "re")], 11)[0] < -2607
 
 
 def test_windows_and_staging():
