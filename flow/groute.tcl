@@ -32,7 +32,11 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/gro
 # Setup and hold are repaired once more with the parasitics of the routes, and only the changed nets are routed
 # again.
 global_route -start_incremental
+# scan_en and test_mode reach every flop and clock gate, and repair skips nets that case analysis holds constant, so
+# their trees are repaired with it lifted, as at placement; on run 09 eight of their buffers were left at 344 ps
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -34,7 +34,10 @@ foreach lib [concat $libs $macro_libs] {
 foreach lib [concat $libs $macro_libs] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
-read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
+# Arrays of registers stay registers. Inferred as memories, the solver's register file was widened into two words
+# of 288 bits, and the precoder's carry vectors lost a constant lane with their bits renumbered, so that 343
+# registers no longer matched the RTL by name (run 11).
+read_slang --top $top --ignore-assertions --no-implicit-memories {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
