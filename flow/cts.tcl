@@ -1,140 +1,249 @@
 source flow/setup.tcl
 
+# the driver of a net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 open_stage 4_place
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 # clock wires are estimated on M5, where the tree is routed
 set_wire_rc -clock -layer M5
 
-# The tree builder would put the memories on a macro tree of their own and clock them early. Their clock pins
-# leave the net while the tree is built and join an ungated branch near them afterwards.
-set memory_clocks {}
+# The specification's clock slew limit of 60 ps applies at TT. It is set here at SS and FF as well, where slews run
+# higher, so that the tree is built and repaired with room to spare.
+set_max_transition 60 -clock_path [all_clocks]
+
+# scan chain order
+# each scan flop's SI is traced back through repair buffers to the flop or port ahead of it
+set previous {}
+set heads {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend memory_clocks $iterm
-      $iterm disconnect
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SI] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      dict set heads [[lindex [$net getBTerms] 0] getName] $inst
+      break
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set cell [[$driver getMaster] getName]
+    if {[string match SDF* $cell]} {
+      dict set previous $inst $driver
+      break
+    }
+    if {![regexp {^(BUF|INV|HB)} $cell]} break
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+set following {}
+dict for {inst driver} $previous {
+  dict set following $driver $inst
+}
+set chain_key {}
+dict for {port inst} $heads {
+  set position 0
+  while {1} {
+    dict set chain_key $inst [list $port $position]
+    incr position
+    if {![dict exists $following $inst]} break
+    set inst [dict get $following $inst]
+  }
+}
+puts "scan chains: [dict size $heads] traced, [dict size $chain_key] flops"
+
+# registers by clock branch
+set branches {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^(SDF|DFF)} [$master getName]]} continue
+  dict lappend branches [[$inst findITerm CLK] getNet] $inst
+}
+
+# leaf groups
+# Every register hangs one cell below the tree: a copy of its clock gate, or a buffer when it is ungated, placed
+# at the centre of a group of up to 20 registers of one branch. Groups are cut from the scan chains, which take
+# each branch's flops west to east within their band, so chain neighbours and neighbouring delay-line stages
+# mostly share a leaf. Hold on such a link then depends on the flop alone and not on clock skew.
+set leaf_size 20
+set leaf_span [expr {20 * $micron}]
+set leaf_gap [expr {10 * $micron}]
+set leaves {}
+dict for {net flops} $branches {
+  set entries {}
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    if {[dict exists $chain_key $inst]} {
+      lassign [dict get $chain_key $inst] chain position
+    } else {
+      set chain ~
+      set position $x
+    }
+    lappend entries [list $chain $position $x $y $inst]
+  }
+  set entries [lsort -index 0 [lsort -integer -index 1 $entries]]
+  set stretches {}
+  set stretch {}
+  foreach entry $entries {
+    if {[llength $stretch]} {
+      lassign [lindex $stretch end] chain position x y
+      set distance [expr {abs([lindex $entry 2] - $x) + abs([lindex $entry 3] - $y)}]
+      if {[lindex $entry 0] ne $chain || $distance > $leaf_gap} {
+        lappend stretches $stretch
+        set stretch {}
+      }
+    }
+    lappend stretch $entry
+  }
+  lappend stretches $stretch
+  foreach stretch $stretches {
+    set xs [lsort -integer [lmap entry $stretch {lindex $entry 2}]]
+    set ys [lsort -integer [lmap entry $stretch {lindex $entry 3}]]
+    set extent [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    set count [llength $stretch]
+    set parts [expr {max(($count + $leaf_size - 1) / $leaf_size, int(ceil(double($extent) / $leaf_span)))}]
+    set parts [expr {min($parts, $count)}]
+    set size [expr {($count + $parts - 1) / $parts}]
+    for {set part 0} {$part < $parts} {incr part} {
+      set group [lrange $stretch [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      if {[llength $group]} {
+        dict lappend leaves $net [lmap entry $group {lindex $entry 4}]
+      }
     }
   }
 }
 
-# split large clock gates by position
-# The tree builder hangs every clock gate on the macro tree and balances it against the tree below it. The two
-# transform delay lines each have one gate for over 2,000 registers, whose deep subtree set the latency of the whole
-# clock, so each such gate is copied once for every 300 registers, west to east, and each copy sits at its group.
-set gate_limit 300
-foreach gate [$block getInsts] {
-  set master [$gate getMaster]
-  if {![string match ICG* [$master getName]]} continue
-  set net [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-    }
+# leaf drivers are sized by load, so that a short group is not clocked earlier than a full one
+proc leaf_master {gated count} {
+  if {$gated} {
+    set cell [expr {$count <= 8 ? "ICGx2" : $count <= 14 ? "ICGx3" : "ICGx5"}]
+  } else {
+    set cell [expr {$count <= 10 ? "BUFx4" : "BUFx6f"}]
   }
-  set count [llength $sinks]
-  if {$count <= $gate_limit} continue
-  set parts [expr {($count + $gate_limit - 1) / $gate_limit}]
-  set size [expr {($count + $parts - 1) / $parts}]
-  set sinks [lsort -integer -index 0 $sinks]
-  for {set part 0} {$part < $parts} {incr part} {
-    set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-    set copy $gate
-    if {$part > 0} {
-      set copy [odb::dbInst_create $block $master "[$gate getName]_part$part"]
-      foreach pin {CLK ENA SE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set part_net [odb::dbNet_create $block "[$net getName]_part$part"]
-      [$copy findITerm GCLK] connect $part_net
-      foreach sink $group {
-        set iterm [lindex $sink 2]
-        $iterm disconnect
-        $iterm connect $part_net
-      }
-    }
+  return [[ord::get_db] findMaster ${cell}_ASAP7_75t_L]
+}
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+set gated_leaves 0
+set ungated_leaves 0
+set leaf_index 0
+dict for {net groups} $leaves {
+  set driver [net_driver $net]
+  set gated [expr {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]}]
+  if {!$gated && ![llength [$net getBTerms]]} {
+    error "clock net [$net getName] is driven by neither a port nor a clock gate"
+  }
+  set part 0
+  foreach group $groups {
     set x 0
     set y 0
-    foreach sink $group {
-      incr x [lindex $sink 0]
-      incr y [lindex $sink 1]
+    foreach inst $group {
+      lassign [centre $inst] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
     }
-    $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $copy setPlacementStatus PLACED
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set master [leaf_master $gated [llength $group]]
+    if {$gated && $part == 0} {
+      $driver swapMaster $master
+      place_at $driver $x $y
+      incr part
+      incr gated_leaves
+      continue
+    }
+    if {$gated} {
+      set leaf [odb::dbInst_create $block $master "[$driver getName]_leaf$part"]
+      foreach pin {CLK ENA SE} {
+        [$leaf findITerm $pin] connect [[$driver findITerm $pin] getNet]
+      }
+      set leaf_net [odb::dbNet_create $block "[$net getName]_leaf$part"]
+      [$leaf findITerm GCLK] connect $leaf_net
+      incr gated_leaves
+    } else {
+      set leaf [odb::dbInst_create $block $master "clkleaf_${leaf_index}_[$net getName]"]
+      set leaf_net [odb::dbNet_create $block "clkleaf_${leaf_index}_[$net getName]"]
+      [$leaf findITerm A] connect $net
+      [$leaf findITerm Y] connect $leaf_net
+      incr leaf_index
+      incr ungated_leaves
+    }
+    $leaf_net setSigType CLOCK
+    foreach inst $group {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+    }
+    place_at $leaf $x $y
+    incr part
   }
-  puts "clock gate [$gate getName]: $count registers in $parts groups"
+}
+puts "clock leaves: $gated_leaves gated, $ungated_leaves ungated"
+
+# memory clock leaves, 2 um in front of the pin edge
+set memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach memory [$block getInsts] {
+  if {![[$memory getMaster] isBlock]} continue
+  set pins {}
+  foreach iterm [$memory getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend pins $iterm
+    }
+  }
+  if {![llength $pins]} continue
+  set net [[lindex $pins 0] getNet]
+  set name [string map {. _} [$memory getName]]
+  set buffer [odb::dbInst_create $block $memory_buffer ${name}_clkbuf]
+  set memory_net [odb::dbNet_create $block ${name}_clk]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $memory_net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $memory_net
+  }
+  set box [[lindex $pins 0] getBBox]
+  set offset [expr {([$memory getOrient] eq "MY" ? 2 : -2) * $micron}]
+  place_at $buffer [expr {([$box xMin] + [$box xMax]) / 2 + $offset}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 detailed_placement
 
 # clock tree
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 40
-
-# Each memory takes a clock buffer of its own in front of its pins, driven from the ungated clock net, on the register
-# tree or on the branches that feed the clock gates, whose buffer is nearest. In run 08 the memories' pins joined
-# such a net directly: the output memory's two pins then hung 70 um away on a delay buffer that also fed clock
-# gates, whose slew of 94 ps made those gates 150 ps slow and their registers the latest of the design. Leaves of
-# the ungated register tree alone lie up to 225 um from the output memory.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]] || ![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(ICG|SDF)} [[$load getMaster] getName]]} continue
-    if {[clock_source $load] eq {clk 0}} {
-      set box [$inst getBBox]
-      lappend leaves [$box xMin] [$box yMin] $net
-      break
-    }
-  }
-}
-set memory_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set micron [$block getDbUnitsPerMicron]
-set memory_pins {}
-foreach iterm $memory_clocks {
-  dict lappend memory_pins [$iterm getInst] $iterm
-}
-dict for {memory pins} $memory_pins {
-  set box [[lindex $pins 0] getBBox]
-  set x [$box xMin]
-  set y [$box yMin]
-  set best {}
-  set distance inf
-  foreach {leaf_x leaf_y net} $leaves {
-    set here [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$here < $distance} {
-      set distance $here
-      set best $net
-    }
-  }
-  # 2 um in front of the pin edge
-  set offset [expr {([$memory getOrient] eq "MY" ? 2 : -2) * $micron}]
-  set name "[$memory getName]_clkbuf"
-  set buffer [odb::dbInst_create $block $memory_buffer [string map {. _} $name]]
-  set memory_net [odb::dbNet_create $block "[string map {. _} [$memory getName]]_clk"]
-  $memory_net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $memory_net
-  foreach iterm $pins {
-    $iterm connect $memory_net
-  }
-  $buffer setLocation [expr {$x + $offset}] $y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s: clock buffer on %s, %.1f um away" [$memory getName] [$best getName] \
-    [expr {$distance / double($micron)}]]
-}
+# Only the port nets are built, whose sinks are now all leaf drivers, so gated and ungated registers and the
+# memories share one insertion delay. The nets below the leaves are left as they are. The trunk spans the 361 um
+# strip on BUFx12f and BUFx16f.
+clock_tree_synthesis -clk_nets {clk pclk} -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1
 read_constraints func
+set_max_transition 60 -clock_path [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
 
 # registers at the ports
 # Walk from every data input forward and from every output back, through logic, to the first registers.
@@ -171,13 +280,8 @@ foreach direction {INPUT OUTPUT} {
 }
 puts "port registers: [dict size $port_registers]"
 
-# port registers to the mean arrival
-# Most registers sit behind clock gates and arrive later than the ungated port registers. Sign-off holds port
-# registers to the mean arrival at every corner, so each early one gets a buffer ahead of its clock pin per round.
-# A late one behind a clock gate has that gate's clock pin moved one buffer up the tree per round. In run 09 the
-# late ones (up to 87 ps) were ungated output registers at the east edge, behind a long-wire buffer on a sparse leaf
-# of the register tree, which this does not move.
-proc port_skew {port_registers} {
+# port registers against the mean arrival of clk at SS
+proc report_port_skew {port_registers} {
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
   set sum 0.0
   dict for {pin corners} $latencies {
@@ -188,118 +292,48 @@ proc port_skew {port_registers} {
   dict for {pin corners} $latencies {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[dict exists $port_registers [$inst getName]]} {
-      lappend offsets [list [expr {1e12 * ([dict get $corners slow] - $mean)}] $inst]
+      lappend offsets [list [expr {1e12 * ([dict get $corners slow] - $mean)}] [$inst getName]]
     }
   }
-  return [lsort -real -index 0 $offsets]
-}
-# the driver of a net, or NULL
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-# the clock gate above a register, through clock buffers, or NULL
-proc register_gate {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set cell [[$driver getMaster] getName]
-    if {[string match ICG* $cell]} {
-      return $driver
-    }
-    if {![string match BUF* $cell]} {
-      return NULL
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return NULL
-}
-set micron [$block getDbUnitsPerMicron]
-set count 0
-for {set round 0} {$round < 4} {incr round} {
-  set offsets [port_skew $port_registers]
-  puts [format "port registers at slow: %.1f to %.1f ps from the mean" [lindex $offsets 0 0] [lindex $offsets end 0]]
+  set offsets [lsort -real -index 0 $offsets]
+  puts [format "port registers at slow: %.1f to %.1f ps from the mean of %.1f ps" [lindex $offsets 0 0] \
+    [lindex $offsets end 0] [expr {1e12 * $mean}]]
   foreach entry [concat [lrange $offsets 0 2] [lrange $offsets end-2 end]] {
-    puts [format "  %.1f %s" [lindex $entry 0] [[lindex $entry 1] getName]]
+    puts [format "  %.1f %s" {*}$entry]
   }
-  set early {}
-  foreach entry $offsets {
-    lassign $entry offset inst
-    if {$offset < -15} {
-      dict lappend early [[$inst findITerm CLK] getNet] $inst
-    }
-  }
-  set late {}
-  foreach entry $offsets {
-    lassign $entry offset inst
-    if {$offset > 30} {
-      set gate [register_gate $inst]
-      if {$gate ne "NULL"} {
-        dict set late $gate 1
-      }
-    }
-  }
-  foreach gate [dict keys $late] {
-    set clock_pin [$gate findITerm CLK]
-    set driver [net_driver [$clock_pin getNet]]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    set upper [[$driver findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    set lower [[$driver findITerm Y] getNet]
-    puts "clock gate [$gate getName]: clock pin moved from [$lower getName] to [$upper getName]"
-    # a buffer left without loads goes
-    if {[llength [$lower getITerms]] == 1} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $lower
-    }
-  }
-  if {![dict size $early] && ![dict size $late]} break
-  dict for {net insts} $early {
-    set x 0
-    set y 0
-    set pins {}
-    foreach inst $insts {
-      set box [$inst getBBox]
-      incr x [$box xMin]
-      incr y [$box yMin]
-      lappend pins [get_pins [$inst getName]/CLK]
-    }
-    set location [list [expr {$x / [llength $insts] / double($micron)}] [expr {$y / [llength $insts] / double($micron)}]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
-      -buffer_name clk_port_delay_$count -net_name clk_port_delay_$count
-    incr count
-  }
-  estimate_parasitics -placement
 }
-detailed_placement
-estimate_parasitics -placement
+
+# the tree before repair
+report_port_skew $port_registers
+report_clock_skew -digits 1
+report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Repair skips nets that case analysis holds constant, so the scan-enable and test-mode trees are repaired with
+# the functional case analysis lifted. The copied clock gates' enable nets are buffered here too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # timing repair
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 20
+# The hold margin is that of the global-route stage. A shift link between two flops of one leaf keeps 10 to 20 ps
+# at FF from the flop's own clock-to-output, and a margin of 20 ps put a buffer on nearly every such link.
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 global_connect
 check_supplies
 
 estimate_parasitics -placement
-set offsets [port_skew $port_registers]
-puts [format "port registers at slow: %.1f to %.1f ps from the mean" [lindex $offsets 0 0] [lindex $offsets end 0]]
+report_port_skew $port_registers
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_clock_skew -digits 1
+report_clock_latency -digits 1
 report_design_area
 report_cell_usage
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Clock insertion delay and skew of clk and pclk at the registers, the memories and the port registers, at SS
-and at FF, from a database with a built clock tree. Every port register must lie within 5% of the period or
-30 ps, whichever is wider, of the mean arrival at its clock's registers."""
+"""Clock insertion delay and skew of clk and pclk at the registers, the memories and the port registers, at SS,
+FF and TT, from a database with a built clock tree, with the count of its hold buffers. Every port register must
+lie within 5% of the period or 30 ps, whichever is wider, of the mean arrival at its clock's registers, and every
+clock pin must see at most 60 ps of slew at TT."""
 
 import argparse
 import os
@@ -15,7 +16,9 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 PERIODS = {"clk": 888.889, "pclk": 10000.0}
 SHARE = 0.05
 FLOOR_PS = 30.0
-CORNERS = ("ss", "ff")
+CORNERS = ("ss", "ff", "tt")
+SLEW_CORNER = "tt"
+SLEW_LIMIT_PS = 60.0
 UNTIMED_PORTS = {"clk", "pclk", "rst_n", "presetn", "scan_en", "test_mode"}
 
 # Arrivals are midway between the early and the late arrival of the rising edge at each clock pin, as the port
@@ -23,7 +26,26 @@ UNTIMED_PORTS = {"clk", "pclk", "rst_n", "presetn", "scan_en", "test_mode"}
 SESSION = r"""
 source flow/setup.tcl
 source scripts/corner.tcl
-read_corner_liberty {CORNER}
+# scripts/corner.tcl has no typical corner, so TT is read here the same way
+if {"{CORNER}" eq "tt"} {
+  source $platform/liberty_suppressions.tcl
+  suppress_message STA 1111
+  suppress_message STA 1140
+  define_corners tt
+  foreach vt $vts {
+    set name [dict get $vt_names $vt]
+    foreach file [list AO_${name}_TT_nldm_211120.lib.gz INVBUF_${name}_TT_nldm_220122.lib.gz \
+                    OA_${name}_TT_nldm_211120.lib.gz SIMPLE_${name}_TT_nldm_211120.lib.gz \
+                    SEQ_${name}_TT_nldm_220123.lib] {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_$file
+    }
+  }
+  foreach macro $macros {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+} else {
+  read_corner_liberty {CORNER}
+}
 read_db {ODB}
 set_kit_rc
 set ::clock_tree_built 1
@@ -32,12 +54,17 @@ set_propagated_clock [all_clocks]
 load_parasitics {SPEF}
 set block [ord::get_db_block]
 set tree 0
+set hold 0
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]]} {
     incr tree
   }
+  if {[string match hold* [$inst getName]]} {
+    incr hold
+  }
 }
 puts "TREE $tree"
+puts "HOLD $hold"
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -49,7 +76,7 @@ foreach pin [all_registers -clock_pins] {
   if {![llength $clocks]} {
     set clocks -
   }
-  puts "ARRIVAL [string map {\\ {}} $name] $kind [join $clocks ,] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+  puts "ARRIVAL [string map {\\ {}} $name] $kind [join $clocks ,] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_property $pin slew_max]"
 }
 set inputs {}
 foreach port [all_inputs] {
@@ -93,7 +120,8 @@ def session(odb, corner, work):
 
 def parse(lines):
     arrivals = []
-    tree = 0
+    tree = None
+    hold = None
     starts = set()
     ends = set()
     section = None
@@ -103,9 +131,13 @@ def parse(lines):
             continue
         if fields[0] == "TREE" and len(fields) == 2:
             tree = int(fields[1])
+        elif fields[0] == "HOLD" and len(fields) == 2:
+            hold = int(fields[1])
         elif fields[0] == "ARRIVAL":
-            name, kind, clocks, early, late = fields[1:6]
-            arrivals.append((name, kind, clocks.split(","), float(early), float(late)))
+            if len(fields) != 7:
+                raise SystemExit(f"clock check: unparsed arrival line: {line}")
+            name, kind, clocks, early, late, slew = fields[1:7]
+            arrivals.append((name, kind, clocks.split(","), float(early), float(late), float(slew)))
         elif fields[0] in ("INPUTS", "OUTPUTS", "END"):
             section = fields[0]
         elif section == "INPUTS" and "/" in fields[0] and fields[-1] in ("(MET)", "(VIOLATED)"):
@@ -114,7 +146,9 @@ def parse(lines):
         elif section == "OUTPUTS" and "/" in fields[0] and len(fields) >= 5:
             # startpoint (cell) endpoint (direction) slack
             starts.add(fields[0])
-    return arrivals, starts, ends, tree
+    if tree is None or hold is None:
+        raise SystemExit("clock check: the session reported no buffer counts")
+    return arrivals, starts, ends, tree, hold
 
 
 def instance(pin):
@@ -128,7 +162,7 @@ def judge(corner, arrivals, starts, ends):
     for clock, period in PERIODS.items():
         limit = max(SHARE * period, FLOOR_PS)
         groups = {"registers": [], "memories": [], "port registers": []}
-        for name, kind, clocks, early, late in arrivals:
+        for name, kind, clocks, early, late, _ in arrivals:
             if clock not in clocks:
                 continue
             time = (early + late) / 2
@@ -168,6 +202,17 @@ def judge(corner, arrivals, starts, ends):
     return faults
 
 
+def judge_slew(corner, arrivals):
+    slews = sorted(((slew, name) for name, _, _, _, _, slew in arrivals), reverse=True)
+    worst, name = slews[0]
+    over = [entry for entry in slews if entry[0] > SLEW_LIMIT_PS]
+    verdict = "within" if not over else "beyond"
+    print(f"  clock pin slew: worst {name} at {worst:.1f} ps, {verdict} the limit of {SLEW_LIMIT_PS:.0f} ps")
+    if over:
+        return [f"{corner}: {len(over)} clock pins see more than {SLEW_LIMIT_PS:.0f} ps of slew, such as {name}"]
+    return []
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("odb", help="database with a clock tree")
@@ -180,8 +225,8 @@ def main():
 
     faults = []
     for corner in CORNERS:
-        arrivals, starts, ends, tree = parse(session(args.odb, corner, work))
-        print(f"corner {corner}: {tree} clock tree buffers")
+        arrivals, starts, ends, tree, hold = parse(session(args.odb, corner, work))
+        print(f"corner {corner}: {tree} clock tree buffers, {hold} hold buffers")
         if not tree:
             faults.append(f"{corner}: the database has no clock tree buffers (clkbuf_*)")
         if not arrivals:
@@ -190,6 +235,8 @@ def main():
         if not starts or not ends:
             faults.append(f"{corner}: no path from an input port or to an output port was reported")
         faults += judge(corner, arrivals, starts, ends)
+        if corner == SLEW_CORNER:
+            faults += judge_slew(corner, arrivals)
 
     for fault in faults:
         print(f"FAIL {fault}")
