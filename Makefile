@@ -85,16 +85,15 @@ $(B)/6_route.odb: $(B)/6_groute.odb $(S)/route
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/logs/6_route.log
 
 finish: $(B)/7_final.odb
-$(B)/7_final.odb: $(B)/6_route.odb $(S)/finish
+$(B)/7_final.odb $(B)/7_final.spef &: $(B)/6_route.odb $(S)/finish
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/logs/7_final.log
 
 eco: $(B)/8_eco.odb
-$(B)/8_eco.odb: $(B)/7_final.odb $(S)/eco
+$(B)/8_eco.odb: $(B)/7_final.odb $(B)/7_final.spef $(S)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/8_eco.log
 
-# The routed and filled database is final. The scripted ECO on it (make eco) is not part of sign-off: on run 09 its
-# detailed route did not converge (signoff/pending).
-FINAL := $(B)/7_final
+# the database after the ECO is the one that is signed off and handed off
+FINAL := $(B)/8_eco
 
 # GDS from the DEF of a database, merged with the kit's cell layouts
 # The technology file is written with absolute LEF paths, because klayout reads relative ones from the DEF's
@@ -209,11 +208,55 @@ signoff: $(FINAL).gds
 	exit $$status
 
 # every landing
+# CI builds the flow through global placement in a folder of its own, beside the sign-off checks of the RTL and the
+# bench. Under make -k every part runs as far as it can, so that one run reports every failure, and any failure
+# fails CI. Each part prints its time.
+CI_BUILD ?= build/ci
+CI_TIME = TIMEFORMAT="$@: %0lR"; time
+INPUTS_gplace := flow/place.tcl flow/gplace.tcl constraints/shift.sdc $(STAGE_SETUP) $(STAGE_VALUES)
+
+.PHONY: ci-bench ci-gplace ci-early ci-floorplan
+
 ci:
-	time $(MAKE) bench
-	time $(MAKE) place
-	time $(MAKE) early
-	time $(MAKE) check-floorplan
+	+$(SUBMAKE) -k -j 3 --output-sync=target --no-print-directory ci-bench ci-early ci-floorplan
+
+ci-bench:
+	$(CI_TIME) signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_BUILD)/bench
+
+ci-gplace:
+	$(CI_TIME) $(SUBMAKE) --no-print-directory BUILD_DIR=$(CI_BUILD) $(CI_BUILD)/4_gplace.odb
+
+ci-early: ci-gplace
+	$(CI_TIME) signoff run $(CONFIG) --early $(CI_BUILD)/4_gplace.odb -j $(THREADS) --out $(CI_BUILD)/early
+
+ci-floorplan: ci-gplace
+	$(CI_TIME) python3 scripts/check_floorplan.py $(CI_BUILD)/4_gplace.odb
+
+# CI's placement: global placement, the scan chains and legalisation, with the checks of flow/gplace.tcl
+$(B)/4_gplace.odb: $(B)/3_pdn.odb $(S)/gplace
+	PLACE_GLOBAL_ONLY=1 $(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/logs/4_gplace.log
 
 clean-flow:
 	rm -rf $(B)
+
+# layout pictures
+# The units and the global route's usage are drawn from the databases, and the IR map from the voltage files that
+# sign-off's ir check leaves, which exist only after a full sign-off run. make signoff draws the first two.
+PICTURE_DB ?= $(FINAL).odb
+IR_FILES = $(wildcard build/signoff/ghaghara/ir/*.voltage.csv)
+PICTURE_SCRIPTS := scripts/picture.py scripts/layout_dump.py
+
+.PHONY: pictures ir-map
+pictures: $(B)/reports/units.png $(B)/reports/congestion.png
+signoff: pictures
+
+$(B)/reports/units.png: $(PICTURE_DB) scripts/layout_units.py $(PICTURE_SCRIPTS) | $(B)/.dirs
+	python3 scripts/layout_units.py $< $@ | tee $(B)/logs/units.log
+
+$(B)/reports/congestion.png: $(B)/6_groute.odb scripts/congestion_map.py $(PICTURE_SCRIPTS) | $(B)/.dirs
+	python3 scripts/congestion_map.py $< $@ $(addprefix --report ,$(wildcard $(B)/reports/congestion*.rpt)) \
+	  | tee $(B)/logs/congestion.log
+
+ir-map: $(PICTURE_DB) scripts/ir_map.py $(PICTURE_SCRIPTS) | $(B)/.dirs
+	test -n "$(IR_FILES)" || { echo "no voltage files in build/signoff/ghaghara/ir: run make signoff first"; exit 1; }
+	python3 scripts/ir_map.py $< $(B)/reports/ir.png $(IR_FILES) | tee $(B)/logs/ir_map.log

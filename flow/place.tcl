@@ -7,9 +7,13 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 set block [ord::get_db_block]
 
 # global placement, then pins by the placed logic, then again with the pins fixed
+# CI's run (PLACE_GLOBAL_ONLY) leaves out the timing-driven mode, whose repair passes took most of its time, because
+# none of its checks reads timing.
+set global_only [expr {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)}]
+set placement_mode [expr {$global_only ? {} : {-timing_driven}}]
 global_placement -skip_io -skip_nesterov_place -density 0.62
 place_edge_pins
-global_placement -timing_driven -density 0.62
+global_placement {*}$placement_mode -density 0.62
 
 # scan chains by placement
 # Core flops are split by height into one band a chain. Within a band the chain takes the flops of one clock gate
@@ -115,6 +119,12 @@ foreach entry [lsort -integer -index 0 $apb_flops] {
 }
 stitch $flops scan_apb_in scan_apb_out
 puts "scan chain apb: [llength $flops] flops"
+
+# make ci ends the stage here, after global placement and the scan chains
+if {$global_only} {
+  source flow/gplace.tcl
+  exit
+}
 
 # electrical repair
 # Synthesis leaves one tie cell for every constant of the netlist, so each load takes a tie cell of its own beside it.

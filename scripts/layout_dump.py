@@ -10,6 +10,9 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 # Every record is one line: a tag, then fields. Names come first unescaped, so a field never holds a space.
 DUMP = r"""
 read_db {ODB}
+set cells {CELLS}
+set fill {FILL}
+set guides {GUIDES}
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 proc um {value} {
@@ -34,8 +37,13 @@ foreach inst [$block getInsts] {
   set kind cell
   if {[$master isBlock]} {
     set kind macro
+  } elseif {!$cells} {
+    continue
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
     set kind physical
+  }
+  if {!$fill && [string match FILLER* [$master getName]]} {
+    continue
   }
   puts "INST [plain [$inst getName]] [$master getName] $kind [$inst getOrient] [$inst getPlacementStatus] [box [$inst getBBox]]"
   foreach iterm [$inst getITerms] {
@@ -45,7 +53,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [$block getNets] {
+foreach net [expr {$cells ? [$block getNets] : {}}] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       puts "DRIVER [plain [$net getName]] [plain [[$iterm getInst] getName]]"
@@ -78,17 +86,46 @@ foreach term [$block getBTerms] {
     puts "PORT [plain [$term getName]] [$term getSigType] $net_name - - - - -"
   }
 }
+
+# global-route guides, with the GCell grid and the routing layers' pitches
+if {$guides} {
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "the database has no GCell grid"
+  }
+  puts "GCELLX [lmap value [$grid getGridX] {um $value}]"
+  puts "GCELLY [lmap value [$grid getGridY] {um $value}]"
+  foreach layer [[$block getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      puts "LAYER [$layer getName] [$layer getDirection] [um [$layer getPitch]]"
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      puts "GUIDE [[$guide getLayer] getName] [box [$guide getBox]]"
+    }
+  }
+}
 puts END
 """
 
 
-def run(odb):
-    """Returns the dump of a database as a list of field lists. Any fault of the tool raises."""
+TAGS = ("DIE", "CORE", "ROW", "BLOCKAGE", "INST", "PIN", "DRIVER", "SWIRE", "WIRE", "PORT", "GCELLX", "GCELLY",
+        "LAYER", "GUIDE")
+
+
+def run(odb, cells=True, fill=True, guides=False):
+    """Returns the dump of a database as a list of field lists. Any fault of the tool raises. Without cells only
+    the outline, rows, blockages, macros and ports are read; without fill the filler cells are left out."""
     odb = pathlib.Path(odb)
     if not odb.is_file():
         raise SystemExit(f"{odb}: no such database")
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
-        script.write(DUMP.replace("{ODB}", str(odb.resolve())))
+        script.write(DUMP.replace("{ODB}", str(odb.resolve())).replace("{CELLS}", str(int(cells)))
+                     .replace("{FILL}", str(int(fill))).replace("{GUIDES}", str(int(guides))))
     try:
         result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", script.name],
                                 capture_output=True, text=True, timeout=900, cwd=ROOT)
@@ -102,7 +139,7 @@ def run(odb):
             continue
         if fields[0] == "END":
             ended = True
-        elif fields[0] in ("DIE", "CORE", "ROW", "BLOCKAGE", "INST", "PIN", "DRIVER", "SWIRE", "WIRE", "PORT"):
+        elif fields[0] in TAGS:
             records.append(fields)
     if result.returncode or not ended:
         raise SystemExit(f"openroad failed on {odb} (exit {result.returncode}):\n{result.stderr[-2000:]}")

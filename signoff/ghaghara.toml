@@ -9,8 +9,8 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/1_synth.v"
-odb = "$flow/7_final.odb"
-gds = "$flow/7_final.gds"
+odb = "$flow/8_eco.odb"
+gds = "$flow/8_eco.gds"
 
 [[mode]]
 name = "func"
@@ -74,3 +74,47 @@ scheme = "qualified"
 from = ["u_apb_regs.ack_err", "u_apb_regs.ack_rdata"]
 gated_by = ["u_apb_bridge.u_ack_sync.stage2"]
 reason = "the response words are held with the acknowledge and taken by the APB side only once the synchronised acknowledge is seen"
+
+# own checks, each shown failing on a planted bad input
+# check_clocks.py has no entry, because the clock-tree database of run 09 already fails it (u_out_stage.out_odd_valid
+# lies 60 ps after the mean arrival at SS, against 44.4 ps), so no fault can turn it from passing to failing.
+[[fault]]
+name = "coefficient_memory_facing_out"
+needs = ["build/flow/4_place.odb"]
+build = '''echo 'read_db build/flow/4_place.odb; set memory [[ord::get_db_block] findInst u_coef_mem_a.u_macro]; $memory setPlacementStatus PLACED; $memory setOrient R0; $memory setPlacementStatus FIRM; write_db build/flow/4_place.odb' | openroad -exit -no_init -no_splash /dev/stdin'''
+command = "python3 scripts/check_floorplan.py build/flow/4_place.odb"
+says = "u_coef_mem_a.u_macro has its pins away from the centre"
+
+[[fault]]
+name = "solver_file_far_from_readers"
+needs = ["build/flow/4_place.odb"]
+build = '''echo 'read_db build/flow/4_place.odb; foreach inst [[ord::get_db_block] getInsts] { if {[string match u_solver.u_solver_rf.* [$inst getName]]} { set box [$inst getBBox]; $inst setLocation [expr {[$box xMin] + 240000}] [$box yMin] } }; write_db build/flow/4_place.odb' | openroad -exit -no_init -no_splash /dev/stdin'''
+command = "python3 scripts/check_bbox.py build/flow/4_place.odb"
+says = "solver register file and solver datapath do not overlap"
+
+[[fault]]
+name = "scan_enable_on_psel"
+needs = ["build/flow/4_place.odb"]
+build = '''echo 'read_db build/flow/4_place.odb; set block [ord::get_db_block]; foreach inst [$block getInsts] { if {[string match u_apb_bridge.core_addr* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} { set pin [$inst findITerm SE]; $pin disconnect; $pin connect [[$block findBTerm psel] getNet]; break } }; write_db build/flow/4_place.odb' | openroad -exit -no_init -no_splash /dev/stdin'''
+command = "python3 scripts/check_scan.py build/flow/4_place.odb --out build/faults/scan"
+says = "the pattern from scan_apb_in arrives at scan_apb_out"
+
+[[fault]]
+name = "output_valid_without_reset"
+build = '''sed -i "/out_even_valid <= 1'b0;/d" rtl/out_stage.sv'''
+command = "python3 scripts/xcheck_reset.py --out build/faults/xcheck"
+says = "xcheck: core control unknown"
+
+[[fault]]
+name = "standard_cells_lost"
+needs = ["build/flow/4_place.odb"]
+build = '''echo 'read_db build/flow/4_place.odb; foreach inst [[ord::get_db_block] getInsts] { set type [[$inst getMaster] getType]; if {[string match CORE* $type] && $type ne "CORE_WELLTAP"} { odb::dbInst_destroy $inst } }; write_db build/flow/4_place.odb' | openroad -exit -no_init -no_splash /dev/stdin'''
+command = "python3 scripts/check_size.py build/flow/4_place.odb"
+says = "the database has no standard cells"
+
+[[fault]]
+name = "rvt_cells_swapped_to_slvt"
+needs = ["build/flow/4_place.odb"]
+build = '''echo 'read_db build/flow/4_place.odb; foreach inst [[ord::get_db_block] getInsts] { set name [[$inst getMaster] getName]; if {[string match *_ASAP7_75t_R $name]} { set other [[ord::get_db] findMaster [string range $name 0 end-1]SL]; if {$other ne "NULL"} { $inst swapMaster $other } } }; write_db build/flow/4_place.odb' | openroad -exit -no_init -no_splash /dev/stdin'''
+command = "python3 scripts/check_vt.py build/flow/4_place.odb"
+says = "limit 25%: FAIL"
