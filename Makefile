@@ -16,7 +16,7 @@ B := $(BUILD_DIR)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 CONFIG := signoff/ghaghara.toml
 
-.PHONY: all synth floorplan pdn place cts groute route finish eco gds image views checks check-floorplan check-bbox \
+.PHONY: all synth floorplan pdn place cts groute route finish eco gds image views views-commit checks check-floorplan check-bbox \
         check-vt check-size check-clocks check-scan check-reset final-checks early bench ci signoff clean-flow \
         FORCE
 
@@ -156,6 +156,13 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS)/model.sdc $(VIEW_DB) scri
 	VIEW=liberty VIEW_CORNER=$* VIEW_DB=$(VIEW_DB) VIEW_OUT=$@ VIEW_SPEF=$< VIEW_SDC=$(VIEWS)/model.sdc \
 	  $(OPENROAD) scripts/views.tcl 2>&1 | tee $(VIEWS)/logs/liberty_$*.log
 
+# The LEF and the Liberty models are committed in views/, and sign-off compares them with the ones just built.
+# After a run that changes them, make views-commit copies the new ones in.
+COMMITTED_VIEWS := $(addprefix $(VIEWS)/$(TOP),.lef _ss.lib _ff.lib)
+views-commit: $(COMMITTED_VIEWS)
+	mkdir -p views
+	cp $^ views/
+
 # own checks
 # The floorplan and the register-file boxes are judged on the placed database, where the floorplan's utilisation
 # holds. Size, threshold voltages, clocks and scan are judged on the database named by CHECK_DB.
@@ -200,7 +207,7 @@ early: $(B)/4_place.odb
 # project's own checks run even when it fails, so that one run reports every miss. The checks are called
 # through SUBMAKE, not MAKE, because make -n runs any recipe line that names MAKE, sign-off included.
 SUBMAKE = $(firstword $(MAKE))
-signoff: $(FINAL).gds
+signoff: $(FINAL).gds views
 	status=0; \
 	signoff run $(CONFIG) --record -j $(THREADS) || status=1; \
 	$(SUBMAKE) check-floorplan check-bbox check-reset || status=1; \

@@ -141,7 +141,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 
 # setup repair
+# its new buffers need their supplies as well
 repair_timing -setup -repair_tns 100 -max_passes 10
+global_connect
 
 # legal placement
 detailed_placement

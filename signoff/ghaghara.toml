@@ -118,3 +118,16 @@ needs = ["build/flow/4_place.odb"]
 build = '''echo 'read_db build/flow/4_place.odb; foreach inst [[ord::get_db_block] getInsts] { set name [[$inst getMaster] getName]; if {[string match *_ASAP7_75t_R $name]} { set other [[ord::get_db] findMaster [string range $name 0 end-1]SL]; if {$other ne "NULL"} { $inst swapMaster $other } } }; write_db build/flow/4_place.odb' | openroad -exit -no_init -no_splash /dev/stdin'''
 command = "python3 scripts/check_vt.py build/flow/4_place.odb"
 says = "limit 25%: FAIL"
+
+# hand-off views, committed in views/ by make views-commit
+[[rebuilt]]
+committed = "views/ghaghara.lef"
+built = "build/views/ghaghara.lef"
+
+[[rebuilt]]
+committed = "views/ghaghara_ss.lib"
+built = "build/views/ghaghara_ss.lib"
+
+[[rebuilt]]
+committed = "views/ghaghara_ff.lib"
+built = "build/views/ghaghara_ff.lib"
