@@ -113,7 +113,7 @@ proc height {inst} {
 # or 0.3 um behind it.
 set m4_pitch 0.048
 set strap_origin [expr {$core_left + 0.3}]
-set strap_pitch 5.4
+set strap_pitch $m5_strap_pitch
 set strap_width 0.312
 set strap_front 1.2
 set strap_behind 0.3

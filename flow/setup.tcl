@@ -17,6 +17,8 @@ set clock_layers M4-M7
 # therefore keep their full capacity at global route, and M2 keeps a little for pin access.
 set route_adjustments {M2 0.10 M3 0.25 M4 0.0 M5 0.25 M6 0.0 M7 0.25}
 set pin_layers {M4 M6}
+# pitch of the core grid's M5 strap pairs, which the memories' pin edges keep clear of
+set m5_strap_pitch 2.7
 set tap_master TAPCELL_ASAP7_75t_L
 set hold_buffer BUFx2_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
