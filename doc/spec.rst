@@ -156,10 +156,10 @@ Scan and clock gating add area but few cells. Each flop becomes a scan flop
 one for one, and the flat netlist has 164 clock gates, of which the
 hierarchical run puts 64 on the entries of ``pair_rf``.
 
-From synthesis to the final database the count grows by about 10,000, mostly
-hold buffers (8,609 after the clock tree of run 09) and the 1,403 buffers of
-the clock tree, where the plan allowed about 2,900 hold buffers and the
-tree.
+From synthesis to the final database of run 09 the count grew by about
+10,000, mostly hold buffers (8,609 after its clock tree) and the 1,403
+buffers of the tree, where the plan allowed about 2,900 hold buffers and the
+tree. The clock tree described below needs far fewer (see Clock tree).
 
 RTL freeze
 ~~~~~~~~~~
@@ -671,12 +671,32 @@ a halo for the hold buffers on its inputs.
 Power grid
 ----------
 
-Signals route on M1 to M7, and M8 and M9 carry only power. Rails on M1 and M2,
-straps on M5 and M6 and a sparse M7 layer join M8 and M9 straps, whose M9
-shapes are the block's supply pins. Each SRAM is taken as 1.5 mW, and the static
-drop must stay within 3% on VDD and on VSS. No drop has been measured yet,
-because run 09's netlist could not carry the workload (see the integration
-notes, section Static IR drop).
+Signals route on M1 to M7, and M8 and M9 carry only power. Rails on M1 and M2
+meet strap pairs on M5 (2.7 um pitch) and M6 (5.4 um), and M7 pairs (10.8 um)
+join them to the M8 and M9 straps, whose M9 shapes are the block's supply pins.
+M5 and M7 are vertical and carry little signal wiring, so their pitch was
+halved when the drop at default activity on run 09's placement reached 3.5%
+beside the coefficient memories, whose halos cut the M5 and M6 straps. Each
+SRAM is taken as 1.5 mW, and the static drop must stay within 3% on VDD and on
+VSS. The signed figures are given in the integration notes, section Static IR
+drop.
+
+Clock tree
+----------
+
+Every register hangs exactly one cell below a single balanced trunk. The cell is
+a copy of the register's clock gate when it is gated and a buffer when it is
+not, placed at the centre of a leaf group of up to 20 registers of one clock
+branch within about 20 um. Leaf groups are cut along the scan chains, which
+order each branch's flops west to east within their band, so neighbours on a
+chain and on the transforms' delay lines share a leaf and their shift paths
+see almost no skew. Leaf cells are sized by their load (ICGx2 to ICGx5, BUFx4
+or BUFx6f), and each memory has a BUFx12f leaf 2 um in front of its clock pins.
+The tree builder then builds only the two port nets over these leaves on
+BUFx6f, BUFx12f and BUFx16f, with the 60 ps clock slew limit set before it
+starts, so gated registers, ungated port registers and the memories share one
+insertion delay. On run 09's placement this took the hold buffers after the
+tree from 8,609 to 1,469 and the register skew at SS from 162 to 76 ps.
 
 Scan and clock gating
 ---------------------
