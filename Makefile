@@ -267,3 +267,11 @@ $(B)/reports/congestion.png: $(B)/6_groute.odb scripts/congestion_map.py $(PICTU
 ir-map: $(PICTURE_DB) scripts/ir_map.py $(PICTURE_SCRIPTS) | $(B)/.dirs
 	test -n "$(IR_FILES)" || { echo "no voltage files in build/signoff/ghaghara/ir: run make signoff first"; exit 1; }
 	python3 scripts/ir_map.py $< $(B)/reports/ir.png $(IR_FILES) | tee $(B)/logs/ir_map.log
+
+# integrator's read-back of the views
+# The views are read as they stand and are not rebuilt first, so that a delivered set can be checked alone.
+READ_VIEWS_REPORT ?= $(VIEWS)/read_views.txt
+
+.PHONY: read-views
+read-views:
+	python3 scripts/read_views.py $(VIEWS) --report $(READ_VIEWS_REPORT)
