@@ -92,8 +92,10 @@ eco: $(B)/8_eco.odb
 $(B)/8_eco.odb: $(B)/7_final.odb $(B)/7_final.spef $(S)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/8_eco.log
 
-# the database after the ECO is the one that is signed off and handed off
-FINAL := $(B)/8_eco
+# The routed and filled database is signed off and handed off. The scripted ECO on it (make eco) is not part of
+# sign-off: in four attempts on run 09 its detailed route stopped on pins without access points (DRT-1231) on nets
+# that it had not changed (signoff/pending, eco_stage).
+FINAL := $(B)/7_final
 
 # GDS from the DEF of a database, merged with the kit's cell layouts
 # The technology file is written with absolute LEF paths, because klayout reads relative ones from the DEF's

@@ -119,9 +119,9 @@ foreach inst $changed {
 puts "nets of neighbouring cells: [dict size $neighbours]"
 
 # scan-enable nets
-# The scan flops' SE pin has a long M2 shape inside the cell, and the first router met it away from its access
-# points. An ECO route that keeps such a wire stops with DRT-1231 on it, far from any change, so every scan-enable
-# net is routed again. It is held constant in both modes, so its timing does not change.
+# The scan flop's SE pin has a long M2 shape inside the cell, which the first route joins on M2 rather than at the
+# pin's access point. The ECO's router stops with DRT-1231 on such a kept wire even far from any change, so every
+# scan-enable net is routed again. Both modes hold scan_en constant, so only its slew can change.
 set scan_enables {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {

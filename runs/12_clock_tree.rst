@@ -87,4 +87,4 @@ repair. Figures marked "check" are from ``scripts/check_clocks.py``.
 The tree now has 1,113 clock-gate copies, against 164 gates, for 278 um\ :sup:`2`. Leaf groups of one to eight
 flops are clocked 10 to 20 ps earlier than full ones, and merging them is left open. The tree builder's own levels
 spread the leaf inputs over 306 to 347 ps at SS. The scan trace passes only buffers, inverters and hold cells
-between flops. No detailed route was run on this tree in these trials; the release run (run 14) is the first.
+between flops. No detailed route was run on this tree in these trials; the release run (run 15) is the first.
