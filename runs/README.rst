@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on the full-size engine, named by the commit of the RTL and flow scripts that it
 used. A run that decided something has a record beside this table. WNS and TNS are setup at SS with the functional
 SDC (27 ps uncertainty, 5% derates), from placement parasitics unless the stage says otherwise. Hold is at FF.
-runs/signoff.csv holds the figures that sign-off wrote for run 09 (``--record``).
+runs/signoff.csv holds the figures that sign-off wrote for the release run (``--record``). Hold buffers are those
+that timing repair added after the clock tree and at global route.
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +16,7 @@ runs/signoff.csv holds the figures that sign-off wrote for run 09 (``--record``)
      - WNS (ps)
      - TNS (ps)
      - hold (ps)
+     - hold buffers
      - overflow
      - DRC
      - cells
@@ -25,6 +27,7 @@ runs/signoff.csv holds the figures that sign-off wrote for run 09 (``--record``)
      - placement
      - -423.1
      - -81,488
+     - not run
      - not run
      - not run
      - not run
@@ -39,6 +42,7 @@ runs/signoff.csv holds the figures that sign-off wrote for run 09 (``--record``)
      - not run
      - not run
      - not run
+     - not run
      - 80,399 placed (78,340 synthesised)
      - 12,560
      - 02_abc_speed.rst
@@ -47,6 +51,7 @@ runs/signoff.csv holds the figures that sign-off wrote for run 09 (``--record``)
      - placement
      - -183.6
      - -2,662
+     - not run
      - not run
      - not run
      - not run
@@ -61,6 +66,7 @@ runs/signoff.csv holds the figures that sign-off wrote for run 09 (``--record``)
      - not run
      - not run
      - not run
+     - not run
      - 78,258 placed (77,189 synthesised)
      - 12,559
      - 04_place_repair.rst
@@ -70,6 +76,7 @@ runs/signoff.csv holds the figures that sign-off wrote for run 09 (``--record``)
      - -0.5
      - -1.2
      - -85.7
+     - not counted
      - not run
      - not run
      - 91,232 with taps and macros
@@ -81,6 +88,7 @@ runs/signoff.csv holds the figures that sign-off wrote for run 09 (``--record``)
      - -27.8
      - -1,092
      - -73.2
+     - not counted
      - 0
      - not run
      - 91,232 with taps and macros
@@ -94,6 +102,7 @@ runs/signoff.csv holds the figures that sign-off wrote for run 09 (``--record``)
      - not run
      - not run
      - not run
+     - not run
      - 78,856 placed (77,189 synthesised)
      - 12,708
      - 07_clean_checkout.rst
@@ -103,6 +112,7 @@ runs/signoff.csv holds the figures that sign-off wrote for run 09 (``--record``)
      - -1.8 (global route, repaired)
      - -1.8
      - +9.6
+     - not counted
      - 0
      - 14,613 at 50% of the second pass
      - 90,909 with taps and macros
@@ -114,8 +124,69 @@ runs/signoff.csv holds the figures that sign-off wrote for run 09 (``--record``)
      - +8.5 (sign-off, extracted)
      - 0
      - -21.2 (3 endpoints)
+     - 8,609 after the tree, 405 at global route
      - 0
      - 0 (router and sign-off DRC)
      - 87,337 placed (77,185 synthesised)
      - 12,550
      - 09_first_route.rst, 09_signoff.txt
+   * - 10
+     - 6f86581 (bench and cases), 0b0134e (RTL)
+     - sign-off checks design, bench, coverage and mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10_mutants.rst
+   * - 11
+     - c959863 (synthesis), 0b0134e (RTL)
+     - synthesis and floorplan, sign-off rtl only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 77,073 synthesised
+     - not run
+     - 11_rtl_comparison.rst
+   * - 12
+     - 40f744a (clock tree), run 09's placement
+     - global route with repair (scratch, no detailed route)
+     - -0.9 (global route, repaired)
+     - not given
+     - +3.2
+     - 1,469 after the tree, 86 at global route
+     - 0
+     - not run
+     - not counted
+     - 13,196 after the tree
+     - 12_clock_tree.rst
+   * - 13
+     - CI path of ab21b2c (working tree copy)
+     - CI: global placement, ``signoff --early``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - 13_ci.rst
+   * - 14
+     - 3464f3f (ECO), run 09's final database
+     - ECO detailed route, stopped (DRT-1231)
+     - +8.5 (before the ECO)
+     - 0
+     - -21.2 (before the ECO)
+     - 50 hold buffers in the ECO
+     - not given
+     - 706 after the first pass
+     - not counted
+     - not counted
+     - 14_eco.rst
