@@ -64,5 +64,11 @@ Synthesis is now the critical path. Each of four planted faults failed CI, in a 
    * - VDD connected only to cells named ``_*``
      - ``13876 supply pins are unconnected``
 
+A clean clone of commit 40be35b, with no build folder, was then run the same way while the release run's detailed
+route used eight threads beside it: CI passed in 17 min 21 s. The flow part through global placement took
+14 min 34 s, ``signoff --early`` 2 min 45 s with the floorplan check (51 s) beside it, and the sign-off checks of
+the RTL and bench 5 min 27 s beside the flow. The lock check had nothing to compare in that clone, which lies outside
+the project's folder.
+
 The 20-minute aim was not measured on a quiet machine. CI's placement is not timing-driven, so its cell positions
 and chain order differ from the full flow's.
