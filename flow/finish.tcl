@@ -2,6 +2,15 @@ source flow/setup.tcl
 
 set ::clock_tree_built 1
 open_stage 6_route
+set block [ord::get_db_block]
+
+# The clock tree's ungated leaf buffers share their names with their nets, which a Verilog netlist cannot hold, so
+# each such net is renamed.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
 
 # fill
 # Plain filler of every threshold voltage, because each gap takes the implant of its neighbours, and no decap,
