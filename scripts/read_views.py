@@ -454,13 +454,23 @@ GROUPS = {"cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_
 def model_arcs(library, load):
     templates = {node["args"]: node["attributes"] for node in library["groups"] if node["kind"] == "lu_table_template"}
     for node in library["groups"]:
-        if node["kind"] not in ("lu_table_template", "cell", "operating_conditions"):
+        if node["kind"] not in ("lu_table_template", "cell", "operating_conditions", "type"):
             raise ValueError(f"library group {node['kind']} not read")
     cells = [node for node in library["groups"] if node["kind"] == "cell"]
     if len(cells) != 1:
         raise ValueError(f"{len(cells)} cells, expected one")
     pins, arcs = {}, []
-    for pin in cells[0]["groups"]:
+    # a bus holds the pins of its bits
+    members = []
+    for node in cells[0]["groups"]:
+        if node["kind"] == "bus":
+            for pin in node["groups"]:
+                if pin["kind"] != "pin":
+                    raise ValueError(f"bus {node['args']} group {pin['kind']} not read")
+                members.append(pin)
+        else:
+            members.append(node)
+    for pin in members:
         name = plain(pin["args"])
         if pin["kind"] == "pg_pin":
             pins[name] = f"pg_pin {pin['attributes'].get('pg_type')}"
@@ -548,7 +558,21 @@ def sta_binding(path, top, directions, sta, timeout):
         file.write(f"module read_views_parent ({ports});\n")
         for index, name in enumerate(names):
             file.write(f"  {directions[name]} p{index};\n")
-        connections = ", ".join(f".\\{name} (p{index})" for index, name in enumerate(names))
+        # bits of a bus are connected as the bus, as an integrator's netlist would
+        buses = {}
+        for index, name in enumerate(names):
+            match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+            if match:
+                buses.setdefault(match[1], []).append((int(match[2]), index))
+            else:
+                buses[name] = None
+        terms = []
+        for name, bits in buses.items():
+            if bits is None:
+                terms.append(f".{name} (p{names.index(name)})")
+            else:
+                terms.append(f".{name} ({{{', '.join(f'p{index}' for _, index in sorted(bits, reverse=True))}}})")
+        connections = ", ".join(terms)
         file.write(f"  {top} block ({connections});\nendmodule\n")
         file.flush()
         output = run_sta(STA_BIND % (path, file.name), sta, timeout)
