@@ -9,10 +9,12 @@ outputs leave on the east edge. The north and south edges carry no pins. The
 block contains four SRAM macros and is signed off flat as the level
 ``ghaghara``.
 
-Every figure in these notes comes from run 09 and its final database
-(``7_final``, routed and filled) unless a row names another source. The block
-is not signed off. The sign-off run of run 09 ended OPEN, and signoff/pending
-lists each open item with its figure.
+Every figure in these notes comes from run 15 and its final database
+(``7_final``, routed and filled) unless a row names another source. The
+scripted ECO is not part of run 15, so the final database and the views are
+those before it. The block is not signed off. The sign-off run of run 15
+ended FAIL, with setup and slew open, and signoff/pending lists the open
+items.
 
 Outline
 -------
@@ -32,20 +34,22 @@ Outline
      - M1 to M7 for signals and clocks, M8 and M9 for power only
 
 The outline is fixed at RTL freeze and derived in the specification, section
-Floorplan. The abstract (``ghaghara.lef``) obstructs every layer from M1 to M9
-over the full width between y = 1.057 um and y = 73.265 um, so the parent can
-route over the block on no layer and reaches it only at its pins.
+Floorplan. The abstract of run 15 (``ghaghara.lef``) obstructs every layer
+from M1 to M9 over the full width between y = 1.057 um and y = 73.301 um, so
+the parent can route over the block on no layer and reaches it only at its
+pins.
 
 Signal pins
 -----------
 
 The flow places the signal pins on M4 and M6 after global placement, next to
-the logic that uses them, with at least 0.192 um between pins. West pins may
-use the whole edge. East pins lie between 2 um above the core's bottom edge
-and 2 um below the output memory, which fills the north-east corner. The
-positions below are those of run 09 and move with every placement, so the
-parent takes each pin from the delivered LEF. Every input is taken as driven
-by ``BUFx4_ASAP7_75t_L`` and every output as loaded by 10 fF, and the budgets
+the logic that uses them, with at least 0.192 um between pins on one layer.
+West pins may use the whole edge. East pins lie between 2 um above the core's
+bottom edge and 2 um below the output memory, which fills the north-east
+corner (y = 3.08 um to 42.88 um). The positions below are the pin centres in
+run 15's final database. They move with every placement, so the parent takes
+each pin from the delivered LEF. Every input is taken as driven by
+``BUFx4_ASAP7_75t_L`` and every output as loaded by 10 fF, and the budgets
 count from the mean clock arrival at the block's registers (see Clocks).
 Minimum delays are 0 in every row.
 
@@ -68,13 +72,13 @@ Minimum delays are 0 in every row.
      - in
      - west
      - M6
-     - 57.168
+     - 51.024
      - at most 888.9 ps to its synchroniser
    * - ``in_valid``, ``in_sof``
      - in
      - west
      - M6
-     - 42.768 to 42.960
+     - 42.960 (valid), 42.768 (sof)
      - 445 ps input delay against ``clk``
    * - ``in_frame[15:0]``
      - in
@@ -104,37 +108,37 @@ Minimum delays are 0 in every row.
      - in
      - west
      - M6
-     - 50.256
+     - 44.880
      - at most 888.9 ps to its synchroniser
    * - ``paddr[11:2]``, ``psel``, ``penable``, ``pwrite``
      - in
      - west
      - M6
-     - 34.512 to 56.976
+     - 34.512 to 50.832
      - 5 ns input delay against ``pclk``
    * - ``paddr[1:0]``
      - in
      - west
      - M4
-     - 71.724, 71.916
+     - 71.724 (bit 1), 71.916 (bit 0)
      - not read
    * - ``pwdata[31:0]``
      - in
      - west
      - M6
-     - 50.832 to 56.784
+     - 33.552 to 50.640
      - 5 ns input delay against ``pclk``
    * - ``prdata[31:0]``, ``pready``, ``pslverr``
      - out
      - west
      - M6
-     - 33.552 to 50.640
+     - 34.320 to 57.744
      - 5 ns output delay against ``pclk``
    * - ``scan_en``, ``test_mode``
      - in
      - west
      - M6
-     - 57.552, 57.744
+     - 51.408, 51.600
      - 445 ps input delay against ``clk``, held at 0 by case analysis
    * - ``scan_in[7:0]``
      - in
@@ -152,31 +156,31 @@ Minimum delays are 0 in every row.
      - out
      - west
      - M6
-     - 57.360
+     - 51.216
      - 355 ps output delay against ``pclk``
    * - ``out_even_valid``, ``out_odd_valid``
      - out
      - east
-     - M6
-     - 38.352 (even), 36.624 (odd)
+     - M4
+     - 41.580 (even), 41.772 (odd)
      - 355 ps output delay against ``clk``
    * - ``out_even_data[15:0]``
      - out
      - east
-     - M4 (bits 0 and 10 to 15), M6
+     - M6
      - 34.320 to 42.768
      - 355 ps output delay against ``clk``
    * - ``out_odd_data[15:0]``
      - out
      - east
      - M6
-     - 35.088 to 39.504
+     - 34.512 to 39.504
      - 355 ps output delay against ``clk``
    * - ``scan_out[7:0]``
      - out
      - east
-     - M6
-     - 34.512 to 39.312
+     - M4 (bits 0 to 4), M6 (bits 5 to 7)
+     - 41.616 to 42.732
      - 355 ps output delay against ``clk``
 
 The groups interleave along each edge, since the pin placer orders single
@@ -197,41 +201,52 @@ the die edge at each end. The ``VDD`` straps are centred at x = 9.48 um and
 every 21.6 um up to 355.08 um, and the ``VSS`` straps at x = 7.08 um and every
 21.6 um up to 352.68 um.
 
+The grid below the pins is built by the power-grid stage as follows. Each
+strap layer carries one ``VSS`` and one ``VDD`` strap per pitch, and the
+offset is that of the first pair from the core's lower left corner.
+
 .. list-table::
    :header-rows: 1
 
    * - layer
+     - direction
      - shape
      - width (um)
      - pitch (um)
      - offset (um)
    * - M1, M2
+     - horizontal
      - rails along the rows
      - 0.018
      - 0.54
      - 0
    * - M5
-     - straps
+     - vertical
+     - strap pairs, 0.072 um apart
      - 0.12
-     - 5.4
+     - 2.7
      - 0.3
    * - M6
-     - straps
+     - horizontal
+     - strap pairs
      - 0.288
      - 5.4
      - 0.513
    * - M7
-     - sparse straps
+     - vertical
+     - strap pairs
      - 0.544
-     - 21.6
+     - 10.8
      - 2.0
    * - M8
-     - straps
+     - horizontal
+     - strap pairs
      - 1.6
      - 10.8
      - 2.0
    * - M9
-     - straps, supply pins
+     - vertical
+     - strap pairs, supply pins
      - 1.6
      - 21.6
      - 6.0
@@ -241,12 +256,13 @@ itself. Because every engine of the column has the same straps at the same x,
 the parent should continue each strap of the column across the 2.142 um gap
 between stacked engines and tie the continued straps to its own grid beyond
 the ends of the column. Note that the abstract's obstruction reaches
-0.356 um past the north end of the straps (to y = 73.265 um) and 0.014 um
+0.392 um past the north end of the straps (to y = 73.301 um) and 0.014 um
 past their south end, where the layout itself holds no M9. A continued strap
 therefore overlaps the abstract's obstruction there, and the parent's checks
 must either use the layout or accept that overlap. The memories' supply pins
 on M4 are joined by the block's M5 straps through a macro grid and need
-nothing from the parent.
+nothing from the parent. Their pin edges are placed clear of the M5 pairs,
+which is why bank A lies at x = 161.892 um (see Memories).
 
 Static IR drop
 --------------
@@ -254,51 +270,56 @@ Static IR drop
 The specification allows a static drop of 3% of the supply on each rail, and
 that limit covers the whole path from the parent's supply to every cell. The
 drops of the levels add, so the parent may use only what the block leaves of
-the 3%. Sign-off measures the block's own drop at the typical corner and the
-workload's power, fed over the M9 supply pins, with each SRAM taken as
-1.5 mW.
+the 3%. Sign-off measures the block's own drop at the typical corner (0.7 V)
+and the workload's power (43.8 mW in run 15), fed over the 17 M9 supply pins
+of each net as ideal supplies, with each SRAM taken as 1.5 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's own static drop (sign-off, run 09)
+     - block's own static drop (sign-off, run 15)
+     - worst point
      - share left to the levels above
    * - ``VDD``
-     - not yet measured
-     - 3% minus the block's own drop, not yet known
+     - 2.94% (20.6 mV)
+     - ``u_out_mem.u_macro``, at (355.99, 58.8) um
+     - 0.06% (0.4 mV)
    * - ``VSS``
-     - not yet measured
-     - 3% minus the block's own drop, not yet known
+     - 1.70% (11.9 mV)
+     - ``u_out_mem.u_macro``, at (355.99, 58.8) um
+     - 1.30% (9.1 mV)
 
-Run 09 has no drop figure. Sign-off's power and IR checks need the workload
-to run on the final netlist, and the synthesis of run 09 split the bus ports
-into single bits, so the bench could not be bound to it. The figure needs a
-full flow run with the current synthesis script, which keeps the bus ports,
-and then sign-off's ``power`` and ``ir`` checks on its final database. Until
-then the parent must not assume any share of the 3%.
+The block's own ``VDD`` drop uses almost all of the 3%, so the parent's grid
+and package may add only 0.4 mV between the supply and the block's M9 pins on
+``VDD``. The worst point lies at the output memory in the north-east corner,
+where the memory's halo cuts the M5 and M6 straps. These figures rest on the
+memories' assumed 1.5 mW and are estimates.
 
 Clocks
 ------
 
 ``clk`` (1.125 GHz) and ``pclk`` (100 MHz) are asynchronous to each other,
-and each enters at one port and drives its own tree. Each memory takes a
-``BUFx12`` of its own in front of its clock pin, driven from a leaf of the
-register tree, so the parent sees one insertion delay for each clock at its
-port. The timing models' arcs start at the ``clk`` and ``pclk`` ports and
-include the insertion delay.
+and each enters at one port and drives its own tree. Every register hangs
+exactly one leaf cell below a single balanced trunk, and each memory takes a
+``BUFx12f`` of its own in front of its clock pins, so the parent sees one
+insertion delay for each clock at its port. Run 15 has 1,202 leaf cells
+(1,161 clock-gate copies, 37 buffers for ungated groups and the 4 memory
+buffers) under 186 trunk buffers, and 1,689 hold buffers (1,608 added after
+the tree and 81 at global route). The timing models' arcs start at the
+``clk`` and ``pclk`` ports and include the insertion delay.
 
 The port budgets above count from the mean clock arrival at the block's
 registers, not from the clock port. The parent therefore balances the block's
 ``clk`` pin as a clock sink whose own insertion delay is that mean arrival
 (and likewise for ``pclk``), so that the distributor's and the serializer's
 registers are clocked at the same time as the block's mean register. The
-mean arrival moves between corners, so that balance holds exactly at one
-corner only, and the difference at the other corner comes out of the
+mean arrival moves by 110 ps between SS and FF, so that balance holds exactly
+at one corner only, and the difference at the other corner comes out of the
 parent's share of the period.
 
 Sign-off's own mean arrival, which its port checks use, on the extracted
-parasitics of run 09:
+parasitics of run 15:
 
 .. list-table::
    :header-rows: 1
@@ -308,18 +329,23 @@ parasitics of run 09:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 392.6
-     - 294.6
-     - 239.8
+     - 323.5
+     - 252.6
+     - 213.5
    * - ``pclk``
-     - 132.0
-     - 96.2
-     - 76.1
+     - 81.5
+     - 60.4
+     - 48.7
+
+Sign-off's clocks check passed every item in run 15. Its clock skew figure is
+69.2 ps, the worst port register lies 12.5 ps from the mean at SS
+(``u_in_stage.frame_q[7]``, 311.0 ps against 323.5 ps), 10.6 ps at TT and
+10.4 ps at FF, against 44.4 ps (5% of the ``clk`` period), and the worst clock
+pin sees 45.0 ps of slew at TT against 60 ps.
 
 The spread of the arrivals, from the project's clock check
-(``scripts/check_clocks.py``) on the same database with OpenROAD's own
-extraction, each arrival midway between the early and the late arrival with
-5% OCV:
+(``scripts/check_clocks.py``) on the same database, each arrival midway
+between the early and the late arrival with 5% OCV:
 
 .. list-table::
    :header-rows: 1
@@ -332,36 +358,39 @@ extraction, each arrival midway between the early and the late arrival with
    * - ``clk``
      - registers
      - 10,832
-     - 188.1 / 245.5 / 308.0
-     - 109.9 / 143.1 / 185.8
+     - 160.3 / 179.2 / 189.8
+     - 96.9 / 108.0 / 114.2
    * - ``clk``
      - memories
      - 4
-     - 163.7 / 258.6 / 326.8
-     - 95.4 / 152.1 / 192.8
+     - 180.7 / 186.8 / 193.4
+     - 108.2 / 111.1 / 114.7
    * - ``clk``
      - port registers
      - 90
-     - 227.5 / 242.5 / 292.5
-     - 132.3 / 141.3 / 175.5
+     - 167.3 / 179.4 / 185.6
+     - 100.9 / 108.1 / 111.9
    * - ``pclk``
      - registers
      - 86
-     - 116.4 / 123.5 / 125.0
-     - 69.5 / 71.1 / 71.6
+     - 70.6 / 72.1 / 72.7
+     - 41.5 / 42.5 / 43.1
    * - ``pclk``
      - port registers
      - 79
-     - 116.4 / 124.1 / 125.0
-     - 69.5 / 71.2 / 71.6
+     - 70.9 / 72.2 / 72.7
+     - 41.5 / 42.5 / 43.1
 
-The two sources differ by about 150 ps in the mean at SS. The cause has not
-been examined, so the parent should take sign-off's figures, which are the
-ones that its port checks apply. Every port register must lie within 44.4 ps
-(5% of the ``clk`` period) of the mean. In run 09 one does not, the ungated
-output register ``u_out_stage.out_odd_valid``, which lies 73.3 ps after the
-mean at SS, 65.8 ps at TT and 61.5 ps at FF in sign-off (47.0 ps at SS in the
-project's check). Sign-off's clock skew figure for run 09 is 163.3 ps.
+The clock check passed (register skew 29.5 ps at SS and 17.4 ps at FF, worst
+port register 11.9 ps before the mean at SS, worst clock slew 29.8 ps at TT),
+but its arrivals are about 144 ps lower at SS than sign-off's. The check
+extracts parasitics in its own OpenROAD session, and that extraction is not
+annotated to the timer (``report_parasitic_annotation`` finds 80,055
+unannotated drivers after it), so its arrivals carry no wire delay. Read back
+from the SPEF in the same session, the mean ``clk`` arrival at SS becomes
+323.5 ps, as in sign-off. The parent should therefore take sign-off's figures
+and treat the check's spread as a lower bound.
+
 
 Resets
 ------
@@ -414,9 +443,9 @@ Scan
 ----
 
 Every register is scanned except the flops of the two reset synchronisers and
-the first stage of each clock-domain synchroniser. The scan flop
-``SDFHx1_ASAP7_75t_L`` has only an inverted output, so every flop inverts the
-shifted bit, and a chain with an odd number of flops returns the pattern
+the first stage of each clock-domain synchroniser, 7 flops in all. The scan
+flop ``SDFHx1_ASAP7_75t_L`` has only an inverted output, so every flop inverts
+the shifted bit, and a chain with an odd number of flops returns the pattern
 inverted. No chain mixes the two clocks. For scan shift both clocks run at
 100 MHz and ``scan_en`` and ``test_mode`` are 1, and ``test_mode`` opens every
 clock gate through its test pin.
@@ -449,12 +478,13 @@ clock gate through its test pin.
      - 82
      - true
 
-The lengths are traced from the netlist of run 09's final database
-(10,911 flops in all) and can change with every placement, since the chains
-are stitched by placement. The flow splits the ``clk`` flops by height into
-eight bands, and within a band takes the flops of one clock gate together,
-west to east. A full load of the longest chain takes 1,354 cycles, 13.54 us
-at 100 MHz.
+The lengths are traced from run 15's final netlist (``7_final.v``, 10,911
+scan flops, every one of them on a chain) with the chain tracer of the
+project's scan check. They can change with every placement, since the chains
+are stitched by placement, although run 15 gives the same lengths as run 09.
+The flow splits the ``clk`` flops by height into eight bands, and within a
+band takes the flops of one clock gate together, west to east. A full load of
+the longest chain takes 1,354 cycles, 13.54 us at 100 MHz.
 
 Memories
 --------
@@ -478,7 +508,7 @@ Memories
      - ``fakeregfile_128x64``
      - 8.36 x 33.60
      - MY
-     - 162.270, 39.264
+     - 161.892, 39.264
      - facing east
    * - ``u_coef_mem_b.u_macro``
      - ``fakeregfile_128x64``
@@ -493,6 +523,10 @@ Memories
      - 351.810, 44.880
      - facing west
 
+The positions are those of run 15's final database. Bank A lies at
+x = 161.892 um, 0.378 um west of its run 09 position, so that its pin edge
+stays clear of the M5 strap pairs at their 2.7 um pitch.
+
 The memories are the kit's fake macros. The kit gives them an abstract and a
 Liberty model at the typical corner only, and no layout, so the GDS holds an
 empty cell for each of them, and DRC and LVS see none of their contents. Their
@@ -505,10 +539,12 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final
-database. The scripted ECO (stage ``8_eco``) did not converge on run 09, so
-the views come from ``7_final``. Every Liberty and SPEF view is written in an
-OpenROAD session with one corner loaded, because a session with several
-corners gives every view the slow corner's clock-to-output.
+database. In run 15 they were written from ``7_final`` of the finishing stage
+that renames every net sharing its name with a cell (the clock tree's
+ungated leaf buffers did), because no netlist or SPEF reader accepts such a
+pair. Every Liberty and SPEF view is written in an OpenROAD session with one
+corner loaded, because a session with several corners gives every view the
+slow corner's clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -541,14 +577,26 @@ corners gives every view the slow corner's clock-to-output.
 
 The timing models are written from the functional constraints without
 ``set_driving_cell``, because ``write_timing_model`` would otherwise count
-the clock port's driving cell (about 25 ps) into every arc. In run 09 they
-give ``out_even_valid`` a clock-to-output of 657 ps at SS and 402 ps at FF.
-Bus ports appear bit by bit in the views of run 09 (``in_data[0]`` and so on),
-because its synthesis split them. The platform ships a single extraction
-model, so the SS and FF SPEF files hold the same values. The constraints
-source the mean-arrival procedures of the sign-off installation
-(``/opt/signoff/sdc.tcl``), which the parent must also source when it reads
-them.
+the clock port's driving cell (about 25 ps) into every arc. In run 15 they
+give ``out_even_valid`` a clock-to-output of 468.6 ps at SS and 290.0 ps at
+FF (first table entry, 1.44 fF, clock insertion included). Bus ports keep
+their buses in the netlist and the models (``in_data[23:0]`` and so on). The
+platform ships a single extraction model, so the SS and FF SPEF files hold
+the same values. The constraints source the mean-arrival procedures of the
+sign-off installation (``/opt/signoff/sdc.tcl``), which the parent must also
+source when it reads them.
+
+The views of run 15 were read back as an integrator would
+(``scripts/read_views.py``, ``make read-views``), which reported no fault:
+140 west and 42 east pins on M4 and M6 with none on the long edges, the
+obstruction on every layer from M1 to M9, both supplies on M9 with 17 shapes
+each, both Liberty models loaded cleanly in fresh sessions (276 arcs each),
+all 182 connections of a parent netlist bound to them, and every port within
+its budget from the mean arrival in the table under Clocks (smallest setup
+margin 206.8 ps on ``scan_in`` at SS, smallest hold margin 22.6 ps on
+``paddr`` at FF). A first read, with
+the reader of that time, stopped on the bus type groups of the models and
+checked no port.
 
 ``make views VIEW_DB=FILE VIEW_GDS=FILE VIEWS=FOLDER`` writes the same views
 from another database, such as a copy of the placed one. On a database
@@ -557,8 +605,8 @@ without routing, the SPEF holds placement estimates.
 What was checked
 ----------------
 
-Sign-off ran once in full on run 09's final database and its GDS, in both
-modes, and ended OPEN.
+Sign-off ran once in full on run 15's final database and its GDS, in both
+modes, and ended ``SIGNOFF FAIL ghaghara (not signed off)``.
 
 .. list-table::
    :header-rows: 1
@@ -568,24 +616,30 @@ modes, and ended OPEN.
    * - passed
      - lock, design, bench, coverage, mutants, size, structure, equiv,
        crossings, placement, macros, grid, routing, lvs, drc, parasitics,
-       corners, sdc, constrained, exceptions, goals
+       corners, sdc, constrained, exceptions, rtl, goals, faults
+   * - failed on the pending list alone
+     - gatesim, power, ir and clocks passed every item of their own, and
+       failed only because signoff/pending still holds their rows from
+       run 09
+   * - failed
+     - rebuilt (the committed LEF, ``views/ghaghara.lef``, did not exist in
+       the checkout that ran)
    * - open
-     - gatesim and rtl (the netlists could not be bound to the bench, and
-       343 of 11,103 registers' next states differ from the RTL), power
-       and ir (no activity, see Static IR drop), slack (hold -21.2 ps at FF
-       on 3 of 22,284 endpoints, setup +8.5 ps at SS), electrical (slew
-       344 ps against 320 ps on 8 scan-enable and test-mode buffers), clocks
-       (the port register above, and 32 clock pins over 60 ps of slew at TT)
+     - slack (setup -33.2 ps at SS in the ``func`` mode on 34 of 23,265
+       endpoints, worst ``u_pair_path.u_pair_seq.slot[1]`` to
+       ``u_pair_path.u_pair_seq.coef_rd_bank``, hold met with +0.2 ps at FF),
+       electrical (slew up to 367.6 ps at SS against 320 ps on 59 pins, worst
+       the SE pins of clock-gate copies such as ``_140207__leaf4``)
    * - not applicable
-     - antenna (the kit has no antenna rules), frozen, rebuilt, levels,
-       faults, record
+     - antenna (the kit has no antenna rules), frozen, levels, record
 
-On the same database the project's own checks of the floorplan, the
-register-file bounding boxes, the cell count and utilisation, the four-state
-reset and the scan shift passed, and its clock check failed at SS as given
-under Clocks.
+The bench of that run measured a latency of 257 cycles in every frame and
+557 cycles from a solver trigger to done. The pending rows of slack and
+electrical still describe run 09's misses (hold, and 8 scan-enable buffers),
+not these.
 
-Not checked at all: the static drop and the power of the block, gate-level
-simulation of the final netlist, the memories' contents in DRC and LVS (they
-have no layout), antennas, and the views themselves in a parent's flow. The
-ECO stage did not converge, so hold and slew stay as listed above.
+Not checked at all: the memories' contents in DRC and LVS (they have no
+layout), antennas, the views in a parent's flow, and the scripted ECO, which
+is not part of run 15. The project's own checks other than the clock check
+(floorplan, bounding boxes, reset, SLVT share, size and scan shift) are not
+recorded here for run 15.

@@ -35,29 +35,39 @@ The plan estimated about 54,000 synthesised and 50,000 placed cells at
 length stays 128 all the same, because the bin-pair register file is
 specified with 64 entries, and at 64 points it would hold 32 and half of
 every memory would go unused. The planned size is corrected instead to the
-measured one, about 77,000 synthesised and 87,000 placed cells, and the design
-is neither padded nor cut.
+measured one, about 77,000 synthesised and 80,000 placed cells in run 15, and
+the design is neither padded nor cut. Run 09 placed 87,337 cells, most of the
+difference being hold buffers of its older clock tree.
 
 .. list-table::
    :header-rows: 1
 
-   * - stage of run 09
-     - cells
-   * - synthesis, flat netlist
+   * - stage
+     - run 09
+     - run 15
+   * - synthesis, flat netlist with the four macros
      - 77,185
+     - 77,073
    * - placement, with taps and macros
      - 78,903
+     - 79,360
    * - after the clock tree and hold repair, with taps and macros
      - 89,836
+     - 82,424
    * - final database, standard cells without taps, macros and fill
      - 87,337
+     - 79,695
+
+The run 15 counts are taken from its synthesis report, the cell reports of
+its placement and clock-tree stages and its final netlist.
 
 The units were counted in a hierarchical run of the flow's synthesis script
 on the frozen RTL, with the same Liberty, passes and ABC script, in which each
 unit below was kept as a module of its own and everything inside it was
-flattened. The script was that of the current checkout, which differs from
-run 09's only in keeping the bus ports. That run
-gives 83,310 standard cells, 6,125 (7.9%) more than the flat netlist, because
+flattened. The script was that of run 09 with the bus ports kept, before
+synthesis was set to keep arrays of registers as registers (run 11). That run
+gives 83,310 standard cells, 6,125 (7.9%) more than the flat netlist of
+run 09, because
 no optimisation crosses a unit boundary and ABC maps each unit on its own. Its
 figures therefore show where the cells are, and are not exact parts of the
 flat count.
@@ -159,7 +169,9 @@ hierarchical run puts 64 on the entries of ``pair_rf``.
 From synthesis to the final database of run 09 the count grew by about
 10,000, mostly hold buffers (8,609 after its clock tree) and the 1,403
 buffers of the tree, where the plan allowed about 2,900 hold buffers and the
-tree. The clock tree described below needs far fewer (see Clock tree).
+tree. With the clock tree described below, run 15 grew by about 2,600 cells,
+with 1,608 hold buffers after the tree and 81 more at global route (see Clock
+tree).
 
 RTL freeze
 ~~~~~~~~~~
@@ -590,7 +602,7 @@ result, and the second is shared by the adder, the reciprocal unit and the
 pilot read register. Each pair takes eight multiplier operations, and two pairs
 are interleaved to hide the multiplier and reciprocal latency. All 33 pairs
 finish 557 cycles after the trigger (every solving run of the sign-off bench,
-run 09), against the limit of 1,200.
+runs 09 and 15), against the limit of 1,200.
 
 Register files
 --------------
@@ -696,7 +708,12 @@ The tree builder then builds only the two port nets over these leaves on
 BUFx6f, BUFx12f and BUFx16f, with the 60 ps clock slew limit set before it
 starts, so gated registers, ungated port registers and the memories share one
 insertion delay. On run 09's placement this took the hold buffers after the
-tree from 8,609 to 1,469 and the register skew at SS from 162 to 76 ps.
+tree from 8,609 to 1,469 and the register skew at SS from 162 to 76 ps
+(run 12). Run 15, the first routed run of this tree, has 1,202 leaf cells
+(1,161 clock-gate copies, 37 buffers and the 4 memory buffers), 1,608 hold
+buffers after the tree and 81 more at global route. On its routed database
+the project's clock check puts the ``clk`` register skew at 29.5 ps at SS and
+17.4 ps at FF.
 
 Scan and clock gating
 ---------------------
