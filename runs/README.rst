@@ -190,3 +190,15 @@ that timing repair added after the clock tree and at global route.
      - not counted
      - not counted
      - 14_eco.rst
+   * - 15
+     - 3464f3f (clean build through detailed route), 208fd3e (finishing stage), 908d502 (sign-off)
+     - GDS, views and a full sign-off in both modes
+     - -33.2 (sign-off, extracted)
+     - -417
+     - +0.2
+     - 1,608 after the tree, 81 at global route
+     - 0
+     - 0 (router and sign-off DRC)
+     - 79,695 placed (77,073 synthesised)
+     - 12,050
+     - 15_release.rst, 15_signoff.txt, 15_views.txt

@@ -8,58 +8,70 @@ and odd samples to the two sub-DACs. A solver inverts the pilot responses writte
 engines of a lane switch coefficient banks on the same frame round. The block is implemented flat on ASAP7 at
 1.125 GHz as the level `ghaghara`, a 5:1 strip with four SRAM macros.
 
-![routed and filled layout of run 09, drawn by scripts/layout_image.py from flow/finish.tcl](runs/layout.png)
+![routed block of run 15 by unit, macros outlined, pin edges marked; drawn by scripts/layout_units.py](runs/units.png)
 
 The RTL is frozen as of 0b0134e, with a core of 359.10 x 71.82 um and a die of 361.26 x 73.98 um (26,726 um2),
-derived in doc/spec.rst from the cell area of run 05. **The design is not signed off.** Run 09 is routed with no
-violation and has a GDS, and its complete `signoff` run in both modes ended SIGNOFF OPEN: 21 checks passed (DRC and
-LVS among them), and seven are open, each listed in signoff/pending with its figure and cause.
+derived in doc/spec.rst. Release 1.0 is run 15 (runs/15_release.rst), a `make signoff` that began in an empty build
+folder and built the block to GDS, its views and a complete sign-off in both modes. **The design is not signed
+off.** Its sign-off run ended SIGNOFF OPEN with two checks open, both listed in signoff/pending:
+setup at SS misses by 33.2 ps on 34 endpoints, and 59 pins exceed the 320 ps slew limit by up to 48 ps. Every other sign-off check passes, among them gate-level simulation, the RTL comparison, hold,
+clocks, power, IR drop, routing, DRC and LVS, and so do the project's own checks.
 
 ## Targets and results
 
-Figures name the run in runs/ and the commit behind them. Run 09 used the placement and clock-tree scripts of
-5d67714 and the routing scripts of f224b87; its sign-off ran with the configuration and pending list of 180adfd.
-Sign-off figures are on extracted parasitics of the routed database.
+Every figure below comes from run 15, the release run. A clean clone of 3464f3f, with an empty build folder, ran
+`make signoff THREADS=8` through detailed routing. The same build then ran `make signoff THREADS=14` at 208fd3e,
+whose only change to a stage renamed the nets that shared a name with a cell in the finishing stage, and once more
+at 908d502 with the pending list and the committed views of that run (see the record). Sign-off figures are on
+extracted parasitics of the routed database, in both modes.
 
-| target | specification | measured | run, commit |
+| target | specification | measured in run 15 | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.889 ps | met, worst slack +8.5 ps (sign-off, both modes) | run 09, 180adfd |
-| hold at FF, 8 ps uncertainty | no violation | -21.2 ps on 3 of 22,284 endpoints (sign-off, both modes); open | run 09, 180adfd |
-| port registers against the mean clock arrival | within 44.4 ps (5% of the period) | one register 73 ps late at SS, 66 at TT, 62 at FF (sign-off); open | run 09, 180adfd |
-| clock slew | at most 60 ps at TT (sign-off's bar) | 214 ps on the worst of 32 of 10,918 clock pins; open | run 09, 180adfd |
-| data slew | at most 320 ps (Liberty) | 344 ps on 8 buffers of the scan-enable tree at SS; open | run 09, 180adfd |
-| routing on M1 to M7 | no overflow, no violation | global route without overflow; detailed route with 0 violations; sign-off routing, DRC and LVS pass | run 09, 180adfd |
-| static IR drop | at most 3% per rail, 1.5 mW per SRAM | not measured: sign-off's workload cannot run on the netlist, whose bus ports synthesis split (fixed in synthesis after run 09, not yet rerun) | run 09 |
-| throughput | one frame every 64 cycles, 1.5 new samples per cycle | 64 cycles, 1.5 | sign-off bench, run 09 |
-| latency, first sample in to first sample out | fixed, at most 360 cycles | 257 cycles in every frame of every run, spread 0 | sign-off bench, run 09 |
-| solver, trigger to done | at most 1,200 cycles | 557 cycles | sign-off bench, run 09 |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.889 ps | **missed by 33.2 ps** on 34 of 23,265 endpoints in the functional mode; met by 684.9 ps in the shift mode | sign-off slack |
+| hold at FF, 8 ps uncertainty | no violation | met, worst slack +0.2 ps in both modes | sign-off slack |
+| port registers against the mean clock arrival | within 44.4 ps (5% of the period) | worst 12.5 ps; mean `clk` arrival 323.5 ps at SS, 213.5 ps at FF | sign-off clocks |
+| clock slew | at most 60 ps at TT (sign-off's bar) | 45.0 ps; skew 69.2 ps | sign-off clocks |
+| data slew | at most 320 ps (Liberty) | **368 ps** on the worst of 59 pins at SS, the test pins of clock-gate copies | sign-off electrical |
+| routing on M1 to M7 | no overflow, no violation | global route without overflow; detailed route with 0 violations; routing, DRC and LVS pass | sign-off |
+| static IR drop, each SRAM at 1.5 mW | at most 3% per rail | VDD 2.94% (20.6 mV), VSS 1.70% (11.9 mV), at 43.8 mW in the workload | sign-off power, ir |
+| throughput | one frame every 64 cycles, 1.5 new samples per cycle | 64 cycles, 1.5 | sign-off bench |
+| latency, first sample in to first sample out | fixed, at most 360 cycles | 257 cycles in every frame of every run, spread 0 | sign-off bench |
+| solver, trigger to done | at most 1,200 cycles | 557 cycles | sign-off bench |
+| netlists against the bench and the RTL | every bench run passes, registers match | gate-level simulation passes on both netlists; every register matches the RTL (271 of 33,604 points by 20,000 random cycles) | sign-off gatesim, rtl, equiv |
 | register-file read to operand register | one cycle | one cycle in both files (by construction, `pair_rf`, `solver_rf`) | RTL, ed78231 |
-| register files against their readers | bounding boxes overlap | both overlap | run 09, `scripts/check_bbox.py` |
-| SLVT share | at most 25% of cells | 10.9% of the placed cells at placement; 8.8% of all cells with fill in the final database | run 09, `scripts/check_vt.py` |
-| utilisation | 53% | 49% at placement, 53.5% in the final database | run 09, `scripts/check_size.py` |
-| aspect ratio | 5:1 | 5.00 (core 359.10 x 71.82 um, die 361.26 x 73.98 um) | run 09, `scripts/check_floorplan.py` |
-| placed cells | about 50,000 | 87,337 standard cells in the final database (77,185 synthesised) | run 09 |
-| scan | every chain shifts | all nine chains (10,911 flops) arrive after exactly their length | run 09, `scripts/check_scan.py` |
-| coverage | 90% of lines and branches | 99.86% of lines, 99.35% of branches | sign-off, run 09 |
-| mutants | 85% of all, 70% in control (sign-off's bars) | 27 of 30 caught, 18 of 20 in control (90% each) | sign-off, run 09 |
-| no unknown output after reset | none | none in 1,079 core and 92 APB cycles (four-state Icarus run) | `scripts/xcheck_reset.py`, run 09 |
+| register files against their readers | bounding boxes overlap | both overlap | `scripts/check_bbox.py` |
+| SLVT share | at most 25% of cells | 6.2% of all cells with fill | `scripts/check_vt.py` |
+| utilisation | 53% | 49% at placement, 51.5% in the final database | `scripts/check_size.py` |
+| aspect ratio and outline | 5:1, die 361.26 x 73.98 um | 5.00, die 26,726 um2 | sign-off goals, `scripts/check_floorplan.py` |
+| placed cells | about 50,000 | 79,695 standard cells in the final database (77,073 synthesised); the plan is corrected in doc/spec.rst | `scripts/check_size.py` |
+| scan | every chain shifts | all nine chains (10,911 flops) arrive after exactly their length | `scripts/check_scan.py` |
+| coverage | 90% of lines and branches | 99.86% of lines, 99.51% of branches | sign-off coverage |
+| mutants | 85% of all, 70% in control (sign-off's bars) | 27 of 30 caught, 18 of 20 in control (90% each) | sign-off mutants |
+| no unknown output after reset | none | none in 1,079 core and 92 APB cycles (four-state Icarus run) | `scripts/xcheck_reset.py` |
 
-Open after run 09 (signoff/pending):
+Open after run 15 (signoff/pending):
 
-- Gate-level simulation, power, IR drop and the netlist's comparison with the RTL could not bind the bench, because
-  synthesis split the bus ports into bits. Synthesis now keeps the buses; on a scratch synthesis and placement with
-  that change, sign-off's gate-level simulation passed every bench run on both netlists, and the floorplan check,
-  `signoff --early` and the scan check passed. The full flow has not been rerun with it.
-- The RTL comparison also reports 343 of 11,103 registers whose next states differ from the RTL, among them the
-  carry-save registers of the precoder. The cause is not yet examined.
-- Hold at FF misses by 21 ps on three endpoints, and 8 buffers of the scan-enable tree exceed the slew limit. The
-  scripted ECO that should repair both (`make eco`) did not converge on run 09 and is not part of sign-off.
-- One ungated output register lies 73 ps after the mean clock arrival, and 32 clock pins exceed the 60 ps clock slew
-  at TT.
+- Setup at SS misses by 33.2 ps. The worst path ends at a flop that sits alone on a clock-gate copy under another
+  branch of the clock trunk, clocked 68 ps before its launching flop, and crosses a long net behind a BUFx6f.
+- The test pins of the clock tree's clock-gate copies exceed the 320 ps slew (368 ps). `test_mode` drives about 1,150
+  copies, and repair estimated these nets within the limit before the routed wires put them over.
+- The scripted ECO that should repair both (`make eco`) does not converge: in four attempts on run 09 its detailed
+  route stopped on scan-flop pins without access points on nets it had not changed (runs/14_eco.rst). It is not part
+  of sign-off, and the signed database is the one before it.
+- The placed count is 1.59 times the planned 50,000. The specification now states the measured counts with a table
+  by unit. The transform length stays 128, because the bin-pair file is specified with 64 entries.
 
-The transform length is 128 points. The placed count is 1.75 times the planned 50,000, and a 64-point engine, which
-the specification also accepts, is estimated at about 63,000 placed cells, nearer the plan. The RTL is written for
-128 points only, so the 64-point variant has not been built, and this stays an open item.
+Weaknesses found and not yet fixed:
+
+- The project's clock check (`scripts/check_clocks.py`) and the finishing stage's slack report time the tree without
+  the extracted wires, so their figures (a mean arrival of 179 ps, against sign-off's 324) do not stand for the
+  routed tree. Sign-off's clocks check is the one that counts.
+- The VDD drop leaves 0.06% of the 3% to the levels above. The power figure counts 27.7 mW in the memories, more than
+  the 6 mW of four SRAMs at 1.5 mW, so the drop rests on a higher load than the specification's.
+- Five mutants survive, and each is invisible at the ports (runs/10_mutants.rst).
+- Two orderings give surprising results at the ports and are documented in doc/interface.rst rather than changed: an
+  arm of a swap in the two cycles before the first beat of round `SWAP_ROUND` lands one round late, and a core reset
+  while a read's acknowledge crosses to `pclk` can return 0 without `pslverr`.
 
 ## Repository
 
@@ -72,9 +84,10 @@ the specification also accepts, is estimated at about 63,000 placed cells, neare
 | `tests/` | unit benches (`tests/units/`), generated cases (`tests/cases/`), the four-state reset bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow: synthesis (Yosys), floorplan, power grid, placement, clock tree, routing, finishing, ECO |
-| `scripts/` | the project's own checks, stage stamps and view writers |
+| `scripts/` | the project's own checks, view writers and readers, pictures and stage stamps |
 | `signoff/` | sign-off configuration, the specification's locked limits and the open items |
-| `runs/` | run table, run records and the layout picture |
+| `views/` | the LEF and the SS and FF Liberty models handed off, as `make views` wrote them in run 15 |
+| `runs/` | run table, run records, sign-off figures and the layout pictures |
 
 ## Tools
 
@@ -88,17 +101,32 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/ghaghara.toml --only lock,design,bench,coverage,mutants`, the flow through placement
-(which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply), `signoff run --early` on the placed database and the floorplan check. On a clean checkout it took
-40 minutes at six threads (run 07), against an aim of 20: synthesis with the ABC speed script alone takes 8.
+It runs `signoff run signoff/ghaghara.toml --only lock,design,bench,coverage,mutants` beside the flow through
+global placement, which CI builds in `build/ci`. CI's placement stage (`flow/place.tcl` with `PLACE_GLOBAL_ONLY`
+set, ending in `flow/gplace.tcl`) places without the timing-driven mode, stitches the scan chains and legalises. It
+stops on an unconstrained endpoint, a constraint of either mode that matches nothing, an illegal macro or an
+unconnected supply. `signoff run --early` and the floorplan check then run side by side on that database. Every
+part runs to its end, and any failure fails CI. A clean clone of 40be35b passed in 17 min 21 s at eight threads,
+while another run used eight more (run 13): the flow part took 14 min 34 s and the sign-off checks of the RTL and
+bench 5 min 27 s beside it.
+
+The reference model regenerates every file in `tests/cases/` bit for bit, after its own self-test, in about 10 s:
+
+    python3 model/regenerate.py
 
 | target | result |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `finish`, `eco` | stage databases in `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make gds` | the final GDS |
 | `make views` | GDS, LEF, Liberty at SS and at FF, netlist, SPEF and SDC in `build/views/` |
+| `make views-commit` | copies the built LEF and Liberty models into `views/` |
+| `make read-views` | reads the views back as an integrator would (`scripts/read_views.py`) |
 | `make checks` | the project's own checks on the current database |
-| `make signoff` | every stage from a clean checkout to GDS, the full `signoff` run and the project's own checks |
+| `make pictures`, `make ir-map` | the unit, congestion and IR pictures in `build/flow/reports/` |
+| `make signoff` | every stage from a clean checkout to GDS, the views, the full `signoff` run and the project's own checks |
+
+On this machine (15 cores), run 15 took 8 min for synthesis, 24 min for placement at eight threads, 7 min for
+the clock tree, 8 min for global route, 1 h 25 min for detailed route at eight threads (28 GB), 15 min for the
+finishing stage, the GDS and the views, and 36 min for the sign-off run at fourteen.
 
 `build/` is a scratch folder. It can be a link to a cache folder, and a clean checkout starts without it.
