@@ -65,7 +65,14 @@ The first complete sign-off run at 208fd3e (``signoff run --record -j 14``, 36 m
 Gate-level simulation, power, IR drop and clocks failed only because their pending rows still stood while nothing
 failed under them, and ``rebuilt`` had no committed views to compare. The rows were removed, the views of this run
 were committed in ``views/`` (48a7ccc), and ``make signoff THREADS=14`` ran again at 908d502 in the same build folder,
-where nothing but sign-off and the project's own checks had to run. «SECOND»
+where nothing but sign-off and the project's own checks had to run. That run (37 min) ended::
+
+   SIGNOFF OPEN ghaghara (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, antenna,
+   levels, record
+
+and wrote runs/signoff.csv. The views it compared (``rebuilt``) equal the committed ones, and every ``[[fault]]``
+planted in a copy was caught by its own check (6 of 6). The excerpt is runs/15_signoff.txt, and what the views
+reader saw is runs/15_views.txt.
 
 .. list-table::
    :header-rows: 1

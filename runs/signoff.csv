@@ -6,18 +6,19 @@ ghaghara,bench_solver_cycles,557
 ghaghara,bench_stream_end_ns,14117
 ghaghara,bench_stream_start_ns,10284
 ghaghara,bench_transform_points,128
-ghaghara,cell_area_um2,12550.1
+ghaghara,cell_area_um2,12050.2
 ghaghara,core_area_um2,25790.6
 ghaghara,die_area_um2,26726
 ghaghara,excepted_endpoints,332
 ghaghara,exceptions,16
 ghaghara,frame_interval_ratio,1
-ghaghara,hold_slack_ns,-0.021165
+ghaghara,hold_slack_ns,0.000162
 ghaghara,latency_spread_over_runs,0
 ghaghara,max_delays_ns,0.8889
 ghaghara,new_samples_per_cycle,1.5
 ghaghara,period_ns,0.888889
-ghaghara,setup_slack_ns,0.008479
-ghaghara,synth_cells,77185
-ghaghara,timed_endpoints,44732
-ghaghara,wire_length_um,409531
+ghaghara,power_mw,43.8146
+ghaghara,setup_slack_ns,-0.033249
+ghaghara,synth_cells,77069
+ghaghara,timed_endpoints,46694
+ghaghara,wire_length_um,406089
