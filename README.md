@@ -11,11 +11,13 @@ engines of a lane switch coefficient banks on the same frame round. The block is
 ![routed block of run 15 by unit, macros outlined, pin edges marked; drawn by scripts/layout_units.py](runs/units.png)
 
 The RTL is frozen as of 0b0134e, with a core of 359.10 x 71.82 um and a die of 361.26 x 73.98 um (26,726 um2),
-derived in doc/spec.rst. Release 1.0 is run 15 (runs/15_release.rst), a `make signoff` that began in an empty build
-folder and built the block to GDS, its views and a complete sign-off in both modes. **The design is not signed
-off.** Its sign-off run ended SIGNOFF OPEN with two checks open, both listed in signoff/pending:
-setup at SS misses by 33.2 ps on 34 endpoints, and 59 pins exceed the 320 ps slew limit by up to 48 ps. Every other sign-off check passes, among them gate-level simulation, the RTL comparison, hold,
-clocks, power, IR drop, routing, DRC and LVS, and so do the project's own checks.
+derived in doc/spec.rst. Release 1.0 is commit 908d502. Its `make signoff` is run 15 (runs/15_release.rst), which
+ran in a build folder that began empty at 3464f3f and in which only the finishing stage was built again since, and it
+covers the block to GDS, its views and a complete sign-off in both modes. The commits after 908d502 add only the
+run's records. **The design is not signed off.** Its sign-off run ended SIGNOFF OPEN with two checks open, both
+listed in signoff/pending: setup at SS misses by 33.2 ps on 34 endpoints, and 59 pins exceed the 320 ps slew limit by
+up to 48 ps. Every other sign-off check passes, among them gate-level simulation, the RTL comparison, hold, clocks,
+power, IR drop, routing, DRC and LVS, and so do the project's own checks.
 
 ## Targets and results
 
