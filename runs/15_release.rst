@@ -70,7 +70,9 @@ where nothing but sign-off and the project's own checks had to run. That run (37
    SIGNOFF OPEN ghaghara (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, antenna,
    levels, record
 
-and wrote runs/signoff.csv. The views it compared (``rebuilt``) equal the committed ones, and every ``[[fault]]``
+and wrote runs/signoff.csv. The project's own checks that ``make signoff`` runs after it all passed (floorplan,
+bounding boxes, four-state reset, SLVT share 6.15%, size, the scan shift of all nine chains, and clocks), and the
+whole ``make signoff`` took 51 min and exited 0. The views it compared (``rebuilt``) equal the committed ones, and every ``[[fault]]``
 planted in a copy was caught by its own check (6 of 6). The excerpt is runs/15_signoff.txt, and what the views
 reader saw is runs/15_views.txt.
 
