@@ -46,6 +46,8 @@ exec klayout -b -r scripts/layout_image.py -rd layout=$build/7_final.def -rd lef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_final.spef
+# extraction leaves the timer without the wires until the SPEF is read back
+read_spef $build/7_final.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -37,6 +37,8 @@ proc load_parasitics {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
+    # extraction leaves the timer without the wires until the SPEF is read back
+    read_spef $spef
     puts "parasitics: extracted from the routing"
   } else {
     estimate_parasitics -placement -spef_file $spef

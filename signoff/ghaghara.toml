@@ -119,6 +119,13 @@ build = '''echo 'read_db build/flow/4_place.odb; foreach inst [[ord::get_db_bloc
 command = "python3 scripts/check_vt.py build/flow/4_place.odb"
 says = "limit 25%: FAIL"
 
+[[fault]]
+name = "port_register_off_the_tree"
+needs = ["build/flow/5_cts.odb"]
+build = '''echo 'read_db build/flow/5_cts.odb; set block [ord::get_db_block]; set pin [[$block findInst {u_in_stage.frame_q\[10\]$_DFF_P_}] findITerm CLK]; $pin disconnect; $pin connect [[$block findBTerm clk] getNet]; write_db build/flow/5_cts.odb' | openroad -exit -no_init -no_splash /dev/stdin'''
+command = "python3 scripts/check_clocks.py build/flow/5_cts.odb --out build/faults/clocks"
+says = "clk port registers lie more than 44.4 ps from the mean"
+
 # hand-off views, committed in views/ by make views-commit
 [[rebuilt]]
 committed = "views/ghaghara.lef"
