@@ -89,13 +89,12 @@ $(B)/7_final.odb $(B)/7_final.spef &: $(B)/6_route.odb $(S)/finish
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/logs/7_final.log
 
 eco: $(B)/8_eco.odb
-$(B)/8_eco.odb: $(B)/7_final.odb $(B)/7_final.spef $(S)/eco
+$(B)/8_eco.odb $(B)/8_eco.spef &: $(B)/7_final.odb $(B)/7_final.spef $(S)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/8_eco.log
 
-# The routed and filled database is signed off and handed off. The scripted ECO on it (make eco) is not part of
-# sign-off: in four attempts on run 09 its detailed route stopped on pins without access points (DRT-1231) on nets
-# that it had not changed (signoff/pending, eco_stage).
-FINAL := $(B)/7_final
+# The scripted ECO's database, repaired on the routed parasitics, routed again and filled, is signed off and
+# handed off.
+FINAL := $(B)/8_eco
 
 # GDS from the DEF of a database, merged with the kit's cell layouts
 # The technology file is written with absolute LEF paths, because klayout reads relative ones from the DEF's

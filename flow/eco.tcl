@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
-# Repairs what the routed database still misses. Only new and resized cells move, and only their nets and those of
-# their neighbours are routed again.
+# Repairs what the routed database still misses, timed on the parasitics of its routed wires. Only new and resized
+# cells move; every signal wire is then destroyed and routed again along the kept global routes.
 set ::clock_tree_built 1
 open_stage 7_final
 set_dont_use $dont_use
@@ -12,15 +12,17 @@ dict for {layer adjustment} $route_adjustments {
 }
 
 # parasitics of the routed wires, as extracted by the finishing stage
-# Extracting here drops the router's patches: on run 09 the ECO's detailed route then stood at 2.3 million markers
-# after its first pass. With the parasitics read from SPEF it had 97 at 90% of the first pass, and then stopped on
-# DRT-1231 (u_ifft.u_stage_6.delay_re[246]/SE without an access point, on a net that the ECO had not touched).
+# Extracting in this session drops the router's patches; the SPEF keeps them. The nets that the repair changes then
+# have no parasitics until they are routed (EST-0027): a placement estimate ahead of the SPEF, to serve them, stops
+# the repair with EST-0104 (inconsistent parasitics state). The buffering of slew and setup repair lays out its own
+# wires on the placement, and the margins below stand for the rest.
 read_spef -corner slow $build/7_final.spef
 read_spef -corner fast $build/7_final.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build/reports/eco_before_setup.txt
 
 remove_fillers
 set before {}
@@ -32,161 +34,85 @@ foreach inst [$block getInsts] {
 }
 
 # repair
+# Margins: at global route the repair reached +0.1 ps, and legalisation and the incremental route of the changed
+# nets then lost 25 ps (run 15); the routed test-mode nets of the clock-gate copies came out up to 48 ps (15%) over
+# the slew that the estimate had given them. A detailed route of every net moves slack by a few picoseconds either
+# way. Setup is therefore repaired to 15 ps, hold to 10 ps and slew to 10% inside the limits, and the repair is run
+# a second time after legalisation, on the moved cells' nets.
 global_route -start_incremental
-# as at placement, the scan enable and test-mode trees are repaired with the functional case analysis lifted
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 10
-detailed_placement
+foreach round {1 2} {
+  # as at placement, the scan enable and test-mode trees are repaired with the functional case analysis lifted
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 20
+  repair_timing -hold -hold_margin 10
+  # a resized cell may now overlap its neighbours, so it moves with the new ones
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  puts "repair round $round:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
+check_placement
 global_connect
 
-# the wires of every net on a new, resized or moved cell are routed again
-set changed {}
-set touched {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
+  }
+}
+puts "changed cells: $changed"
+
+# global routes of the changed nets
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+# kept for a look at the repair alone; nothing reads it
+save_stage 8_eco_repaired
+
+# detailed route of every signal net
+# Routing again only the changed nets and their neighbours did not converge on run 09 (runs/14_eco.rst): the
+# router computes pin access again for the whole design with the kept wires in place, and left in-cell M2 pins of
+# scan flops (SE, D, SI; 18,963 of 86,870 nets) on wires it had not changed without an access point (DRT-1231).
+# Every wire is therefore destroyed and the whole design routed again along the kept global routes, which is the
+# detailed route that converged in the routing stage.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  lappend changed $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched $net 1
-    }
-  }
-}
-puts "changed cells: [llength $changed], their nets: [dict size $touched]"
-
-# neighbours of the changed cells
-# The router chooses pin access points for each run of abutting cells in a row together, so a changed cell can take
-# the access points of any cell in its run, and the router then stops on a routed net whose pin has none left
-# (DRT-1231). The wires of every net on a cell in the same run, or within a few sites of a changed cell, are
-# therefore routed again as well.
-set micron [$block getDbUnitsPerMicron]
-set reach [expr {round(0.216 * $micron)}]
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore]} {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-}
-dict for {y cells} $rows {
-  dict set rows $y [lsort -integer -index 0 $cells]
-}
-set neighbours {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set cells [dict get $rows [$box yMin]]
-  set index [lsearch -exact -index 2 $cells $inst]
-  set low [$box xMin]
-  for {set left [expr {$index - 1}]} {$left >= 0} {incr left -1} {
-    lassign [lindex $cells $left] xmin xmax
-    if {$xmax < $low && $xmax < [$box xMin] - $reach} {
-      break
-    }
-    set low [expr {min($low, $xmin)}]
-  }
-  set high [$box xMax]
-  for {set right [expr {$index + 1}]} {$right < [llength $cells]} {incr right} {
-    lassign [lindex $cells $right] xmin xmax
-    if {$xmin > $high && $xmin > [$box xMax] + $reach} {
-      break
-    }
-    set high [expr {max($high, $xmax)}]
-  }
-  foreach cell [lrange $cells [expr {$left + 1}] [expr {$right - 1}]] {
-    set other [lindex $cell 2]
-    if {$other eq $inst} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched $net]} {
-        dict set neighbours $net 1
-      }
-    }
-  }
-}
-puts "nets of neighbouring cells: [dict size $neighbours]"
-
-# scan-enable nets
-# The scan flop's SE pin has a long M2 shape inside the cell, which the first route joins on M2 rather than at the
-# pin's access point. The ECO's router stops with DRT-1231 on such a kept wire even far from any change, so every
-# scan-enable net is routed again. Both modes hold scan_en constant, so only its slew can change.
-set scan_enables {}
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm SE] getNet]
-    if {$net ne "NULL" && ![dict exists $touched $net] && ![dict exists $neighbours $net]} {
-      dict set scan_enables $net 1
-    }
-  }
-}
-puts "scan-enable nets: [dict size $scan_enables]"
-
-set rerouted [concat [dict keys $touched] [dict keys $neighbours] [dict keys $scan_enables]]
-foreach net $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "nets routed again: [llength $rerouted]"
-
-# On the run 09 database, after an extraction in this session, restoring the global routes missed pins (GRT-0304)
-# and the incremental route stopped on congestion (GRT-0116); with the parasitics read from SPEF neither showed. The
-# ECO's global routes are only guides for the detailed route that follows, which must end without a violation.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
-
-# detailed route
-# A pin that still lost its access points stops the router with DRT-1231. Its net's wires are then destroyed and
-# the route is run again, a bounded number of times.
-set attempts 3
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    tee -variable route_log {
-      detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 0 -verbose 1
-    }
-  } message]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {![llength $pins] || $attempt == $attempts} {
-    error "detailed route did not converge after $attempt attempts: $message"
-  }
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin, which is not in the design"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    puts "attempt $attempt: [$net getName] routed again for $pin"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
+puts "nets routed again: $rerouted"
+detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 0 -verbose 1
 set violations [drt::detailed_route_num_drvs]
-puts "detailed route: $violations violations after $attempt attempts"
+puts "detailed route: $violations violations"
 if {$violations} {
   save_stage 8_eco_violations
   error "detailed route ended with $violations violations ($build/reports/eco_drc.rpt)"
+}
+check_supplies
+
+# names, as in the finishing stage: a net may not share its name with a cell
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
 }
 
 # fill
@@ -198,14 +124,33 @@ filler_placement $fillers
 global_connect
 check_placement
 check_supplies
+report_design_area
+report_cell_usage
 
 save_stage 8_eco
 write_def $build/8_eco.def
 write_verilog $build/8_eco.v
 
+# layout picture
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt $vts {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+  lappend lefs $platform/lef/$macro.lef
+}
+exec klayout -b -r scripts/layout_image.py -rd layout=$build/8_eco.def -rd lefs=[join $lefs] \
+  -rd png=$build/reports/8_eco.png >& $build/logs/8_eco_image.log
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/8_eco.spef
+# extraction leaves the timer without the wires until the SPEF is read back
+read_spef $build/8_eco.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_clock_skew -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build/reports/eco_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/eco_hold.txt

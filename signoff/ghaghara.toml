@@ -9,8 +9,8 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/1_synth.v"
-odb = "$flow/7_final.odb"
-gds = "$flow/7_final.gds"
+odb = "$flow/8_eco.odb"
+gds = "$flow/8_eco.gds"
 
 [[mode]]
 name = "func"
