@@ -1,4 +1,4 @@
-# abstract of ghaghara, written by scripts/views.tcl (make views) from 7_final.odb
+# abstract of ghaghara, written by scripts/views.tcl (make views) from 8_eco.odb
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
