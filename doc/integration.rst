@@ -9,12 +9,16 @@ outputs leave on the east edge. The north and south edges carry no pins. The
 block contains four SRAM macros and is signed off flat as the level
 ``ghaghara``.
 
-Every figure in these notes comes from run 15 and its final database
-(``7_final``, routed and filled) unless a row names another source. The
-scripted ECO is not part of run 15, so the final database and the views are
-those before it. The block is not signed off. The sign-off run of run 15
-ended FAIL, with setup and slew open, and signoff/pending lists the open
-items.
+The final database is ``8_eco``: the routed and filled database of the
+finishing stage (``7_final``), repaired by the scripted ECO, routed again and
+filled. Run 16 built it, and the views, from an empty build folder. Run 16
+shares every stage through the finishing stage with run 15 (the same
+figures through global route and the same detailed-route passes), and the ECO
+moves no pin, macro or register, so figures of the outline, the pins, the
+grid, the memories and the scan chains that name run 15 hold for run 16 as
+well. Figures of timing, slew, clocks, power, IR drop and the views are run
+16's where a row or paragraph names it. The block is not signed off: run 16's
+sign-off ended OPEN with slew open, and signoff/pending lists the open items.
 
 Outline
 -------
@@ -271,14 +275,14 @@ The specification allows a static drop of 3% of the supply on each rail, and
 that limit covers the whole path from the parent's supply to every cell. The
 drops of the levels add, so the parent may use only what the block leaves of
 the 3%. Sign-off measures the block's own drop at the typical corner (0.7 V)
-and the workload's power (43.8 mW in run 15), fed over the 17 M9 supply pins
+and the workload's power (43.8 mW in runs 15 and 16), fed over the 17 M9 supply pins
 of each net as ideal supplies, with each SRAM taken as 1.5 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's own static drop (sign-off, run 15)
+     - block's own static drop (sign-off, runs 15 and 16)
      - worst point
      - share left to the levels above
    * - ``VDD``
@@ -306,7 +310,8 @@ exactly one leaf cell below a single balanced trunk, and each memory takes a
 insertion delay for each clock at its port. Run 15 has 1,202 leaf cells
 (1,161 clock-gate copies, 37 buffers for ungated groups and the 4 memory
 buffers) under 186 trunk buffers, and 1,689 hold buffers (1,608 added after
-the tree and 81 at global route). The timing models' arcs start at the
+the tree and 81 at global route); run 16 has the same tree and adds 134 hold
+buffers in the ECO. The timing models' arcs start at the
 ``clk`` and ``pclk`` ports and include the insertion delay.
 
 The port budgets above count from the mean clock arrival at the block's
@@ -318,8 +323,8 @@ mean arrival moves by 110 ps between SS and FF, so that balance holds exactly
 at one corner only, and the difference at the other corner comes out of the
 parent's share of the period.
 
-Sign-off's own mean arrival, which its port checks use, on the extracted
-parasitics of run 15:
+Sign-off's own mean arrival over the sinks of each clock, which its port
+checks use, on the extracted parasitics of run 16 (run 15's within 2 ps):
 
 .. list-table::
    :header-rows: 1
@@ -329,23 +334,22 @@ parasitics of run 15:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 323.5
-     - 252.6
-     - 213.5
+     - 325.3
+     - 254.1
+     - 214.9
    * - ``pclk``
-     - 81.5
-     - 60.4
+     - 81.6
+     - 60.5
      - 48.7
 
-Sign-off's clocks check passed every item in run 15. Its clock skew figure is
-69.2 ps, the worst port register lies 12.5 ps from the mean at SS
-(``u_in_stage.frame_q[7]``, 311.0 ps against 323.5 ps), 10.6 ps at TT and
-10.4 ps at FF, against 44.4 ps (5% of the ``clk`` period), and the worst clock
-pin sees 45.0 ps of slew at TT against 60 ps.
+Sign-off's clocks check passed every item in run 16 (and in run 15, where its
+clock skew figure was 69.2 ps, the worst port register 12.5 ps from the mean
+at SS, and the worst clock pin 45.0 ps of slew at TT against 60 ps).
 
 The spread of the arrivals, from the project's clock check
-(``scripts/check_clocks.py``) on the same database, each arrival midway
-between the early and the late arrival with 5% OCV:
+(``scripts/check_clocks.py``) on run 16's final database, which reads back
+the SPEF that it extracts, so that its means equal sign-off's; each arrival
+lies midway between the early and the late arrival with 5% OCV:
 
 .. list-table::
    :header-rows: 1
@@ -358,38 +362,35 @@ between the early and the late arrival with 5% OCV:
    * - ``clk``
      - registers
      - 10,832
-     - 160.3 / 179.2 / 189.8
-     - 96.9 / 108.0 / 114.2
+     - 290.8 / 325.3 / 358.3
+     - 189.9 / 214.9 / 238.1
    * - ``clk``
      - memories
      - 4
-     - 180.7 / 186.8 / 193.4
-     - 108.2 / 111.1 / 114.7
+     - 324.5 / 333.6 / 342.1
+     - 214.1 / 220.7 / 227.3
    * - ``clk``
      - port registers
      - 90
-     - 167.3 / 179.4 / 185.6
-     - 100.9 / 108.1 / 111.9
+     - 313.1 / 326.0 / 337.2
+     - 209.3 / 216.8 / 225.8
    * - ``pclk``
      - registers
      - 86
-     - 70.6 / 72.1 / 72.7
-     - 41.5 / 42.5 / 43.1
+     - 78.2 / 81.6 / 82.9
+     - 46.5 / 48.7 / 49.8
    * - ``pclk``
      - port registers
      - 79
-     - 70.9 / 72.2 / 72.7
-     - 41.5 / 42.5 / 43.1
+     - 80.2 / 81.8 / 82.9
+     - 47.7 / 48.9 / 49.8
 
-The clock check passed (register skew 29.5 ps at SS and 17.4 ps at FF, worst
-port register 11.9 ps before the mean at SS, worst clock slew 29.8 ps at TT),
-but its arrivals are about 144 ps lower at SS than sign-off's. The check
-extracts parasitics in its own OpenROAD session, and that extraction is not
-annotated to the timer (``report_parasitic_annotation`` finds 80,055
-unannotated drivers after it), so its arrivals carry no wire delay. Read back
-from the SPEF in the same session, the mean ``clk`` arrival at SS becomes
-323.5 ps, as in sign-off. The parent should therefore take sign-off's figures
-and treat the check's spread as a lower bound.
+The worst ``clk`` port register lies 12.2 ps before the mean at SS
+(``u_in_stage.frame_q[7]``) and 10.9 ps after it at FF
+(``u_ifft.u_stage_6.delay_re[226]``), against 44.4 ps (5% of the ``clk``
+period), and 11.1 ps after it at TT. The check's worst clock pin sees 45.3 ps
+of slew at TT (``u_solver.u_solver_rf.entry[504]``), against 60 ps. Before fd77272 the check timed the tree without the extracted
+wires, and its arrivals came out about 144 ps low at SS.
 
 
 Resets
@@ -482,6 +483,8 @@ The lengths are traced from run 15's final netlist (``7_final.v``, 10,911
 scan flops, every one of them on a chain) with the chain tracer of the
 project's scan check. They can change with every placement, since the chains
 are stitched by placement, although run 15 gives the same lengths as run 09.
+The project's scan check on run 16's final database (``8_eco``) found the
+same nine chains, each arriving after exactly its length.
 The flow splits the ``clk`` flops by height into eight bands, and within a
 band takes the flops of one clock gate together, west to east. A full load of
 the longest chain takes 1,354 cycles, 13.54 us at 100 MHz.
@@ -539,8 +542,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final
-database. In run 15 they were written from ``7_final`` of the finishing stage
-that renames every net sharing its name with a cell (the clock tree's
+database. In run 16 they were written from ``8_eco``; the finishing stage
+and the ECO rename every net sharing its name with a cell (the clock tree's
 ungated leaf buffers did), because no netlist or SPEF reader accepts such a
 pair. Every Liberty and SPEF view is written in an OpenROAD session with one
 corner loaded, because a session with several corners gives every view the
@@ -586,17 +589,15 @@ the same values. The constraints source the mean-arrival procedures of the
 sign-off installation (``/opt/signoff/sdc.tcl``), which the parent must also
 source when it reads them.
 
-The views of run 15 were read back as an integrator would
-(``scripts/read_views.py``, ``make read-views``), which reported no fault:
-140 west and 42 east pins on M4 and M6 with none on the long edges, the
-obstruction on every layer from M1 to M9, both supplies on M9 with 17 shapes
-each, both Liberty models loaded cleanly in fresh sessions (276 arcs each),
-all 182 connections of a parent netlist bound to them, and every port within
-its budget from the mean arrival in the table under Clocks (smallest setup
-margin 206.8 ps on ``scan_in`` at SS, smallest hold margin 22.6 ps on
-``paddr`` at FF). A first read, with
-the reader of that time, stopped on the bus type groups of the models and
-checked no port.
+The views of run 16 were read back as an integrator would
+(``scripts/read_views.py``, ``make read-views``, runs/16_views.txt), which
+reported no fault: 140 west and 42 east pins on M4 and M6 with none on the
+long edges, the obstruction on every layer from M1 to M9, both supplies on M9
+with 17 shapes each, both Liberty models loaded cleanly in fresh sessions
+(276 arcs each), all 182 connections of a parent netlist bound to them, and
+every port within its budget from the mean arrival in the table under Clocks
+(smallest setup margin 192.9 ps on ``in_data`` at SS, smallest hold margin
+22.6 ps on ``paddr`` at FF).
 
 ``make views VIEW_DB=FILE VIEW_GDS=FILE VIEWS=FOLDER`` writes the same views
 from another database, such as a copy of the placed one. On a database
@@ -605,8 +606,9 @@ without routing, the SPEF holds placement estimates.
 What was checked
 ----------------
 
-Sign-off ran once in full on run 15's final database and its GDS, in both
-modes, and ended ``SIGNOFF FAIL ghaghara (not signed off)``.
+Sign-off ran in full on run 16's final database (``8_eco``) and its GDS, in
+both modes, and ended ``SIGNOFF OPEN ghaghara (not signed off)``
+(runs/16_signoff.txt).
 
 .. list-table::
    :header-rows: 1
@@ -614,32 +616,22 @@ modes, and ended ``SIGNOFF FAIL ghaghara (not signed off)``.
    * - result
      - checks
    * - passed
-     - lock, design, bench, coverage, mutants, size, structure, equiv,
-       crossings, placement, macros, grid, routing, lvs, drc, parasitics,
-       corners, sdc, constrained, exceptions, rtl, goals, faults
-   * - failed on the pending list alone
-     - gatesim, power, ir and clocks passed every item of their own, and
-       failed only because signoff/pending still holds their rows from
-       run 09
-   * - failed
-     - rebuilt (the committed LEF, ``views/ghaghara.lef``, did not exist in
-       the checkout that ran)
+     - lock, rebuilt, design, bench, coverage, mutants, size, structure,
+       placement, crossings, equiv, grid, gatesim, lvs, parasitics, slack
+       (setup +1.9 ps at SS, hold +7.8 ps at FF), corners, power,
+       constrained, exceptions, clocks, sdc, macros, drc, ir, routing, rtl,
+       goals, faults (7 of 7)
    * - open
-     - slack (setup -33.2 ps at SS in the ``func`` mode on 34 of 23,265
-       endpoints, worst ``u_pair_path.u_pair_seq.slot[1]`` to
-       ``u_pair_path.u_pair_seq.coef_rd_bank``, hold met with +0.2 ps at FF),
-       electrical (slew up to 367.6 ps at SS against 320 ps on 59 pins, worst
-       the SE pins of clock-gate copies such as ``_140207__leaf4``)
+     - electrical (slew up to 355.9 ps against 320 ps on 25 pins at SS, 16
+       at TT and 26 at FF, all test pins of clock-gate copies on three
+       ``test_mode`` nets whose buffers the ECO inserted, worst
+       ``_140191__leaf6/SE``)
    * - not applicable
      - antenna (the kit has no antenna rules), frozen, levels, record
 
 The bench of that run measured a latency of 257 cycles in every frame and
-557 cycles from a solver trigger to done. The pending rows of slack and
-electrical still describe run 09's misses (hold, and 8 scan-enable buffers),
-not these.
+557 cycles from a solver trigger to done.
 
 Not checked at all: the memories' contents in DRC and LVS (they have no
-layout), antennas, the views in a parent's flow, and the scripted ECO, which
-is not part of run 15. The project's own checks other than the clock check
-(floorplan, bounding boxes, reset, SLVT share, size and scan shift) are not
-recorded here for run 15.
+layout), antennas, and the views in a parent's flow. The project's own checks
+that ``make signoff`` runs after sign-off are listed in runs/16_eco.rst.

@@ -202,3 +202,15 @@ that timing repair added after the clock tree and at global route.
      - 79,695 placed (77,073 synthesised)
      - 12,050
      - 15_release.rst, 15_signoff.txt, 15_views.txt
+   * - 16
+     - fd77272 (clean build through the finishing stage), 53333f8 (ECO), 92b3478 (sign-off)
+     - ECO on the routed database, GDS, views and a full sign-off in both modes
+     - +1.9 (sign-off, extracted)
+     - 0
+     - +7.8
+     - 1,608 after the tree, 81 at global route, 134 in the ECO
+     - 0
+     - 0 (router, also after the ECO, and sign-off DRC)
+     - 79,857 placed (77,073 synthesised)
+     - 12,063
+     - 16_eco.rst, 16_signoff.txt

@@ -8,66 +8,67 @@ and odd samples to the two sub-DACs. A solver inverts the pilot responses writte
 engines of a lane switch coefficient banks on the same frame round. The block is implemented flat on ASAP7 at
 1.125 GHz as the level `ghaghara`, a 5:1 strip with four SRAM macros.
 
-![routed block of run 15 by unit, macros outlined, pin edges marked; drawn by scripts/layout_units.py](runs/units.png)
+![routed block of run 16 by unit, macros outlined, pin edges marked; drawn by scripts/layout_units.py](runs/units.png)
 
 The RTL is frozen as of 0b0134e, with a core of 359.10 x 71.82 um and a die of 361.26 x 73.98 um (26,726 um2),
-derived in doc/spec.rst. Release 1.0 is commit 908d502. Its `make signoff` is run 15 (runs/15_release.rst), which
-ran in a build folder that began empty at 3464f3f and in which only the finishing stage was built again since, and it
-covers the block to GDS, its views and a complete sign-off in both modes. The commits after 908d502 add only the
-run's records. **The design is not signed off.** Its sign-off run ended SIGNOFF OPEN with two checks open, both
-listed in signoff/pending: setup at SS misses by 33.2 ps on 34 endpoints, and 59 pins exceed the 320 ps slew limit by
-up to 48 ps. Every other sign-off check passes, among them gate-level simulation, the RTL comparison, hold, clocks,
-power, IR drop, routing, DRC and LVS, and so do the project's own checks.
+derived in doc/spec.rst. Release 1.0 is commit 908d502 (run 15). The current state is run 16 (runs/16_eco.rst): the
+flow rebuilt from an empty build folder, with the scripted ECO on the routed database (`make eco`) now part of the
+flow, so that its database `8_eco` is the one signed off, streamed to GDS and handed off. **The design is not signed
+off.** Run 16's `make signoff` at 92b3478 ended SIGNOFF OPEN with one check open, listed in signoff/pending: 25 pins
+at SS (26 at FF) exceed the 320 ps slew limit by up to 36 ps, all behind three `test_mode` buffers that the ECO
+inserted. Setup and hold now pass, and so does every other sign-off check, among them gate-level simulation, the RTL
+comparison, clocks, power, IR drop, routing, DRC and LVS, and the project's own checks.
 
 ## Targets and results
 
-Every figure below comes from run 15, the release run. A clean clone of 3464f3f, with an empty build folder, ran
-`make signoff THREADS=8` through detailed routing. The same build then ran `make signoff THREADS=14` at 208fd3e,
-whose only change to a stage renamed the nets that shared a name with a cell in the finishing stage, and once more
-at 908d502 with the pending list and the committed views of that run (see the record). Sign-off figures are on
-extracted parasitics of the routed database, in both modes.
+Every figure below comes from run 16. The checkout at fd77272, with the ECO of 53333f8 in its working tree and an
+empty build folder, ran `make finish THREADS=12` and `make eco THREADS=12`; `make views` wrote the views that
+92b3478 committed, and `make signoff THREADS=14` ran at 92b3478 in the same build folder (see the record). Sign-off
+figures are on extracted parasitics of the routed database `8_eco`, in both modes.
 
-| target | specification | measured in run 15 | source |
+| target | specification | measured in run 16 | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.889 ps | **missed by 33.2 ps** on 34 of 23,265 endpoints in the functional mode; met by 684.9 ps in the shift mode | sign-off slack |
-| hold at FF, 8 ps uncertainty | no violation | met, worst slack +0.2 ps in both modes | sign-off slack |
-| port registers against the mean clock arrival | within 44.4 ps (5% of the period) | worst 12.5 ps; mean `clk` arrival 323.5 ps at SS, 213.5 ps at FF | sign-off clocks |
-| clock slew | at most 60 ps at TT (sign-off's bar) | 45.0 ps; skew 69.2 ps | sign-off clocks |
-| data slew | at most 320 ps (Liberty) | **368 ps** on the worst of 59 pins at SS, the test pins of clock-gate copies | sign-off electrical |
-| routing on M1 to M7 | no overflow, no violation | global route without overflow; detailed route with 0 violations; routing, DRC and LVS pass | sign-off |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.889 ps | met, worst slack +1.9 ps (`u_solver.u_cmul.cross_1` to `sum_re[35]`); met in the shift mode too (+680.7 ps in a scratch session on `8_eco` with the shift SDC) | sign-off slack |
+| hold at FF, 8 ps uncertainty | no violation | met, worst slack +7.8 ps in both modes | sign-off slack |
+| port registers against the mean clock arrival | within 44.4 ps (5% of the period) | passes; mean `clk` arrival 325.3 ps at SS and 214.9 ps at FF over 10,832 sinks; worst port register 12.2 ps from the mean at SS and 10.9 ps at FF | sign-off clocks, `scripts/check_clocks.py` |
+| clock slew | at most 60 ps at TT (sign-off's bar) | passes; worst clock pin 45.3 ps at TT; register skew 67.5 ps at SS | sign-off clocks, `scripts/check_clocks.py` |
+| data slew | at most 320 ps (Liberty) | **355.9 ps** at FF, on the worst of 25 pins at SS, 16 at TT and 26 at FF, the test pins of clock-gate copies behind three ECO buffers | sign-off electrical |
+| routing on M1 to M7 | no overflow, no violation | global route without overflow; detailed route with 0 violations, and again after the ECO; routing, DRC and LVS pass | sign-off |
 | static IR drop, each SRAM at 1.5 mW | at most 3% per rail | VDD 2.94% (20.6 mV), VSS 1.70% (11.9 mV), at 43.8 mW in the workload | sign-off power, ir |
 | throughput | one frame every 64 cycles, 1.5 new samples per cycle | 64 cycles, 1.5 | sign-off bench |
 | latency, first sample in to first sample out | fixed, at most 360 cycles | 257 cycles in every frame of every run, spread 0 | sign-off bench |
 | solver, trigger to done | at most 1,200 cycles | 557 cycles | sign-off bench |
-| netlists against the bench and the RTL | every bench run passes, registers match | gate-level simulation passes on both netlists; every register matches the RTL (271 of 33,604 points by 20,000 random cycles) | sign-off gatesim, rtl, equiv |
+| netlists against the bench and the RTL | every bench run passes, registers match | gate-level simulation passes on both netlists; every register matches the RTL (221 of 33,604 points by 20,000 random cycles) | sign-off gatesim, rtl, equiv |
 | register-file read to operand register | one cycle | one cycle in both files (by construction, `pair_rf`, `solver_rf`) | RTL, ed78231 |
 | register files against their readers | bounding boxes overlap | both overlap | `scripts/check_bbox.py` |
 | SLVT share | at most 25% of cells | 6.2% of all cells with fill | `scripts/check_vt.py` |
-| utilisation | 53% | 49% at placement, 51.5% in the final database | `scripts/check_size.py` |
+| utilisation | 53% | 49% at placement, 51.6% in the final database | `scripts/check_size.py` |
 | aspect ratio and outline | 5:1, die 361.26 x 73.98 um | 5.00, die 26,726 um2 | sign-off goals, `scripts/check_floorplan.py` |
-| placed cells | about 50,000 | 79,695 standard cells in the final database (77,073 synthesised); the plan is corrected in doc/spec.rst | `scripts/check_size.py` |
+| placed cells | about 50,000 | 79,857 standard cells in the final database (77,073 synthesised); the plan is corrected in doc/spec.rst | `scripts/check_size.py` |
 | scan | every chain shifts | all nine chains (10,911 flops) arrive after exactly their length | `scripts/check_scan.py` |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.51% of branches | sign-off coverage |
 | mutants | 85% of all, 70% in control (sign-off's bars) | 27 of 30 caught, 18 of 20 in control (90% each) | sign-off mutants |
 | no unknown output after reset | none | none in 1,079 core and 92 APB cycles (four-state Icarus run) | `scripts/xcheck_reset.py` |
 
-Open after run 15 (signoff/pending):
+Open after run 16 (signoff/pending):
 
-- Setup at SS misses by 33.2 ps. The worst path ends at a flop that sits alone on a clock-gate copy under another
-  branch of the clock trunk, clocked 68 ps before its launching flop, and crosses a long net behind a BUFx6f.
-- The test pins of the clock tree's clock-gate copies exceed the 320 ps slew (368 ps). `test_mode` drives about 1,150
-  copies, and repair estimated these nets within the limit before the routed wires put them over.
-- The scripted ECO that should repair both (`make eco`) does not converge: in four attempts on run 09 its detailed
-  route stopped on scan-flop pins without access points on nets it had not changed (runs/14_eco.rst). It is not part
-  of sign-off, and the signed database is the one before it.
-- The placed count is 1.59 times the planned 50,000. The specification now states the measured counts with a table
+- 25 pins at SS, 16 at TT and 26 at FF exceed the 320 ps slew, worst 355.9 ps. All are test pins of clock-gate
+  copies on three `test_mode` nets whose buffers the ECO inserted: its repair sizes new buffers on nets that have no
+  parasitics until they are routed, and the routed wires put them over. The 59 pins of run 15 are within the limit.
+  A second ECO round on the SPEF of `8_eco`, and buffering `test_mode` for each leaf group when the clock tree copies
+  the gates, are untried.
+- The placed count is 1.60 times the planned 50,000. The specification now states the measured counts with a table
   by unit. The transform length stays 128, because the bin-pair file is specified with 64 entries.
 
 Weaknesses found and not yet fixed:
 
-- The project's clock check (`scripts/check_clocks.py`) and the finishing stage's slack report time the tree without
-  the extracted wires, so their figures (a mean arrival of 179 ps, against sign-off's 324) do not stand for the
-  routed tree. Sign-off's clocks check is the one that counts.
+- The ECO times the nets it creates without wires (`EST-0027`): an estimate of placement parasitics beside the
+  read SPEF stops the repair (`EST-0104`). Its margins stand for those wires. Setup, repaired to +15 ps, came out at
+  +1.9 ps after the ECO's detailed route, and the slew margin of 10% did not hold on the new `test_mode` nets.
+- The ECO routes every signal net again, clock nets included (1 h 20 min at twelve threads), because routing again
+  only the changed nets left scan-flop pins without access points (run 14).
+- The clock tree names each ungated leaf buffer and its net alike; the finishing stage renames the nets, and the
+  clock-tree script still makes such pairs.
 - The VDD drop leaves 0.06% of the 3% to the levels above. The power figure counts 27.7 mW in the memories, more than
   the 6 mW of four SRAMs at 1.5 mW, so the drop rests on a higher load than the specification's.
 - Five mutants survive, and each is invisible at the ports (runs/10_mutants.rst).
@@ -88,7 +89,7 @@ Weaknesses found and not yet fixed:
 | `flow/` | Tcl flow: synthesis (Yosys), floorplan, power grid, placement, clock tree, routing, finishing, ECO |
 | `scripts/` | the project's own checks, view writers and readers, pictures and stage stamps |
 | `signoff/` | sign-off configuration, the specification's locked limits and the open items |
-| `views/` | the LEF and the SS and FF Liberty models handed off, as `make views` wrote them in run 15 |
+| `views/` | the LEF and the SS and FF Liberty models handed off, as `make views` wrote them in run 16 |
 | `runs/` | run table, run records, sign-off figures and the layout pictures |
 
 ## Tools
@@ -108,9 +109,10 @@ global placement, which CI builds in `build/ci`. CI's placement stage (`flow/pla
 set, ending in `flow/gplace.tcl`) places without the timing-driven mode, stitches the scan chains and legalises. It
 stops on an unconstrained endpoint, a constraint of either mode that matches nothing, an illegal macro or an
 unconnected supply. `signoff run --early` and the floorplan check then run side by side on that database. Every
-part runs to its end, and any failure fails CI. A clean clone of 40be35b passed in 17 min 21 s at eight threads,
-while another run used eight more (run 13): the flow part took 14 min 34 s and the sign-off checks of the RTL and
-bench 5 min 27 s beside it.
+part runs to its end, and any failure fails CI. A clean clone of fd77272, run through `.ci/run` with an empty
+`HOME`, passed in 15 min 53 s at eight threads, while run 16's placement used twelve more: the flow part took 13 min
+36 s and the sign-off checks of the RTL and bench 5 min 18 s beside it. A clean clone of 40be35b had passed in 17
+min 21 s (run 13).
 
 The reference model regenerates every file in `tests/cases/` bit for bit, after its own self-test, in about 10 s:
 
@@ -127,8 +129,9 @@ The reference model regenerates every file in `tests/cases/` bit for bit, after 
 | `make pictures`, `make ir-map` | the unit, congestion and IR pictures in `build/flow/reports/` |
 | `make signoff` | every stage from a clean checkout to GDS, the views, the full `signoff` run and the project's own checks |
 
-On this machine (15 cores), run 15 took 8 min for synthesis, 24 min for placement at eight threads, 7 min for
-the clock tree, 8 min for global route, 1 h 25 min for detailed route at eight threads (28 GB), 15 min for the
-finishing stage, the GDS and the views, and 36 min for the sign-off run at fourteen.
+On this machine (15 cores), run 16 took 8 min for synthesis, 22 min for placement at twelve threads, 6 min for
+the clock tree, 9 min for global route, 1 h 17 min for detailed route at twelve threads (29 GB), 5 min for the
+finishing stage, 1 h 32 min for the ECO at twelve threads (31 GB, most of it its detailed route), 12 min for the GDS
+and the views, and about 40 min for the sign-off run at fourteen, followed by 17 min of the project's own checks.
 
 `build/` is a scratch folder. It can be a link to a cache folder, and a clean checkout starts without it.
