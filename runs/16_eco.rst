@@ -166,6 +166,11 @@ floorplan, bounding boxes, the four-state reset (1,079 core and 92 APB cycles, n
 TT and 10.9 ps at FF; worst clock pin slew 45.3 ps at TT). ``make read-views`` then read the views back without a
 fault (runs/16_views.txt).
 
+runs/units.png is drawn from ``8_eco`` by ``make signoff``. The congestion map (from the global route) and the
+drop map (``make ir-map``, from sign-off's voltage files), drawn again from run 16, came out byte for byte equal to
+run 15's runs/congestion.png and runs/ir.png; the drop still peaks at the output memory's supply pin (2.94% on VDD
+and 1.70% on VSS at 356.0, 58.8 um).
+
 Result
 ------
 
