@@ -106,10 +106,16 @@ slow corner, worst 355.9 ps at ``_140191__leaf6/SE``. A scratch session traced e
 (``EST-0027`` above), so it sees only their pin loads, and the routed wires then put these pins 2 to 36 ps over. The
 10% slew margin covers nets that keep their wires, not new ones. A scratch session that set these three drivers and
 the three buffers ahead of them to the fastest threshold voltage (same footprint, no new routing) lowered the worst
-pin by 3.4 ps only, because the wire, not the driver, sets the slew. Not tried, for want of time in this session: a
-second ECO round on the SPEF of ``8_eco``, in which these nets have their wires (about 100 minutes with its
-detailed route), and buffering ``test_mode`` for each leaf group when the clock tree copies the gates, which would
-remove the cause ahead of the ECO.
+pin by 3.4 ps only, because the wire, not the driver, sets the slew.
+
+A second ECO round on the SPEF of ``8_eco``, in which these nets have their wires, was run in a scratch session up
+to the end of its repair, without its detailed route (``flow/eco.tcl`` opening ``8_eco`` and its SPEF, cut before
+the route). It inserted 6 buffers on 6 slew nets, swapped 23 cells to a faster threshold voltage for setup and added
+22 hold buffers, and reached setup +15.2 ps and hold +10.0 ps on its estimates. It left 8 pins over the limit, all on
+``net9243`` behind ``wire9320`` (65 loads), at up to 324.7 ps: ``repair_design`` counted 2 slew violations in its
+second pass and changed nothing, and the cause was not found in this session. Not tried: that round with its
+detailed route (about 100 minutes, and the 8 pins above would stay), and buffering ``test_mode`` for each leaf group
+when the clock tree copies the gates, which would remove the cause ahead of the ECO.
 
 Sign-off
 --------

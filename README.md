@@ -55,8 +55,9 @@ Open after run 16 (signoff/pending):
 - 25 pins at SS, 16 at TT and 26 at FF exceed the 320 ps slew, worst 355.9 ps. All are test pins of clock-gate
   copies on three `test_mode` nets whose buffers the ECO inserted: its repair sizes new buffers on nets that have no
   parasitics until they are routed, and the routed wires put them over. The 59 pins of run 15 are within the limit.
-  A second ECO round on the SPEF of `8_eco`, and buffering `test_mode` for each leaf group when the clock tree copies
-  the gates, are untried.
+  The repair of a second ECO round on the SPEF of `8_eco`, run without its route, leaves 8 pins on one net at up to
+  324.7 ps. That round with its route, and buffering `test_mode` for each leaf group when the clock tree copies the
+  gates, are untried.
 - The placed count is 1.60 times the planned 50,000. The specification now states the measured counts with a table
   by unit. The transform length stays 128, because the bin-pair file is specified with 64 entries.
 
