@@ -110,10 +110,10 @@ global placement, which CI builds in `build/ci`. CI's placement stage (`flow/pla
 set, ending in `flow/gplace.tcl`) places without the timing-driven mode, stitches the scan chains and legalises. It
 stops on an unconstrained endpoint, a constraint of either mode that matches nothing, an illegal macro or an
 unconnected supply. `signoff run --early` and the floorplan check then run side by side on that database. Every
-part runs to its end, and any failure fails CI. A clean clone of fd77272, run through `.ci/run` with an empty
-`HOME`, passed in 15 min 53 s at eight threads, while run 16's placement used twelve more: the flow part took 13 min
-36 s and the sign-off checks of the RTL and bench 5 min 18 s beside it. A clean clone of 40be35b had passed in 17
-min 21 s (run 13).
+part runs to its end, and any failure fails CI. A clean clone of 9977e96, run through `.ci/run` with an empty
+`HOME`, passed in 17 min 46 s at eight threads, while a scratch OpenROAD session used four more: the flow part took
+15 min 0 s and the sign-off checks of the RTL and bench 5 min 21 s beside it. A clean clone of fd77272 had passed in
+15 min 53 s while run 16's placement used twelve threads beside it, and one of 40be35b in 17 min 21 s (run 13).
 
 The reference model regenerates every file in `tests/cases/` bit for bit, after its own self-test, in about 10 s:
 
