@@ -42,11 +42,11 @@ INPUTS_synth := design.json flow/synth.tcl $(RTL_FILES) $(FLOW_HOME)/platforms/c
 INPUTS_floorplan := flow/floorplan.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_pdn := flow/pdn.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_place := flow/place.tcl $(STAGE_SETUP) $(STAGE_VALUES)
-INPUTS_cts := flow/cts.tcl $(STAGE_SETUP) $(STAGE_VALUES)
-INPUTS_groute := flow/groute.tcl $(STAGE_SETUP) $(STAGE_VALUES)
+INPUTS_cts := flow/cts.tcl flow/test_tree.tcl $(STAGE_SETUP) $(STAGE_VALUES)
+INPUTS_groute := flow/groute.tcl flow/test_tree.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_route := flow/route.tcl $(STAGE_SETUP) $(STAGE_VALUES)
-INPUTS_finish := flow/finish.tcl $(STAGE_SETUP) $(STAGE_VALUES)
-INPUTS_eco := flow/eco.tcl $(STAGE_SETUP) $(STAGE_VALUES)
+INPUTS_finish := flow/finish.tcl flow/test_tree.tcl $(STAGE_SETUP) $(STAGE_VALUES)
+INPUTS_eco := flow/eco.tcl flow/test_tree.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_gds := scripts/write_def.tcl $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py \
               $(PLATFORM_DIR)/KLayout/asap7.lyt --value "openroad=$(OPENROAD_VERSION)" --value platform=$(PLATFORM_DIR)
 

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/test_tree.tcl
 
 # the driver of a net, or NULL
 proc net_driver {net} {
@@ -184,7 +185,7 @@ dict for {net groups} $leaves {
       incr gated_leaves
     } else {
       set leaf [odb::dbInst_create $block $master "clkleaf_${leaf_index}_[$net getName]"]
-      set leaf_net [odb::dbNet_create $block "clkleaf_${leaf_index}_[$net getName]"]
+      set leaf_net [odb::dbNet_create $block "clkleaf_${leaf_index}_[$net getName]_out"]
       [$leaf findITerm A] connect $net
       [$leaf findITerm Y] connect $leaf_net
       incr leaf_index
@@ -201,6 +202,8 @@ dict for {net groups} $leaves {
   }
 }
 puts "clock leaves: $gated_leaves gated, $ungated_leaves ungated"
+
+build_test_tree test_mode
 
 # memory clock leaves, 2 um in front of the pin edge
 set memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -311,8 +314,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Repair skips nets that case analysis holds constant, so the scan-enable and test-mode trees are repaired with
-# the functional case analysis lifted. The copied clock gates' enable nets are buffered here too.
+# Repair skips nets that case analysis holds constant, so the scan-enable tree is repaired with the functional case
+# analysis lifted. The test-mode tree above is dont_touch. The copied clock gates' enable nets are buffered here too.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -322,12 +325,14 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 # The hold margin is that of the global-route stage. A shift link between two flops of one leaf keeps 10 to 20 ps
 # at FF from the flop's own clock-to-output, and a margin of 20 ps put a buffer on nearly every such link.
 repair_timing -hold -hold_margin 10
+hold_test_target
 detailed_placement
 check_placement
 global_connect
 check_supplies
 
 estimate_parasitics -placement
+report_test_nets cts
 report_port_skew $port_registers
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/test_tree.tcl
 
 # Repairs what the routed database still misses, timed on the parasitics of its routed wires. Only new and resized
 # cells move; every signal wire is then destroyed and routed again along the kept global routes.
@@ -22,6 +23,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_test_nets eco_before
 report_checks -path_delay max -group_path_count 5 -digits 1 > $build/reports/eco_before_setup.txt
 
 remove_fillers
@@ -47,6 +49,7 @@ foreach round {1 2} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 20
   repair_timing -hold -hold_margin 10
+  hold_test_target
   # a resized cell may now overlap its neighbours, so it moves with the new ones
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
@@ -108,11 +111,15 @@ if {$violations} {
 }
 check_supplies
 
-# names, as in the finishing stage: a net may not share its name with a cell
+# a Verilog netlist cannot hold a net and a cell of one name
+set clashes {}
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
+    lappend clashes [$net getName]
   }
+}
+if {[llength $clashes]} {
+  error "[llength $clashes] nets share their names with cells: [lrange $clashes 0 9]"
 }
 
 # fill
@@ -145,12 +152,31 @@ exec klayout -b -r scripts/layout_image.py -rd layout=$build/8_eco.def -rd lefs=
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/8_eco.spef
-# extraction leaves the timer without the wires until the SPEF is read back
-read_spef $build/8_eco.spef
+# extraction leaves the timer without the wires until the SPEF is read back, once for each corner, as sign-off
+# reads it
+read_spef -corner slow $build/8_eco.spef
+read_spef -corner fast $build/8_eco.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_clock_skew -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_test_nets eco
+
+# the ECO's result on its own wires, counted against each limit ahead of the GDS and the views
+set summary [list \
+  [format "setup: worst slack %s ps, %d endpoints below 0" [sta::format_time [sta::worst_slack_cmd max] 1] \
+    [sta::endpoint_violation_count max]] \
+  [format "hold: worst slack %s ps, %d endpoints below 0" [sta::format_time [sta::worst_slack_cmd min] 1] \
+    [sta::endpoint_violation_count min]] \
+  [format "slew: %d pins over the limit" [sta::max_slew_violation_count]] \
+  [format "capacitance: %d pins over the limit" [sta::max_capacitance_violation_count]] \
+  [format "fanout: %d pins over the limit" [sta::max_fanout_violation_count]]]
+set file [open $build/reports/eco_summary.txt w]
+foreach line $summary {
+  puts "eco on its own SPEF, $line"
+  puts $file $line
+}
+close $file
 report_checks -path_delay max -group_path_count 5 -digits 1 > $build/reports/eco_setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/eco_hold.txt

@@ -1,15 +1,19 @@
 source flow/setup.tcl
+source flow/test_tree.tcl
 
 set ::clock_tree_built 1
 open_stage 6_route
 set block [ord::get_db_block]
 
-# The clock tree's ungated leaf buffers share their names with their nets, which a Verilog netlist cannot hold, so
-# each such net is renamed.
+# a Verilog netlist cannot hold a net and a cell of one name
+set clashes {}
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
+    lappend clashes [$net getName]
   }
+}
+if {[llength $clashes]} {
+  error "[llength $clashes] nets share their names with cells: [lrange $clashes 0 9]"
 }
 
 # fill
@@ -53,5 +57,6 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_clock_skew -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_test_nets final
 report_checks -path_delay max -group_path_count 5 -digits 1 > $build/reports/final_setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/final_hold.txt

@@ -76,8 +76,6 @@ gated_by = ["u_apb_bridge.u_ack_sync.stage2"]
 reason = "the response words are held with the acknowledge and taken by the APB side only once the synchronised acknowledge is seen"
 
 # own checks, each shown failing on a planted bad input
-# check_clocks.py has no entry, because the clock-tree database of run 09 already fails it (u_out_stage.out_odd_valid
-# lies 60 ps after the mean arrival at SS, against 44.4 ps), so no fault can turn it from passing to failing.
 [[fault]]
 name = "coefficient_memory_facing_out"
 needs = ["build/flow/4_place.odb"]
