@@ -726,6 +726,20 @@ stitched by placement with the flops of each clock gate kept together, and the
 ``scan_apb_in`` to ``scan_apb_out``. Clock gates are ICG cells inferred from
 register enables, with their test pin driven by ``test_mode``.
 
+Because the tree copies each clock gate for every leaf group, ``test_mode``
+drives the test pins of 1,161 gate copies along the whole strip. The clock-tree
+stage builds this distribution itself. The copies are cut into columns 24 um
+wide, the copies of each column share BUFx6f leaf buffers of at most 16 loads,
+taken south to north, and a BUFx12f trunk buffer at the centre of each column's
+leaves drives them and the next column's trunk, from the port on the west edge
+eastwards (15 trunk and 79 leaf buffers). These buffers and nets are
+dont_touch, so that no repair rebuilds them from estimates. Each later stage
+sizes up a tree buffer whose loads pass 250 ps, which is the 320 ps limit
+divided by 1.22, the ratio between the extracted and the global-route slew of
+the worst ``test_mode`` pin on run 16 (378.6 and 310.5 ps). ``scan_en`` reaches
+the 10,911 scan flops through the 425 BUFx16f that placement's repair inserts,
+and its worst pin stays under 140 ps at every stage of run 16.
+
 Unit interfaces
 ---------------
 
