@@ -3,9 +3,13 @@ Design review
 
 The plan of the engine was reviewed before any design work against the
 requirements alone, by working concrete cases through it. A second review of
-the plan added cases R14 to R19. Each finding below gives the failing case, its
-severity, the fix now in the specification (or the reason for none) and the
-test or run that covers it. Bench runs are named as in ``design.json``.
+the plan added cases R14 to R19. The plan of the first functional ECO (level
+``ghaghara_eco1``) was reviewed in the same way against the released RTL and
+run records, which added cases E1 to E5. Each finding below gives the failing
+case, its severity, the fix now in the specification (or the reason for none)
+and the test or run that covers it. Bench runs are named as in
+``design.json``. The runs that cover E1 to E5 are planned and have not been
+run, because the patch is not yet written.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +151,50 @@ test or run that covers it. Bench runs are named as in ``design.json``.
      - The core reset is stretched by 64 cycles and flagged to the APB side, which ends the transfer and withdraws
        its request before the core leaves reset.
      - bench run ``short_reset`` (3 ns core reset during an APB write and during a pilot write)
+   * - E1
+     - An engine's arm takes effect in the start cycle of the first frame of round R = ``SWAP_ROUND`` (its decode one
+       cycle before that frame's first beat is on the ports), so ``swap_pending`` rises a cycle after the tag is
+       decided. The frozen revision applies it one round late. Refusing it, as first planned, leaves that engine on
+       its old matrix at R while the other 39 switch, and software cannot withdraw their pending swaps, since a
+       ``SWAP_ROUND`` write is refused while one is pending, so the lane mismatches for three rounds or more.
+     - high
+     - An arm that takes effect in the frame's start cycle tags it there, and one in the next cycle adds the tag
+       ahead of the transform. An arm is refused only when a frame at or after ``SWAP_ROUND`` has already started
+       untagged or the predicted round has passed.
+     - planned bench run ``arm_edge`` with frames running, the arm taking effect in every core cycle from S - 4 to
+       S + 4; it must fail on the frozen RTL and pass on the patched copy
+   * - E2
+     - On the first frame after a core reset the round is unknown, and on a restart after idle ``ROUND`` holds a
+       predicted round whatever the frame's start. A refusal judged from ``ROUND`` misses the late arm in both, and the
+       arm applies one round late as before (in the frozen revision up to an arm that takes effect in S + 2).
+     - high
+     - Lateness is judged from the starting frame's own round in every state: the round read in the arm's decode cycle
+       is the own round of a frame that starts in that cycle.
+     - planned bench run ``arm_edge``, the same sweep with the round unknown and on a restart after idle
+   * - E3
+     - ``rst_n`` falls 6 ns before the APB side takes a response. The reset flag reaches ``pclk`` two to three cycles
+       later, so the held response is returned without ``pslverr`` although the core is in reset, and a promise of
+       ``pslverr`` for every transfer reset before its response is taken cannot be met. The frozen revision also
+       clears the response words as they are taken, so a read returns 0 without an error.
+     - high
+     - The boundary is the core's acknowledge. The response words and the acknowledge hold through a core reset, and
+       the APB side takes an acknowledge ahead of the reset flag. A transfer acknowledged before the reset returns its
+       response whole, and one not acknowledged ends with ``pslverr`` and 0.
+     - planned bench run ``reset_edge``: a core reset in every core cycle from the request's arrival in the core to
+       ``pready``, for a register read and for a refused write; it must fail on the frozen RTL
+   * - E4
+     - Synthesis puts the 32 response flops behind one clock gate whose enable holds the core reset, and the clock
+       tree has copied that gate by leaf group. Copying only the new data cones leaves the old enable, so the words
+       still change during a reset, and moving the flops to a new gate breaks the frozen clock tree.
+     - medium
+     - The enable pin of the released gate and of each copy, found from the flops' clock pins, is connected to the
+       new enable logic. No other changed register changes its enable.
+     - planned checks ``equiv`` and ``frozen`` in the ``ghaghara_eco1`` sign-off
+   * - E5
+     - Run 14 routed only the changed nets again three ways (105, 279 and 885 nets), and each stopped with DRT-1231 on
+       scan-flop pins away from any change, so a goal on the nets routed again would fail on the method that
+       converged.
+     - medium
+     - The ECO uses the repair rounds of ``flow/eco.tcl`` and its route along the kept global routes, and its goals
+       bound the cells added and the released cells moved.
+     - planned run record of the ECO in runs/ and its sign-off figures

@@ -200,9 +200,9 @@ Resets
    * - APB transfer to the core while the core is in reset (including the 64 stretch cycles)
      - ends with ``pslverr``, takes no effect, ``prdata`` is 0
    * - APB transfer in progress when ``rst_n`` falls
-     - ends with ``pslverr`` and ``prdata`` at 0. A register write that the core had already performed is undone by the reset, and so is a bank write to rows 0 to 63, which initialisation overwrites. A bank write to rows 64 to 127 stays, and a pilot memory write may or may not have taken place, but never changes part of a word. A transfer whose acknowledge was already crossing to ``pclk`` (about two ``pclk`` cycles before ``pready``) ends without ``pslverr``, and its ``prdata`` and ``pslverr`` are sampled from the core's response register, which the reset may clear at any instant, so a read can then return 0, or a mix of the read value and 0, without an error
+     - a transfer that the core had not yet acknowledged ends with ``pslverr`` and ``prdata`` at 0. A register write that the core had already performed is undone by the reset, and so is a bank write to rows 0 to 63, which initialisation overwrites. A bank write to rows 64 to 127 stays, and a pilot memory write may or may not have taken place, but never changes part of a word. A transfer that the core had acknowledged is answered from the core's response register. Revision ``ghaghara_eco1`` returns it whole (section First functional ECO). In the frozen revision the reset clears that register and the acknowledge at any instant, so a transfer whose acknowledge had not yet reached the ``pclk`` synchroniser ends with ``pslverr``, and one whose acknowledge was crossing (about two ``pclk`` cycles before ``pready``) returns 0, or a mix of the read value and 0, without an error, even where the core had refused it
    * - first transfer after the core leaves reset
-     - ``pslverr`` until the APB side sees the reset flag clear, two to three ``pclk`` cycles after the core leaves reset
+     - ``pslverr`` until the APB side sees the reset flag clear, two to three ``pclk`` cycles after the core leaves reset. In revision ``ghaghara_eco1``, where an acknowledge was held through the reset, the transfer then waits with ``pready`` low for at most one more ``pclk`` cycle
    * - ``presetn`` low
      - the APB side of the bridge resets, ``pready`` and ``pslverr`` are low, core registers, frames and the solver are not affected
    * - APB transfer in progress when ``presetn`` falls
@@ -379,11 +379,11 @@ the datapath, the solver, a swap or initialisation.
      - ``init``, ``solver_busy`` or ``swap_pending``
      - ``pslverr``
    * - ``SWAP_ARM``
-     - ``round_known`` and ``(ROUND - SWAP_ROUND) mod 2^16 < 2^15``
+     - ``round_known`` and ``(ROUND - SWAP_ROUND) mod 2^16 < 2^15`` in the transfer's decode cycle; revision ``ghaghara_eco1`` takes the own round of a frame that starts in that cycle in place of ``ROUND``
      - ``pslverr``, the round has passed
-   * - ``SWAP_ARM``
-     - checked in the cycle in which the first beat of the frame of round ``SWAP_ROUND`` is on the ports, or in the cycle before, while ``ROUND`` still reads the round before
-     - accepted, but too late to tag that frame, so the swap applies to the next frame (one round late)
+   * - ``SWAP_ARM``, frozen revision
+     - decoded in the cycle in which the first beat of the first frame at or after ``SWAP_ROUND`` is on the ports, or in the cycle before, and also in the cycle after when the round is unknown or ``ROUND`` predicts a round before that frame's own
+     - accepted, but too late to tag that frame, so the swap applies to the next frame (one round late). Revision ``ghaghara_eco1`` tags that frame or refuses the arm (section First functional ECO)
    * - ``SWAP_ARM``
      - otherwise
      - ``swap_pending`` is set with the current marks
@@ -433,10 +433,11 @@ advances by one every 64 cycles, and a pending swap whose round is passed this
 way applies to the next frame that arrives. This also holds while the engine
 is disabled. Before the first frame after a core reset the round is unknown,
 an arm is not checked against it, and the swap applies to the first frame
-whose round is at or after ``SWAP_ROUND``. To stay clear of the late case in
-the table, software arms while ``ROUND`` is at least two rounds before
-``SWAP_ROUND``, counting the rounds that pass during its own transfers (one
-every 64 core cycles, about six ``pclk`` cycles).
+whose round is at or after ``SWAP_ROUND``, except in the late case of the
+table. To stay clear of the late case in the table, software arms while
+``ROUND`` is at least two rounds before ``SWAP_ROUND``, counting the rounds
+that pass during its own transfers (one every 64 core cycles, about six
+``pclk`` cycles).
 
 Inside the core, requests meet on these resources:
 
@@ -481,3 +482,192 @@ Latency and throughput
      - 257 cycles in every frame, against the specification's limit of 360
    * - solver, trigger to done
      - at most 1,200 cycles
+
+First functional ECO
+--------------------
+
+Revision ``ghaghara_eco1`` is the frozen engine with two orderings changed. In
+each of them the frozen revision gives a wrong result that no error reports:
+an arm that the core performs as the swap frame starts, and a core reset while
+the acknowledge of a transfer crosses to ``pclk``. Ports, registers and every
+other behaviour are those of the frozen revision given above. Cycles in this
+section are ``clk`` cycles.
+
+Transfer cycles
+~~~~~~~~~~~~~~~
+
+The core takes a request in cycle A and runs a register transfer in fixed
+steps. A window transfer waits for its memory between the execute and done
+steps, so its acknowledge rises later, one cycle after the done step as here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - A
+     - the core takes the request
+   * - A + 1
+     - decode; the round against which an arm is judged is read
+   * - A + 2
+     - check; the refusal is decided
+   * - A + 3
+     - execute (cycle E): a register is read or written, an arm takes effect
+   * - A + 4
+     - done
+   * - A + 5
+     - the acknowledge is high, until the core sees the request withdrawn
+
+The acknowledge crosses to ``pclk`` through a two-flop synchroniser. The first
+rising ``pclk`` edge at which its first stage takes the acknowledge (p1) comes
+at most one ``pclk`` period after A + 5. The APB side takes the response and
+sets ``pready`` at p3, two ``pclk`` periods after p1, which is about A + 28 to
+A + 39 at the specified clocks.
+
+Arm at the swap frame's start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame's start cycle S is the cycle after its first beat is on the ports. In
+S the input stage starts the frame, takes its own round (``in_frame`` of the
+first beat) and decides its tag, and ``ROUND`` shows the own round from
+S + 1. While frames arrive in consecutive slots, ``ROUND`` already predicts
+the next frame's round in its start cycle.
+
+In revision ``ghaghara_eco1`` an arm that takes effect in cycle E is judged
+from the round in cycle E - 2. That round is the own round of a frame that
+starts in E - 2, and otherwise ``ROUND`` while ``round_known`` is set. The arm
+is refused with ``pslverr`` when that round is at or after ``SWAP_ROUND``
+(modulo 2\ :sup:`16` as above), and is not judged when there is none. An
+accepted arm tags the first frame that starts in cycle E - 1 or later with its
+own round at or after ``SWAP_ROUND``, or, if ``ROUND`` passes ``SWAP_ROUND``
+while no frame arrives, the next frame that arrives, as in the frozen
+revision.
+
+An accepted arm therefore always applies to the first frame whose own round is
+at or after ``SWAP_ROUND``. An arm that takes effect in that frame's start
+cycle or the next tags that frame, and an arm is refused only when such a
+frame has already started untagged or the predicted round has passed. This
+holds alike with the round known, with the round unknown before the first
+frame after a core reset, and on a restart after idle. A disable and enable
+without a core reset keeps the round known, so the first frame after it is a
+restart after idle.
+
+The outcome of an arm that takes effect in cycle E, with S the start cycle of
+the first frame whose own round is at or after ``SWAP_ROUND``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round in the swap frame's start cycle
+     - E
+     - frozen revision
+     - revision ``ghaghara_eco1``
+   * - known, ``ROUND`` predicts the frame's own round (frames in consecutive slots)
+     - S - 1 or earlier
+     - tags the frame
+     - tags the frame
+   * -
+     - S or S + 1
+     - accepted, applies one round late
+     - tags the frame
+   * -
+     - S + 2 or later
+     - ``pslverr``
+     - ``pslverr``
+   * - unknown (first frame after a core reset), or ``ROUND`` predicting a round before the frame's own (restart after idle)
+     - S - 1 or earlier
+     - tags the frame
+     - tags the frame
+   * -
+     - S or S + 1
+     - accepted, applies one round late
+     - tags the frame
+   * -
+     - S + 2
+     - accepted, applies one round late
+     - ``pslverr``
+   * -
+     - S + 3 or later
+     - ``pslverr``
+     - ``pslverr``
+
+On a restart after idle in which ``ROUND`` has already reached ``SWAP_ROUND``
+while the restarting frame's own round is before it, S below is that frame's
+start cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - E
+     - frozen revision
+     - revision ``ghaghara_eco1``
+   * - S + 1 or earlier
+     - ``pslverr``, the predicted round has passed
+     - ``pslverr``, the predicted round has passed
+   * - S + 2
+     - ``pslverr``
+     - accepted, tags the first later frame at or after ``SWAP_ROUND``
+   * - S + 3 or later
+     - accepted, tags the first later frame at or after ``SWAP_ROUND``
+     - accepted, tags the first later frame at or after ``SWAP_ROUND``
+
+Software still arms every engine of a lane at least two rounds ahead of
+``SWAP_ROUND`` and then meets none of these cases. A refused arm names the
+engine that will not switch with the lane, and that engine is then armed for a
+later round.
+
+Core reset while a transfer crosses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset in cycle c means that ``rst_n`` falls during cycle c, so the
+core's registers take their reset values at the edge that ends c. A fall
+within the setup and hold time of that edge may act at it or at the next.
+
+In revision ``ghaghara_eco1`` the response words (read data and error) change
+only in the execute cycle and when a window's memory answers, and never at a
+core reset. The acknowledge stays high through a core reset until the core,
+out of reset, sees the request withdrawn, and the APB side takes an
+acknowledge ahead of the reset flag. A transfer that the core acknowledged
+before its reset therefore returns its response whole, and one that the core
+had not acknowledged ends with ``pslverr`` and ``prdata`` at 0. No transfer
+returns part of a word. A register write acknowledged before the reset ends
+without ``pslverr`` and is then undone by the reset, like any earlier write.
+
+The outcome of a register transfer with a core reset in cycle c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - c
+     - transfer
+     - frozen revision
+     - revision ``ghaghara_eco1``
+   * - before A
+     - request not taken
+     - ``pslverr``, ``prdata`` 0, no effect
+     - ``pslverr``, ``prdata`` 0, no effect
+   * - A to A + 3
+     - taken, not performed (a reset in A + 3 stops the execute step)
+     - ``pslverr``, ``prdata`` 0, no effect
+     - ``pslverr``, ``prdata`` 0, no effect
+   * - A + 4
+     - performed, not acknowledged
+     - ``pslverr``, ``prdata`` 0, a register write is undone
+     - ``pslverr``, ``prdata`` 0, a register write is undone
+   * - A + 5 to the cycle before p1
+     - acknowledged, acknowledge not yet taken at ``pclk``
+     - ``pslverr``, ``prdata`` 0
+     - response whole
+   * - the cycle of p1 to the cycle before p3
+     - acknowledge crossing
+     - ``prdata`` 0 and no ``pslverr``, also for a refused transfer
+     - response whole
+   * - the cycle of p3 or later
+     - response taken
+     - response whole
+     - response whole
+
+In the frozen revision, where p1 or p3 falls within the setup and hold time of
+the edge that ends c, either neighbouring outcome can occur, and at p3 also a
+mix of the read value and 0. For a window transfer the same rows hold with
+A + 5 replaced by the first cycle of its acknowledge.

@@ -1,0 +1,378 @@
+First functional ECO
+====================
+
+Level ``ghaghara_eco1`` is the released engine with two orderings corrected:
+an arm that the core performs as the swap frame starts, and a core reset while
+a transfer's acknowledge crosses to ``pclk``. The behaviour of both revisions
+is specified in the interface document, section First functional ECO. The
+frozen RTL, flow, constraints and ``signoff/ghaghara.toml`` stay as they are,
+so make still rebuilds the released database. This folder is to hold the
+patch that make applies to a copy of the RTL and the bench. The patch is not
+written yet; this text gives the changes that it makes and how they reach the
+database.
+
+Changes by file
+---------------
+
+No register is added. Two nets join the input stage and the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - register or net
+     - change
+   * - ``rtl/in_stage.sv``
+     - ``tag`` (start cycle, combinational)
+     - takes an arm performed in the start cycle
+   * -
+     - ``tag_q``, ``fft_tag``, ``tag_done``
+     - late tag in the cycle after the start, tag held for it
+   * -
+     - ``round_reached`` (new output, combinational)
+     - the round against which an arm is judged, compared with ``SWAP_ROUND``
+   * - ``rtl/apb_regs.sv``
+     - ``arm`` (new output, the existing ``arm_accepted``)
+     - the arm in its execute cycle, to the input stage
+   * -
+     - ``round_passed``
+     - loaded from ``round_reached`` in the decode cycle
+   * -
+     - ``ack_rdata[31:0]``, ``ack_err``
+     - no core reset, so the response words hold through it
+   * -
+     - ``ack``
+     - held through a core reset, cleared once the core sees the request withdrawn
+   * - ``rtl/apb_bridge.sv``
+     - ``prdata[31:0]``, ``pslverr``
+     - an acknowledge is taken ahead of the reset flag
+   * - ``rtl/ghaghara.sv``
+     - ``arm``, ``round_reached``
+     - connects the two nets
+
+``rtl/core_reset.sv`` keeps its stretch, flag and reset unchanged. Comparing
+the two netlists must find exactly these 71 registers with a changed next
+state: ``ack_rdata`` (32), ``ack_err``, ``ack``, ``round_passed``, ``prdata``
+(32), ``pslverr``, ``tag_q``, ``fft_tag`` and ``tag_done``. Any other register
+is a fault of the patch or of the comparison.
+
+Next-state equations
+--------------------
+
+``start`` is the frame start of the input stage (cycle S), ``first_q`` is
+``start`` one cycle later, and "reached" is ``(x - swap_round) mod 2^16 <
+2^15``. ``frame_q`` holds the starting frame's own round in S only, and
+``round_now`` holds it from S + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - frozen
+     - ECO
+   * - pending (in the input stage)
+     - ``swap_pending``
+     - ``swap_pending | arm``
+   * - ``tag``
+     - ``start & swap_pending & !tag_done & (due | reached(frame_q))``
+     - ``start & pending & !tag_done & (due | reached(frame_q))``
+   * - late tag (S + 1)
+     -
+     - ``first_q & arm & reached(round_now)``
+   * - ``tag_q``
+     - ``tag``
+     - ``tag``
+   * - ``fft_tag``
+     - ``tag_q``
+     - ``tag_q | late``
+   * - ``tag_done``
+     - ``swap_pending & (tag_done | tag)``
+     - ``pending & (tag_done | tag | late)``
+   * - ``round_reached``
+     -
+     - ``start ? reached(frame_q) : round_known & reached(round_now)``
+   * - ``round_passed`` (decode)
+     - ``round_known & reached(round_now)``
+     - ``round_reached``
+   * - ``due``
+     - ``swap_pending & (due | round_known & reached(round_now))``
+     - unchanged
+
+An arm can only be accepted with no swap pending, so ``tag_done`` is 0 when
+``arm`` is high, and the late tag never meets a tag already made in S.
+
+The response registers, by state of the transfer sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - core reset
+     - execute
+     - wait, memory answers a read
+     - done
+     - other states
+   * - ``ack_rdata`` frozen
+     - 0
+     - read word or 0
+     - that half
+     - hold
+     - hold
+   * - ``ack_rdata`` ECO
+     - as in the state
+     - read word or 0
+     - that half
+     - hold
+     - hold
+   * - ``ack_err`` frozen
+     - 0
+     - ``refuse``
+     - hold
+     - hold
+     - hold
+   * - ``ack_err`` ECO
+     - as in the state
+     - ``refuse``
+     - hold
+     - hold
+     - hold
+   * - ``ack`` frozen
+     - 0
+     - hold
+     - hold
+     - ``req``
+     - hold
+   * - ``ack`` ECO
+     - hold
+     - hold
+     - hold
+     - ``req``
+     - 0 when ``req`` is low
+
+In reset the sequence is forced to idle, so the response words can change in
+a reset cycle only when the reset meets an execute step, whose transfer has no
+acknowledge yet. In the bridge, a pending request takes ``core_rdata`` and
+``core_err`` when ``ack_seen`` is set, and 0 with ``pslverr`` only when
+``in_reset_seen`` is set alone. ``pready`` and ``req`` see the same two cases
+and do not change.
+
+Clock gates
+-----------
+
+Synthesis makes one clock gate for every register enable shared by at least
+four bits (``clockgate -min_net_size 4`` in ``flow/synth.tcl``), with the
+synchronous reset folded into the enable. A register whose enable fewer bits
+share keeps a hold multiplexer on the free clock. The table gives each changed
+register as the frozen synthesis script groups it up to ``clockgate``. The
+clock tree then copies each gate once for each leaf group of up to 20
+registers (``<gate>_leafN``, with ``CLK``, ``ENA`` and ``SE`` on the gate's own
+nets), so the 32 response flops may sit behind more than one copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clock today
+     - enable today
+     - ECO enable
+     - database
+   * - ``u_apb_regs.ack_rdata[31:0]``
+     - one gate on ``clk``, copied by leaf group
+     - core reset, or execute, or wait with ``pil_ack`` or ``win_ack`` on a read
+     - execute, or wait with ``pil_ack`` or ``win_ack`` on a read
+     - new data cones, and ``ENA`` of the gate and of every copy to the new enable
+   * - ``u_apb_bridge.prdata[31:0]``
+     - one gate on ``pclk``, copied by leaf group
+     - ``presetn`` reset, or a pending request with ``ack_seen`` or ``in_reset_seen``, or a new access with ``in_reset_seen``
+     - unchanged
+     - new data cones, the gates keep their enable
+   * - ``u_apb_regs.round_passed``
+     - the decode gate on ``clk``, shared with ``is_reg``, ``is_pilot``, ``is_bank``, ``mapped``, ``pair``, ``partner`` and ``self_paired``
+     - core reset, or decode
+     - unchanged
+     - new data cone
+   * - ``u_apb_regs.ack``, ``u_apb_regs.ack_err``
+     - free ``clk``, hold multiplexer
+     -
+     -
+     - new data cones
+   * - ``u_apb_bridge.pslverr``
+     - free ``pclk``
+     -
+     -
+     - new data cone
+   * - ``u_in_stage.tag_q``, ``fft_tag``, ``tag_done``
+     - free ``clk``
+     -
+     -
+     - new data cones
+
+Only the response data gate changes its enable. Its copies are found from the
+``CLK`` pins of the 32 ``ack_rdata`` flops, not by name, and every flop behind
+them must be an ``ack_rdata`` bit. The new enable drops only the reset term,
+so the gate keeps its registers and the frozen clock tree stays as built.
+
+Database steps
+--------------
+
+The patched copy is synthesised with the frozen synthesis script, and the
+registers whose next state changes are found by comparing the two netlists.
+Their fan-in cones are copied into a copy of the released ``8_eco`` database,
+where register names match and gate and net names do not, and the enable pins
+above are connected to the new enable. Cells left without a load are removed.
+New cells go on free sites next to the logic that they join, with every
+released cell locked. The database then takes the repair rounds of
+``flow/eco.tcl`` and its route along the kept global routes, and is filled,
+extracted, streamed and its views written as for the frozen design.
+``signoff/ghaghara_eco1.toml`` holds the same limits, a ``[frozen]`` table
+from the released ``8_eco`` with added, removed and resized cells under
+``except``, and goals on the cells added and the released cells moved.
+
+Worked case: arm around a frame start
+-------------------------------------
+
+Frames arrive in consecutive slots, and the frame of round R = ``SWAP_ROUND``
+starts in S. ``ROUND`` reads R - 1 up to S - 1 and R from S, by prediction in
+S and as the frame's own round from S + 1. The decode cycle of an arm that
+takes effect in E is E - 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - E
+     - round judged, frozen
+     - round judged, ECO
+     - frozen
+     - ECO
+   * - S - 4 to S - 1
+     - R - 1
+     - R - 1
+     - ``swap_pending`` high in S, tags R
+     - the same
+   * - S
+     - R - 1
+     - R - 1
+     - ``swap_pending`` rises in S + 1, R untagged, ``due`` from S + 2, tags R + 1
+     - ``arm`` meets ``start`` in S, tags R
+   * - S + 1
+     - R - 1
+     - R - 1
+     - ``swap_pending`` rises in S + 2, tags R + 1
+     - late tag in S + 1 (``fft_tag`` in S + 2), tags R
+   * - S + 2
+     - R (predicted)
+     - R (own, ``frame_q`` in S)
+     - ``pslverr``
+     - ``pslverr``
+   * - S + 3, S + 4
+     - R
+     - R
+     - ``pslverr``
+     - ``pslverr``
+
+With the round unknown (the frame of round R is the first after a core reset)
+or predicted behind the frame's own round (a restart after idle, ``ROUND``
+below R in S):
+
+.. list-table::
+   :header-rows: 1
+
+   * - E
+     - round judged, frozen
+     - round judged, ECO
+     - frozen
+     - ECO
+   * - S - 4 to S - 1
+     - none, or below R
+     - none, or below R
+     - tags R
+     - tags R
+   * - S, S + 1
+     - none, or below R
+     - none, or below R
+     - tags R + 1
+     - tags R, as above
+   * - S + 2
+     - none, or below R (``ROUND`` in S)
+     - R (own, ``frame_q`` in S)
+     - accepted, ``due`` from S + 4, tags R + 1
+     - ``pslverr``
+   * - S + 3, S + 4
+     - R
+     - R
+     - ``pslverr``
+     - ``pslverr``
+
+Worked case: core reset during a read
+-------------------------------------
+
+A register read that the core takes in cycle A, with a core reset in cycle c
+(``rst_n`` falls in c, registers reset at the edge that ends c). p1 is the
+first rising ``pclk`` edge at which the acknowledge's synchroniser takes it,
+and p3 the edge two ``pclk`` periods later at which the bridge sets
+``pready``. The reset flag crosses through its own synchroniser two to three
+``pclk`` edges after the edge that ends c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - c
+     - frozen, at the edge that ends c
+     - frozen, APB side
+     - ECO, at the edge that ends c
+     - ECO, APB side
+   * - A to A + 3
+     - sequence to idle, nothing performed
+     - reset flag, ``pslverr``, 0
+     - the same
+     - the same
+   * - A + 4
+     - sequence to idle, ``ack`` not raised, words to 0
+     - reset flag, ``pslverr``, 0
+     - ``ack`` not raised, words kept
+     - reset flag, ``pslverr``, 0
+   * - A + 5 to before p1
+     - ``ack`` and words to 0 before any ``pclk`` edge took ``ack``
+     - reset flag, ``pslverr``, 0
+     - ``ack`` and words held
+     - ``ack_seen`` no later than the flag, taken first, value whole
+   * - p1 to before p3
+     - words to 0 while ``ack`` crosses
+     - ``ack_seen`` first, takes 0 without ``pslverr`` (a mix where the clear meets p3)
+     - ``ack`` and words held
+     - value whole
+   * - p3 and later
+     - response already taken
+     - value whole
+     - ``ack`` held until the core, out of reset, sees ``req`` low
+     - value whole
+
+For a refused write (an unmapped address) the frozen revision gives the same
+rows with ``pslverr`` in place of the value, so between p1 and p3 the refusal
+is lost. In the ECO every row from A + 5 on ends with ``pslverr`` for it.
+
+Hazards
+-------
+
+- The held acknowledge must fall before the core takes a new request. The
+  core reset lasts at least 66 cycles (59 ns), and the APB side takes an
+  acknowledge and withdraws its request within three ``pclk`` periods (30 ns),
+  so the request is gone before the core leaves reset. The frozen bridge
+  already relies on the same margin for the reset flag.
+- The acknowledge has no reset value in the first reset after power-up and is
+  unknown until the first cycle after it. The APB side reads the reset flag
+  first for a new access, so the unknown value does not reach ``prdata``,
+  ``pready`` or ``pslverr``. The four-state reset check
+  (``scripts/xcheck_reset.py --rtl`` on the patched copy) must show this.
+- Like every core register, the acknowledge sees ``rst_n`` fall asynchronously.
+  A fall in the setup time of the edge that ends A + 4 may or may not raise
+  it, and either outcome is a whole answer.
+- The arm and the judged round now cross between ``apb_regs`` and
+  ``in_stage`` combinationally, both at the west edge. The paths are short but
+  new, and setup at SS is checked after the repair rounds.
+- A bench sees neither E nor S at the ports. The planned runs move the frame
+  start, or the fall of ``rst_n``, one core cycle at a time against a fixed
+  APB transfer, over more cycles than the window, and require from the ports
+  alone that no arm applies one round late and that no read returns 0 without
+  ``pslverr``. The cycle reached in each step is reported from the bench's
+  view of the engine's start and execute strobes, for coverage only.
