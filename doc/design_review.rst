@@ -5,11 +5,12 @@ The plan of the engine was reviewed before any design work against the
 requirements alone, by working concrete cases through it. A second review of
 the plan added cases R14 to R19. The plan of the first functional ECO (level
 ``ghaghara_eco1``) was reviewed in the same way against the released RTL and
-run records, which added cases E1 to E5. Each finding below gives the failing
-case, its severity, the fix now in the specification (or the reason for none)
-and the test or run that covers it. Bench runs are named as in
-``design.json``. The runs that cover E1 to E5 are planned and have not been
-run, because the patch is not yet written.
+run records, which added cases E1 to E5. A second review of the ECO plan, which
+also simulated its own reading of the patch, added cases F1 to F6. Each finding
+below gives the failing case, its severity, the fix now in the specification
+(or the reason for none) and the test or run that covers it. Bench runs are
+named as in ``design.json``. The runs that cover E1 to E5 and F1 to F6 are
+planned and have not been run, because the patch is not yet written.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +199,52 @@ run, because the patch is not yet written.
      - The ECO uses the repair rounds of ``flow/eco.tcl`` and its route along the kept global routes, and its goals
        bound the cells added and the released cells moved.
      - planned run record of the ECO in runs/ and its sign-off figures
+   * - F1
+     - ``SWAP_ROUND`` is 100, the lane runs rounds 86 to 88, stops, and resumes with 97 in S while ``ROUND`` has
+       predicted 100 from S. An arm that takes effect in S - 1 or earlier is accepted, the swap turns due from the
+       prediction in S, and frame 98 is tagged, two rounds early, although the plan promised that an accepted arm
+       always applies to the first frame at or after ``SWAP_ROUND``.
+     - medium
+     - ``due`` is judged from the same round as the arm, the own round in a start cycle, so ``due`` is a 72nd changed
+       register. The restart table gives the outcome by ``ROUND`` in E - 2, the word "always" is gone, and the case in
+       which the prediction passes ``SWAP_ROUND`` while idle is named: the swap then applies to the restarting frame.
+     - planned bench run ``arm_edge`` with restarts in which ``ROUND`` reaches ``SWAP_ROUND`` 0, 1 and 2 cycles before
+       the start, every step compared with the table (accepted or refused, and which frame switches)
+   * - F2
+     - The four-state reset check makes its first access 400 core cycles after ``rst_n`` rises, when the acknowledge,
+       which has no reset, is already 0. A bridge that reads the acknowledge ahead of the reset flag for a new access
+       passes it, although it returns unknown ``pready``, ``pslverr`` and ``prdata`` while the core is in its first
+       reset.
+     - medium
+     - The bridge keeps the reset flag first for a new access. The bench patch adds a ``STATUS`` read with ``presetn``
+       released 80 core cycles into the power-up reset, and one in the 64 stretch cycles.
+     - planned four-state check of the patched copy with those reads, shown failing once on that bridge
+   * - F3
+     - The database steps cannot run as written. ``flow/eco.tcl`` opens ``7_final`` and reads its SPEF by name,
+       ``8_eco`` is filled, nets made outside an incremental global route get no guides, and the new nets have no
+       parasitics in the SPEF of ``8_eco`` (EST-0027).
+     - medium
+     - The ECO has a script of its own: a copy of ``8_eco``, fillers removed, an incremental global route around the
+       inserted and placed cones and the repair rounds, then the route, fill and extraction.
+     - planned run record of the ECO in runs/
+   * - F4
+     - "Exactly 71 registers" fails under a structural comparison of the netlists, because the patched synthesis has
+       two clock gates fewer: ``u_fft.hold[6:0]`` and ``u_ifft.hold[6:0]`` join the first-strobe gate of their
+       transform, whose enable is functionally the same.
+     - low
+     - Each register's gated next state (``ENA ? D : Q``) is compared by name, and only the changed registers' cones
+       are taken from the patched netlist.
+     - ``scripts/eco1_diff.py`` on the two synthesised netlists, shown failing once on a netlist with one more changed
+       register
+   * - F5
+     - The request's withdrawal after a held acknowledge was given as three ``pclk`` periods (30 ns). With a
+       synchroniser edge missed it takes about 40 ns.
+     - low
+     - 40 ns is stated, against the 66-cycle core reset (58.7 ns), a margin of 18.7 ns.
+     - planned bench run ``reset_edge`` (every transfer ends, and none is performed twice)
+   * - F6
+     - The plan said that the response words change at a core reset only when it meets an execute step. A pilot read
+       whose reset meets the wait step in which the memory answers loads the read word at that edge as well.
+     - low
+     - Reworded. That transfer has no acknowledge yet either, so it ends with ``pslverr``.
+     - planned bench run ``reset_edge`` with a window read

@@ -537,20 +537,25 @@ In revision ``ghaghara_eco1`` an arm that takes effect in cycle E is judged
 from the round in cycle E - 2. That round is the own round of a frame that
 starts in E - 2, and otherwise ``ROUND`` while ``round_known`` is set. The arm
 is refused with ``pslverr`` when that round is at or after ``SWAP_ROUND``
-(modulo 2\ :sup:`16` as above), and is not judged when there is none. An
-accepted arm tags the first frame that starts in cycle E - 1 or later with its
-own round at or after ``SWAP_ROUND``, or, if ``ROUND`` passes ``SWAP_ROUND``
-while no frame arrives, the next frame that arrives, as in the frozen
-revision.
+(modulo 2\ :sup:`16` as above), and is not judged when there is none.
 
-An accepted arm therefore always applies to the first frame whose own round is
-at or after ``SWAP_ROUND``. An arm that takes effect in that frame's start
-cycle or the next tags that frame, and an arm is refused only when such a
-frame has already started untagged or the predicted round has passed. This
-holds alike with the round known, with the round unknown before the first
-frame after a core reset, and on a restart after idle. A disable and enable
-without a core reset keeps the round known, so the first frame after it is a
-restart after idle.
+An accepted arm tags the first frame that starts in cycle E - 1 or later with
+its own round at or after ``SWAP_ROUND``, with one exception. When ``ROUND``,
+predicted while no frame arrives, reads ``SWAP_ROUND`` or later in a cycle
+from E + 1 up to the cycle before the next frame starts, the swap is due and
+applies to that next frame whatever its own round. A start cycle does not
+count, because the frame's own round is judged there in place of the
+prediction that ``ROUND`` still shows.
+
+With frames in consecutive slots, and before the first frame after a core
+reset, the prediction cannot pass ``SWAP_ROUND`` ahead of a frame whose own
+round is before it. An accepted arm then applies to the first frame whose own
+round is at or after ``SWAP_ROUND``. An arm that takes effect in that frame's
+start cycle or the next tags that frame, and an arm is refused only when such
+a frame has already started untagged. The same holds on a restart after idle
+while ``ROUND`` stays before ``SWAP_ROUND``. A disable and enable without a
+core reset keeps the round known, so the first frame after it is a restart
+after idle.
 
 The outcome of an arm that takes effect in cycle E, with S the start cycle of
 the first frame whose own round is at or after ``SWAP_ROUND``:
@@ -591,25 +596,53 @@ the first frame whose own round is at or after ``SWAP_ROUND``:
      - ``pslverr``
      - ``pslverr``
 
-On a restart after idle in which ``ROUND`` has already reached ``SWAP_ROUND``
-while the restarting frame's own round is before it, S below is that frame's
-start cycle:
+The prediction passes ``SWAP_ROUND`` ahead of an older frame when the lane
+resumes after idle with a round before ``SWAP_ROUND`` while ``ROUND`` has
+already reached it. The outcome then depends on ``ROUND`` in E - 2 and on the
+cycle in which it first reached ``SWAP_ROUND``. S below is the start cycle of
+the restarting frame, whose own round is before ``SWAP_ROUND``, and the later
+frames follow in consecutive slots:
 
 .. list-table::
    :header-rows: 1
 
    * - E
+     - ``ROUND`` in E - 2
      - frozen revision
      - revision ``ghaghara_eco1``
    * - S + 1 or earlier
-     - ``pslverr``, the predicted round has passed
-     - ``pslverr``, the predicted round has passed
-   * - S + 2
+     - at or after ``SWAP_ROUND``
      - ``pslverr``
-     - accepted, tags the first later frame at or after ``SWAP_ROUND``
-   * - S + 3 or later
-     - accepted, tags the first later frame at or after ``SWAP_ROUND``
-     - accepted, tags the first later frame at or after ``SWAP_ROUND``
+     - ``pslverr``
+   * - S - 2 or earlier
+     - before ``SWAP_ROUND``, and at or after it by S - 1
+     - tags the restarting frame
+     - tags the restarting frame
+   * - S - 2 or earlier
+     - before ``SWAP_ROUND``, first at or after it in S
+     - tags the frame after the restarting frame
+     - tags the first frame at or after ``SWAP_ROUND``
+   * - S - 1
+     - before ``SWAP_ROUND``
+     - tags the frame after the restarting frame
+     - tags the first frame at or after ``SWAP_ROUND``
+   * - S or S + 1
+     - before ``SWAP_ROUND``
+     - tags the first frame at or after ``SWAP_ROUND``
+     - tags the first frame at or after ``SWAP_ROUND``
+   * - S + 2
+     - the prediction in S, at or after ``SWAP_ROUND``
+     - ``pslverr``
+     - tags the first frame at or after ``SWAP_ROUND``, since the restarting frame's own round is judged
+   * - S + 3 or later, before that frame starts
+     - the restarting frame's own round or a later one, before ``SWAP_ROUND``
+     - tags the first frame at or after ``SWAP_ROUND``
+     - tags the first frame at or after ``SWAP_ROUND``
+
+For example, with ``SWAP_ROUND`` at 100 the lane runs rounds 86 to 88, stops,
+and resumes with round 97 in S, while ``ROUND`` has predicted 100 from S - 1.
+An arm that takes effect in S - 2 or earlier tags frame 97, one in S - 1 or S
+tags frame 100, one in S + 1 is refused and one in S + 2 tags frame 100.
 
 Software still arms every engine of a lane at least two rounds ahead of
 ``SWAP_ROUND`` and then meets none of these cases. A refused arm names the

@@ -31,6 +31,9 @@ No register is added. Two nets join the input stage and the registers.
    * -
      - ``round_reached`` (new output, combinational)
      - the round against which an arm is judged, compared with ``SWAP_ROUND``
+   * -
+     - ``due``
+     - judged from ``round_reached``, so the prediction in a start cycle no longer makes the swap due
    * - ``rtl/apb_regs.sv``
      - ``arm`` (new output, the existing ``arm_accepted``)
      - the arm in its execute cycle, to the input stage
@@ -50,11 +53,19 @@ No register is added. Two nets join the input stage and the registers.
      - ``arm``, ``round_reached``
      - connects the two nets
 
-``rtl/core_reset.sv`` keeps its stretch, flag and reset unchanged. Comparing
-the two netlists must find exactly these 71 registers with a changed next
-state: ``ack_rdata`` (32), ``ack_err``, ``ack``, ``round_passed``, ``prdata``
-(32), ``pslverr``, ``tag_q``, ``fft_tag`` and ``tag_done``. Any other register
-is a fault of the patch or of the comparison.
+``rtl/core_reset.sv`` keeps its stretch, flag and reset unchanged.
+
+The registers whose next state changes are found by comparing, register by
+register name, the gated next state in the two synthesised netlists. It is
+``ENA ? D : Q`` for a register behind a clock gate and ``D`` for one on a
+free clock, each as a function of registers and inputs. A structural
+comparison does not serve, because the synthesis of the patched copy groups
+some unchanged registers under other clock gates, with enables that are
+functionally the same. The comparison must find exactly these 72 registers: ``ack_rdata``
+(32), ``ack_err``, ``ack``, ``round_passed``, ``prdata`` (32), ``pslverr``,
+``tag_q``, ``fft_tag``, ``tag_done`` and ``due``. Any other register is a
+fault of the patch or of the comparison. Only the fan-in cones of these
+registers are taken from the patched netlist.
 
 Next-state equations
 --------------------
@@ -96,7 +107,7 @@ Next-state equations
      - ``round_reached``
    * - ``due``
      - ``swap_pending & (due | round_known & reached(round_now))``
-     - unchanged
+     - ``swap_pending & (due | round_reached)``
 
 An arm can only be accepted with no swap pending, so ``tag_done`` is 0 when
 ``arm`` is high, and the late tag never meets a tag already made in S.
@@ -150,8 +161,9 @@ The response registers, by state of the transfer sequence:
      - 0 when ``req`` is low
 
 In reset the sequence is forced to idle, so the response words can change in
-a reset cycle only when the reset meets an execute step, whose transfer has no
-acknowledge yet. In the bridge, a pending request takes ``core_rdata`` and
+a reset cycle only when the reset meets an execute step, or a wait step in
+which the memory answers a read. Neither transfer has an acknowledge yet, so
+both end with ``pslverr``. In the bridge, a pending request takes ``core_rdata`` and
 ``core_err`` when ``ack_seen`` is set, and 0 with ``pslverr`` only when
 ``in_reset_seen`` is set alone. ``pready`` and ``req`` see the same two cases
 and do not change.
@@ -201,7 +213,7 @@ nets), so the 32 response flops may sit behind more than one copy.
      -
      -
      - new data cone
-   * - ``u_in_stage.tag_q``, ``fft_tag``, ``tag_done``
+   * - ``u_in_stage.tag_q``, ``fft_tag``, ``tag_done``, ``due``
      - free ``clk``
      -
      -
@@ -216,14 +228,27 @@ Database steps
 --------------
 
 The patched copy is synthesised with the frozen synthesis script, and the
-registers whose next state changes are found by comparing the two netlists.
-Their fan-in cones are copied into a copy of the released ``8_eco`` database,
-where register names match and gate and net names do not, and the enable pins
-above are connected to the new enable. Cells left without a load are removed.
-New cells go on free sites next to the logic that they join, with every
-released cell locked. The database then takes the repair rounds of
-``flow/eco.tcl`` and its route along the kept global routes, and is filled,
-extracted, streamed and its views written as for the frozen design.
+registers whose next state changes are found by comparing the two netlists as
+above. ``flow/eco.tcl`` cannot be run on the released database as it stands,
+because it opens ``7_final`` and reads ``7_final.spef`` by name, and
+``8_eco`` is filled. The ECO therefore has a script of its own, which takes
+the repair and route steps of ``flow/eco.tcl`` in this order:
+
+#. open a copy of ``8_eco`` and remove its fillers, so that new cells find
+   free sites;
+#. start an incremental global route, so that the nets made in the next step
+   get guides;
+#. copy the changed registers' fan-in cones from the patched netlist (register
+   names match, gate and net names do not), connect the enable pin of the
+   response data gate and of each copy to the new enable, remove the cells
+   left without a load, and place the new cells next to the logic that they
+   join, with every released cell locked;
+#. run the repair rounds, in which the new nets are timed from the placement
+   and the global route, since the SPEF of ``8_eco`` has no parasitics for
+   them (EST-0027);
+#. end the incremental route, route every signal net again along the kept
+   guides, fill, extract, stream and write the views as for the frozen design.
+
 ``signoff/ghaghara_eco1.toml`` holds the same limits, a ``[frozen]`` table
 from the released ``8_eco`` with added, removed and resized cells under
 ``except``, and goals on the cells added and the released cells moved.
@@ -303,6 +328,44 @@ below R in S):
      - ``pslverr``
      - ``pslverr``
 
+A restart after idle in which ``ROUND`` has predicted R from S - 1, while the
+restarting frame has the own round R - 3 (R = 100, the lane runs 86 to 88,
+stops, and resumes with 97 to 100 in consecutive slots):
+
+.. list-table::
+   :header-rows: 1
+
+   * - E
+     - round judged, frozen
+     - round judged, ECO
+     - frozen
+     - ECO
+   * - S - 2 or earlier
+     - R - 1 or before
+     - R - 1 or before
+     - ``due`` from S, tags 97
+     - the same
+   * - S - 1
+     - R - 1
+     - R - 1
+     - ``due`` from S + 1 by the prediction in S, tags 98
+     - ``round_reached`` is 0 in S, tags 100
+   * - S
+     - R - 1
+     - R - 1
+     - tags 100
+     - the same
+   * - S + 1
+     - R (predicted)
+     - R (predicted)
+     - ``pslverr``
+     - ``pslverr``
+   * - S + 2
+     - R (predicted, ``ROUND`` in S)
+     - R - 3 (own, ``frame_q`` in S)
+     - ``pslverr``
+     - tags 100
+
 Worked case: core reset during a read
 -------------------------------------
 
@@ -355,15 +418,21 @@ Hazards
 -------
 
 - The held acknowledge must fall before the core takes a new request. The
-  core reset lasts at least 66 cycles (59 ns), and the APB side takes an
-  acknowledge and withdraws its request within three ``pclk`` periods (30 ns),
-  so the request is gone before the core leaves reset. The frozen bridge
-  already relies on the same margin for the reset flag.
+  core reset lasts at least 66 cycles (58.7 ns). The APB side takes an
+  acknowledge and withdraws its request within four ``pclk`` edges of its
+  rise (about 40 ns), when the synchroniser misses the first, so the request
+  is gone 18.7 ns before the core leaves reset. The frozen bridge already
+  relies on the same margin for the reset flag.
 - The acknowledge has no reset value in the first reset after power-up and is
   unknown until the first cycle after it. The APB side reads the reset flag
   first for a new access, so the unknown value does not reach ``prdata``,
-  ``pready`` or ``pslverr``. The four-state reset check
-  (``scripts/xcheck_reset.py --rtl`` on the patched copy) must show this.
+  ``pready`` or ``pslverr``. The four-state reset check as it stands cannot
+  show this, because its first access comes 400 core cycles after ``rst_n``
+  rises, when the acknowledge is already 0. The bench patch adds to it a
+  ``STATUS`` read with ``presetn`` released 80 core cycles into the power-up
+  reset and ``rst_n`` still low, and one in the 64 stretch cycles. A bridge
+  that reads the acknowledge first for a new access must fail them with
+  ``pready``, ``pslverr`` and ``prdata`` unknown.
 - Like every core register, the acknowledge sees ``rst_n`` fall asynchronously.
   A fall in the setup time of the edge that ends A + 4 may or may not raise
   it, and either outcome is a whole answer.
@@ -372,7 +441,11 @@ Hazards
   new, and setup at SS is checked after the repair rounds.
 - A bench sees neither E nor S at the ports. The planned runs move the frame
   start, or the fall of ``rst_n``, one core cycle at a time against a fixed
-  APB transfer, over more cycles than the window, and require from the ports
-  alone that no arm applies one round late and that no read returns 0 without
-  ``pslverr``. The cycle reached in each step is reported from the bench's
-  view of the engine's start and execute strobes, for coverage only.
+  APB transfer, over more cycles than the window. Each step is compared from
+  the ports with the outcome tables of the interface document: accepted or
+  refused, and which frame switches, or the response and ``pslverr``. A check
+  only that no arm applies one round late would pass a swap two rounds early.
+  The arm runs include restarts in which ``ROUND`` reaches ``SWAP_ROUND`` 0, 1
+  and 2 cycles before the start. The cycle reached in each step is reported
+  from the bench's view of the engine's start and execute strobes, for
+  coverage only.
