@@ -9,8 +9,9 @@ run records, which added cases E1 to E5. A second review of the ECO plan, which
 also simulated its own reading of the patch, added cases F1 to F6. Each finding
 below gives the failing case, its severity, the fix now in the specification
 (or the reason for none) and the test or run that covers it. Bench runs are
-named as in ``design.json``. The runs that cover E1 to E5 and F1 to F6 are
-planned and have not been run, because the patch is not yet written.
+named as in ``design.json``. The bench runs that cover E1 to E3 and F1, F2,
+F5 and F6 are planned and have not been run, because the bench patch is not yet
+written.
 
 .. list-table::
    :header-rows: 1

@@ -6,10 +6,10 @@ an arm that the core performs as the swap frame starts, and a core reset while
 a transfer's acknowledge crosses to ``pclk``. The behaviour of both revisions
 is specified in the interface document, section First functional ECO. The
 frozen RTL, flow, constraints and ``signoff/ghaghara.toml`` stay as they are,
-so make still rebuilds the released database. This folder is to hold the
-patch that make applies to a copy of the RTL and the bench. The patch is not
-written yet; this text gives the changes that it makes and how they reach the
-database.
+so make still rebuilds the released database. ``eco/rtl.patch`` is applied
+with ``patch -p1`` to a copy of ``rtl/`` in ``build/eco1/`` (``make
+eco1-rtl``), together with a patch of the bench when there is one. This text
+gives the changes that the patch makes and how they reach the database.
 
 Changes by file
 ---------------
