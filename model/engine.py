@@ -23,6 +23,11 @@ PILOT = 0x400
 BANK_A = 0x800
 BANK_B = 0xC00
 
+REVISIONS = ("frozen", "eco1")
+
+# steps of a transfer at which a core reset can meet it, in the order of the interface's table
+CUT_STEPS = ("before", "taken", "performed", "acknowledged", "crossing", "answered")
+
 PAIRS = 33
 ROWS = 128
 BEATS_IN = 64
@@ -68,7 +73,10 @@ def output_words(samples, words):
 
 
 class Engine:
-    def __init__(self):
+    def __init__(self, revision="frozen"):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision!r} is not one of {', '.join(REVISIONS)}")
+        self.revision = revision
         self.pilot = [None] * ROWS
         self.bank = [[None] * ROWS, [None] * ROWS]
         self.core_reset()
@@ -90,6 +98,7 @@ class Engine:
         self.pending = False
         self.armed_marks = set()
         self.due = False
+        self.start_outcome = None
         self.round = 0
         self.round_known = False
         self.frames = 0
@@ -240,6 +249,68 @@ class Engine:
         self.armed_marks = set(self.marks)
         return False, 0
 
+    def swap_arm_at(self, offset, frame_round, lead=None):
+        """An arm that takes effect `offset` core cycles after the start cycle S of the next frame, whose own round is
+        `frame_round`. `lead` is how many cycles before S the predicted ROUND first reads SWAP_ROUND or later (0 when
+        in S itself), or None when it does not by S or the round is unknown. Returns (pslverr, prdata)."""
+        assert -16 <= offset <= 16, "the arm must take effect within 16 cycles of the frame's start"
+        if self.phase != "ready" or self.solver_busy or self.pending:
+            return True, 0
+        own = round_reached(frame_round, self.swap_round)
+
+        # the round that ROUND shows in cycle S + t, for t up to 0, where the start cycle still shows the prediction
+        def predicted(t):
+            return self.round_known and lead is not None and t >= -lead
+
+        def shown(t):
+            return predicted(t) if t <= 0 else own
+
+        # the revision judges the arm in its decode cycle, E - 2, and eco1 takes the own round in the start cycle
+        decode = offset - 2
+        judged = own if self.revision == "eco1" and decode == 0 else shown(decode)
+        if judged:
+            return True, 0
+        self.pending = True
+        self.due = False
+        self.armed_marks = set(self.marks)
+
+        # the swap is due once ROUND reads SWAP_ROUND or later while it is pending, from E + 1
+        if self.revision == "eco1":
+            if offset >= 2:
+                tagged = False
+            elif offset >= 0:
+                tagged = own
+            else:
+                tagged = own or any(predicted(t) for t in range(offset + 1, 0))
+            due_after = False
+        else:
+            if offset >= 0:
+                tagged = False
+                due_after = own
+            else:
+                tagged = own or any(predicted(t) for t in range(offset + 1, 0))
+                due_after = predicted(0)
+        self.start_outcome = (tagged, due_after)
+        return False, 0
+
+    def apb_cut(self, addr, write, data, step):
+        """A transfer that a core reset meets at `step` (one of CUT_STEPS). Returns (pslverr, prdata) as the APB side
+        takes them, and leaves the engine in reset."""
+        if step not in CUT_STEPS:
+            raise ValueError(f"step {step!r} is not one of {', '.join(CUT_STEPS)}")
+        if step in ("before", "taken"):
+            result = True, 0
+        else:
+            result = self.apb(addr, write, data)
+            if step == "performed":
+                result = True, 0
+            elif step == "acknowledged" and self.revision == "frozen":
+                result = True, 0
+            elif step == "crossing" and self.revision == "frozen":
+                result = False, 0
+        self.core_reset()
+        return result
+
     def _window(self, addr, write, data):
         high = (addr >> 2) & 1
         if addr < BANK_A:
@@ -320,6 +391,10 @@ class Engine:
         if missing:
             self.err_broken = min(self.err_broken + 1, 0xFFFF)
         tagged = self.pending and (self.due or round_reached(self.round, self.swap_round))
+        if self.start_outcome is not None:
+            tagged = self.pending and self.start_outcome[0]
+            self.due = self.pending and not tagged and self.start_outcome[1]
+            self.start_outcome = None
         if tagged:
             self.select = self.select_next()
             self.marks = set()

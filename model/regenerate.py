@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Runs the model's self-test, then writes every file in tests/cases/: the top-level bench runs from the reference
-model and the unit vectors from their generators in tests/units/."""
+model for both revisions and the unit vectors from their generators in tests/units/."""
 
 import pathlib
 import subprocess
@@ -13,11 +13,12 @@ def main():
     unit_generators = sorted(path.relative_to(ROOT) for path in (ROOT / "tests" / "units").glob("gen_*.py"))
     if not unit_generators:
         raise SystemExit("regenerate: no unit generator found in tests/units/")
-    steps = [pathlib.Path("tests/model_test.py"), pathlib.Path("model/gen_cases.py"), *unit_generators]
+    steps = [["tests/model_test.py"], ["model/gen_cases.py"], ["model/gen_cases.py", "--revision", "eco1"]]
+    steps += [[str(path)] for path in unit_generators]
     for step in steps:
-        result = subprocess.run([sys.executable, str(step)], cwd=ROOT)
+        result = subprocess.run([sys.executable, *step], cwd=ROOT)
         if result.returncode:
-            raise SystemExit(f"regenerate: {step} failed (exit {result.returncode})")
+            raise SystemExit(f"regenerate: {' '.join(step)} failed (exit {result.returncode})")
 
 
 if __name__ == "__main__":

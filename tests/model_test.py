@@ -27,8 +27,8 @@ def through(samples):
     return kept_samples(en.output_words(samples, PASS_WORDS))
 
 
-def ready_engine():
-    engine = en.Engine()
+def ready_engine(revision="frozen"):
+    engine = en.Engine(revision)
     engine.init_done()
     return engine
 
@@ -201,6 +201,87 @@ def test_counters():
     assert engine.apb(en.FRAMES, False) == (False, 1)
     engine.apb(en.ERR_BROKEN, True, 0x55)
     assert engine.apb(en.ERR_BROKEN, False) == (False, 0)
+
+
+def arm_outcome(revision, offset, frame_round, lead, known=True):
+    """Round of the frame that an arm near a start tags, with SWAP_ROUND at 100, or "pslverr"."""
+    engine = ready_engine(revision)
+    engine.apb(en.CTRL, True, 1)
+    engine.apb(en.SWAP_ROUND, True, 100)
+    if known:
+        engine.frame([0] * 128, 80)
+    err, _ = engine.swap_arm_at(offset, frame_round, lead)
+    if err:
+        return "pslverr"
+    for n in range(6):
+        _, _, tagged = engine.frame([0] * 128, frame_round + n)
+        if tagged:
+            return frame_round + n
+    return None
+
+
+def test_arm_at_the_swap_frame_start():
+    # frames in consecutive slots, then the round unknown and a restart with ROUND below the frame's own
+    for known, lead in ((True, 0), (False, None), (True, None)):
+        for offset in range(-4, 5):
+            frozen = arm_outcome("frozen", offset, 100, lead, known)
+            eco1 = arm_outcome("eco1", offset, 100, lead, known)
+            if offset <= -1:
+                assert frozen == eco1 == 100
+            elif offset <= 1:
+                assert frozen == 101 and eco1 == 100
+            elif offset == 2 and lead is None:
+                assert frozen == 101 and eco1 == "pslverr"
+            else:
+                assert frozen == eco1 == "pslverr"
+
+
+def test_arm_on_a_restart_past_the_prediction():
+    # the lane resumes with round 97 while ROUND has predicted 100 from `lead` cycles before the start
+    expected = {
+        0: {"frozen": [98, 98, 98, 100, 100, "pslverr", 100], "eco1": [100] * 7},
+        1: {"frozen": [97, 97, 98, 100, "pslverr", "pslverr", 100], "eco1": [97, 97, 100, 100, "pslverr", 100, 100]},
+        2: {"frozen": [97, 97, 98, "pslverr", "pslverr", "pslverr", 100],
+            "eco1": [97, 97, 100, "pslverr", "pslverr", 100, 100]},
+        3: {"frozen": [97, 97, "pslverr", "pslverr", "pslverr", "pslverr", 100],
+            "eco1": [97, 97, "pslverr", "pslverr", "pslverr", 100, 100]},
+    }
+    for lead, outcomes in expected.items():
+        for revision, rounds in outcomes.items():
+            seen = [arm_outcome(revision, offset, 97, lead) for offset in range(-3, 4)]
+            assert seen == rounds, (lead, revision, seen)
+
+
+def test_core_reset_across_a_transfer():
+    answers = {
+        "frozen": {"acknowledged": (True, 0), "crossing": (False, 0)},
+        "eco1": {"acknowledged": (False, 0x1234), "crossing": (False, 0x1234)},
+    }
+    for revision, late in answers.items():
+        for step in en.CUT_STEPS:
+            engine = ready_engine(revision)
+            engine.apb(en.THRESHOLD, True, 0x1234)
+            outcome = engine.apb_cut(en.THRESHOLD, False, 0, step)
+            if step in ("before", "taken", "performed"):
+                assert outcome == (True, 0)
+            elif step == "answered":
+                assert outcome == (False, 0x1234)
+            else:
+                assert outcome == late[step], (revision, step, outcome)
+            assert engine.phase == "reset" and engine.threshold == 0x1000
+
+            # an unmapped write is refused, and only the frozen revision loses the refusal while it crosses
+            engine = ready_engine(revision)
+            outcome = engine.apb_cut(0x100, True, 5, step)
+            assert outcome == ((False, 0) if revision == "frozen" and step == "crossing" else (True, 0))
+
+
+def test_revision_is_checked():
+    try:
+        en.Engine("eco2")
+    except ValueError:
+        return
+    raise AssertionError("an unknown revision was taken")
 
 
 def main():
