@@ -215,6 +215,47 @@ signoff: $(FINAL).gds views
 	$(SUBMAKE) final-checks || status=1; \
 	exit $$status
 
+# first functional ECO
+# The patches apply to a copy of rtl/, tb/ and the eco1 cases in build/eco1, so that the frozen design still
+# rebuilds. The copy's design.json is the repository's, patched with the rest, and then pointed at the copy's RTL
+# and bench, so that a bench patch may add runs to it. Until a bench patch exists, eco1-bench runs the frozen bench
+# on the patched RTL.
+ECO1 := build/eco1
+ECO1_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO1_CONFIG := signoff/ghaghara_eco1.toml
+ECO1_CHECKS ?= lock,design,bench,coverage,mutants
+ECO1_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1)/design.json"))["files"]))')
+
+.PHONY: eco1-rtl eco1-bench eco1-synth eco1-diff eco1-check-reset
+
+eco1-rtl: $(ECO1)/design.json
+
+$(ECO1)/design.json: design.json $(ECO1_PATCHES) $(RTL_FILES) $(wildcard rtl/sim/*.sv) $(wildcard tb/*) \
+                     $(wildcard tests/cases/eco1/*/*.hex)
+	rm -rf $(ECO1)/rtl $(ECO1)/tb $(ECO1)/tests
+	mkdir -p $(ECO1)/tests
+	cp -r rtl tb $(ECO1)/
+	cp -r tests/cases/eco1 $(ECO1)/tests/cases
+	cp design.json $@
+	for patch in $(ECO1_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO1) < $$patch; done
+	sed -i -e 's|"rtl/|"$(ECO1)/rtl/|' -e 's|"tb/|"$(ECO1)/tb/|' $@
+
+eco1-bench: $(ECO1)/design.json
+	signoff run $(ECO1_CONFIG) --only $(ECO1_CHECKS) -j $(THREADS)
+
+# synthesis of the copy with the frozen script
+eco1-synth: $(ECO1)/1_synth.v
+$(ECO1)/1_synth.v: $(ECO1)/design.json flow/synth.tcl
+	mkdir -p $(ECO1)/logs $(ECO1)/reports
+	BUILD_DIR=$(ECO1) RTL_FILES="$(ECO1_FILES)" yosys -q -l $(ECO1)/logs/1_synth.log -c flow/synth.tcl
+
+# registers whose gated next state changes, against the list of the plan
+eco1-diff: $(B)/1_synth.v $(ECO1)/1_synth.v
+	python3 scripts/eco1_diff.py $(B)/1_synth.v $(ECO1)/1_synth.v --expect eco/registers.txt --out $(ECO1)/diff
+
+eco1-check-reset: $(ECO1)/design.json
+	python3 scripts/xcheck_reset.py --rtl $(ECO1)/rtl --out $(ECO1)/xcheck
+
 # every landing
 # CI builds the flow through global placement in a folder of its own, beside the sign-off checks of the RTL and the
 # bench. Under make -k every part runs as far as it can, so that one run reports every failure, and any failure

@@ -235,8 +235,8 @@ written.
      - low
      - Each register's gated next state (``ENA ? D : Q``) is compared by name, and only the changed registers' cones
        are taken from the patched netlist.
-     - ``scripts/eco1_diff.py`` on the two synthesised netlists, shown failing once on a netlist with one more changed
-       register
+     - ``make eco1-diff`` (``scripts/eco1_diff.py``): exactly the 72 registers of the plan on the two synthesised
+       netlists, and a failure on a patched netlist with ``u_apb_regs.threshold[0]`` changed as well
    * - F5
      - The request's withdrawal after a held acknowledge was given as three ``pclk`` periods (30 ns). With a
        synchroniser edge missed it takes about 40 ns.

@@ -67,6 +67,47 @@ functionally the same. The comparison must find exactly these 72 registers: ``ac
 fault of the patch or of the comparison. Only the fan-in cones of these
 registers are taken from the patched netlist.
 
+``scripts/eco1_diff.py`` makes this comparison (``make eco1-diff``), with the
+plan's list in ``eco/registers.txt``. Cones built alike from the same cells
+are equal. The others are told apart by 1,024 random patterns, and those that
+agree on every pattern are decided one by one by ABC's SAT solver. Memory
+inputs and output ports are compared too and must not change. It fails when
+a register changes that the list does not name, or a listed one does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, frozen and patched synthesis
+     - frozen
+     - patched
+   * - registers
+     - 10,918
+     - 10,918
+   * - clock gates
+     - 164
+     - 162
+   * - registers with cones built alike
+     - 2,237
+     -
+   * - registers built otherwise, equal on every pattern
+     - 8,612
+     -
+   * - of these, found different by SAT
+     - 3 (``tag_q``, ``fft_tag``, ``tag_done``)
+     -
+   * - registers with a changed gated next state
+     - 72, exactly the list
+     -
+
+The two clock gates fewer are ``u_fft.hold[6:0]`` and ``u_ifft.hold[6:0]``,
+which the patched synthesis puts behind the first-strobe gate of their
+transform (67 and 66 registers behind it), with an enable of the same
+function. The three registers that only SAT tells apart change only when an
+arm meets a frame start, which no random pattern reaches. A copy of the
+patched netlist in which ``u_apb_regs.threshold[0]`` takes its own inverted
+output fails the comparison with 73 registers, that one named as not
+expected.
+
 Next-state equations
 --------------------
 
@@ -224,6 +265,14 @@ Only the response data gate changes its enable. Its copies are found from the
 them must be an ``ack_rdata`` bit. The new enable drops only the reset term,
 so the gate keeps its registers and the frozen clock tree stays as built.
 
+The patched synthesis builds the ``prdata`` gate's enable differently: it is
+``presetn`` reset, a pending request or a new access, and the data cones hold
+the value otherwise. The released enable with the patched data cones gives
+the patched gated next state, which was checked exhaustively over the
+bridge's ten inputs for ``prdata[0]``. The database therefore keeps that
+gate's enable and takes only the data cones, and the patched netlist's
+enable for it is not copied.
+
 Database steps
 --------------
 
@@ -252,6 +301,37 @@ the repair and route steps of ``flow/eco.tcl`` in this order:
 ``signoff/ghaghara_eco1.toml`` holds the same limits, a ``[frozen]`` table
 from the released ``8_eco`` with added, removed and resized cells under
 ``except``, and goals on the cells added and the released cells moved.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make eco1-rtl``
+     - copies ``rtl/``, ``tb/`` and ``tests/cases/eco1/`` (as ``tests/cases/``) into ``build/eco1/`` with
+       ``design.json``, applies ``eco/rtl.patch`` and ``eco/bench.patch`` (when it exists) with ``patch -p1``, and
+       then points the copy's ``design.json`` at the copy's RTL and bench
+   * - ``make eco1-bench``
+     - ``signoff run signoff/ghaghara_eco1.toml --only lock,design,bench,coverage,mutants`` on the copy, the checks
+       set by ``ECO1_CHECKS``
+   * - ``make eco1-synth``
+     - the frozen ``flow/synth.tcl`` on the copy's file list, into ``build/eco1/1_synth.v``
+   * - ``make eco1-diff``
+     - ``scripts/eco1_diff.py`` on ``build/flow/1_synth.v`` and ``build/eco1/1_synth.v`` against
+       ``eco/registers.txt``
+   * - ``make eco1-check-reset``
+     - ``scripts/xcheck_reset.py --rtl build/eco1/rtl``, the four-state reset check of the copy
+
+The bench reads its cases from ``tests/cases/`` at the repository's root. The
+reference model gives both revisions (``Engine(revision)`` in
+``model/engine.py``), and ``model/gen_cases.py --revision eco1`` writes
+``tests/cases/eco1/``. These cases equal the frozen ones apart from their
+first line, because no existing run meets either changed ordering. A bench
+patch that adds runs adds them to the copy's ``design.json`` and reads their
+cases from the copy.
 
 Worked case: arm around a frame start
 -------------------------------------
