@@ -256,6 +256,42 @@ eco1-diff: $(B)/1_synth.v $(ECO1)/1_synth.v
 eco1-check-reset: $(ECO1)/design.json
 	python3 scripts/xcheck_reset.py --rtl $(ECO1)/rtl --out $(ECO1)/xcheck
 
+# the ECO on the released database
+# eco/eco1.tcl copies the changed registers' cones from the copy's netlist into 8_eco, repairs, and routes the block
+# again. eco1-groute stops after the global route, for a look at the copy and the repair without the detailed
+# route. The GDS and the views are written as for the frozen design, from the ECO's own database.
+ECO1_INPUTS := $(FINAL).odb $(FINAL).spef $(ECO1)/1_synth.v eco/registers.txt eco/eco1.tcl $(STAGE_SETUP)
+ECO1_RUN = ECO1_START=$(FINAL).odb ECO1_SPEF=$(FINAL).spef ECO1_NETLIST=$(ECO1)/1_synth.v \
+           ECO1_REGISTERS=eco/registers.txt ECO1_OUT=$(ECO1) $(OPENROAD) eco/eco1.tcl
+
+.PHONY: eco1 eco1-groute eco1-equiv eco1-views eco1-except eco1-signoff
+
+eco1: $(ECO1)/8_eco1.gds eco1-views
+
+eco1-groute: $(ECO1)/8_eco1_groute.odb
+$(ECO1)/8_eco1_groute.odb: $(ECO1_INPUTS)
+	mkdir -p $(ECO1)/logs
+	ECO1_GROUTE_ONLY=1 $(ECO1_RUN) 2>&1 | tee $(ECO1)/logs/8_eco1_groute.log
+
+$(ECO1)/8_eco1.odb $(ECO1)/8_eco1.spef $(ECO1)/frozen_except.toml &: $(ECO1_INPUTS)
+	mkdir -p $(ECO1)/logs
+	$(ECO1_RUN) 2>&1 | tee $(ECO1)/logs/8_eco1.log
+
+# the copied logic against the copy's netlist, before the detailed route
+eco1-equiv: $(ECO1)/8_eco1_groute.odb
+	signoff run $(ECO1_CONFIG) --only equiv -D layout=8_eco1_groute -j $(THREADS) --out $(ECO1)/equiv
+
+eco1-views: $(ECO1)/8_eco1.odb $(ECO1)/8_eco1.gds
+	$(SUBMAKE) views VIEWS=$(ECO1)/views VIEW_DB=$(ECO1)/8_eco1.odb VIEW_GDS=$(ECO1)/8_eco1.gds
+
+# The frozen table lists the released cells that the ECO removes, by name. After a run that changes them, make
+# eco1-except copies the list that the script wrote into signoff/.
+eco1-except: $(ECO1)/frozen_except.toml
+	cp $< signoff/ghaghara_eco1_except.toml
+
+eco1-signoff: eco1
+	signoff run $(ECO1_CONFIG) -j $(THREADS)
+
 # every landing
 # CI builds the flow through global placement in a folder of its own, beside the sign-off checks of the RTL and the
 # bench. Under make -k every part runs as far as it can, so that one run reports every failure, and any failure
