@@ -1,15 +1,36 @@
-include = "signoff/ghaghara_eco1.limits.toml"
+include = ["signoff/ghaghara_eco1.limits.toml", "signoff/ghaghara_eco1_except.toml"]
 design = "$eco/design.json"
 # a flat block of about 90,000 cells with fill: every tool gets four times its default time
 patience = 4
 
-# the patched copy that make eco1-rtl writes
+# the patched copy that make eco1-rtl writes, and the ECO's database: -D layout=8_eco1_groute judges the database
+# of the global route, before the detailed route
 [vars]
 eco = "build/eco1"
 flow = "build/flow"
+layout = "8_eco1"
 
 [files]
 synth = "$eco/1_synth.v"
+odb = "$eco/$layout.odb"
+gds = "$eco/$layout.gds"
+
+# The ECO keeps the released layout. Its own cells are named eco1_* and change nothing that the table keeps, nor do
+# the released cells that its repair resizes in place, so the exceptions are the removed cells alone, listed by
+# name in signoff/ghaghara_eco1_except.toml.
+[frozen]
+start = "$flow/8_eco.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the released logic that the copied cones leave without a load is removed"
+
+# the 711 cells of the copied cones, and a quarter more for the repair's buffers
+[[goal]]
+figure = "cells_added"
+max = 888
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"
