@@ -219,7 +219,8 @@ written.
      - medium
      - The bridge keeps the reset flag first for a new access. The bench patch adds a ``STATUS`` read with ``presetn``
        released 80 core cycles into the power-up reset, and one in the 64 stretch cycles.
-     - planned four-state check of the patched copy with those reads, shown failing once on that bridge
+     - planned four-state check of the patched copy with those reads; in a scratch copy of the bench it passed on the
+       patch and failed on that bridge (``prdata`` unknown from 163 ns)
    * - F3
      - The database steps cannot run as written. ``flow/eco.tcl`` opens ``7_final`` and reads its SPEF by name,
        ``8_eco`` is filled, nets made outside an incremental global route get no guides, and the new nets have no

@@ -61,11 +61,11 @@ register name, the gated next state in the two synthesised netlists. It is
 free clock, each as a function of registers and inputs. A structural
 comparison does not serve, because the synthesis of the patched copy groups
 some unchanged registers under other clock gates, with enables that are
-functionally the same. The comparison must find exactly these 72 registers: ``ack_rdata``
-(32), ``ack_err``, ``ack``, ``round_passed``, ``prdata`` (32), ``pslverr``,
-``tag_q``, ``fft_tag``, ``tag_done`` and ``due``. Any other register is a
-fault of the patch or of the comparison. Only the fan-in cones of these
-registers are taken from the patched netlist.
+functionally the same. The comparison must find exactly these 72 registers:
+``ack_rdata`` (32), ``ack_err``, ``ack``, ``round_passed``, ``prdata`` (32),
+``pslverr``, ``tag_q``, ``fft_tag``, ``tag_done`` and ``due``. Any other
+register is a fault of the patch or of the comparison. Only the fan-in cones
+of these registers are taken from the patched netlist.
 
 ``scripts/eco1_diff.py`` makes this comparison (``make eco1-diff``), with the
 plan's list in ``eco/registers.txt``. Cones built alike from the same cells
@@ -77,27 +77,22 @@ a register changes that the list does not name, or a listed one does not.
 .. list-table::
    :header-rows: 1
 
-   * - figure, frozen and patched synthesis
-     - frozen
-     - patched
-   * - registers
-     - 10,918
-     - 10,918
-   * - clock gates
-     - 164
-     - 162
+   * - figure of ``make eco1-diff``
+     - value
+   * - registers, frozen and patched
+     - 10,918 and 10,918
+   * - clock gates, frozen and patched
+     - 164 and 162
    * - registers with cones built alike
      - 2,237
-     -
-   * - registers built otherwise, equal on every pattern
+   * - registers built otherwise and equal on every pattern
      - 8,612
-     -
    * - of these, found different by SAT
      - 3 (``tag_q``, ``fft_tag``, ``tag_done``)
-     -
+   * - memory inputs and output ports changed
+     - 0 of 581
    * - registers with a changed gated next state
      - 72, exactly the list
-     -
 
 The two clock gates fewer are ``u_fft.hold[6:0]`` and ``u_ifft.hold[6:0]``,
 which the patched synthesis puts behind the first-strobe gate of their
@@ -494,6 +489,51 @@ For a refused write (an unmapped address) the frozen revision gives the same
 rows with ``pslverr`` in place of the value, so between p1 and p3 the refusal
 is lost. In the ECO every row from A + 5 on ends with ``pslverr`` for it.
 
+Checks run
+----------
+
+These checks were run on the patch at this revision of the repository. The
+bench runs that the plan names for the ECO (``arm_edge``, ``reset_edge``) come
+with the bench patch and have not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - frozen RTL
+     - patched copy
+   * - sign-off's bench, the frozen bench's eleven runs (``--only lock,design,bench``)
+     - pass
+     - pass (``make eco1-bench``)
+   * - coverage and mutants with the frozen bench
+     - not run here
+     - pass: lines 99.9%, branches 99.5%, mutants 27 of 30 and 18 of 20
+   * - four-state reset check (``scripts/xcheck_reset.py``)
+     - pass
+     - pass (``make eco1-check-reset``)
+   * - register comparison (``make eco1-diff``)
+     -
+     - 72 registers, exactly the list
+   * - scratch sweep of an arm around a frame start, internals probed, against the reference model
+     - 694 steps, all as the model
+     - 694 steps, all as the model
+   * - scratch sweep of a core reset in every core cycle of a register read, a refused write and a pilot read
+     - ``prdata`` 0 without ``pslverr`` for a reset from A + 10 to A + 31, and a refused write answered without
+       ``pslverr`` from A + 9 to A + 30
+     - ``pslverr`` and 0 up to A + 4 and the read value from A + 5 (pilot read: up to A + 8, from A + 10), the
+       refused write always with ``pslverr``
+
+The arm sweep moved the frame start one core cycle at a time against a fixed
+transfer, at five ``pclk`` phases, with frames in consecutive slots, with the
+round unknown, on a restart with ``ROUND`` below the frame's round, and on
+restarts in which ``ROUND`` reached ``SWAP_ROUND`` 0 to 3 cycles before the
+start. It reached every E from S - 4 to S + 4 except S + 1 on the restart with
+``ROUND`` below, S + 1 and S + 3 with the prediction reaching ``SWAP_ROUND``
+in S, S + 4 two cycles before, and S + 3 and S + 4 three cycles before. The
+one new mutant that survives the frozen bench, ``round_diff[15]`` inverted in
+the late tag of ``in_stage``, changes only an arm in the cycle after a start,
+which only ``arm_edge`` reaches.
+
 Hazards
 -------
 
@@ -511,8 +551,11 @@ Hazards
   rises, when the acknowledge is already 0. The bench patch adds to it a
   ``STATUS`` read with ``presetn`` released 80 core cycles into the power-up
   reset and ``rst_n`` still low, and one in the 64 stretch cycles. A bridge
-  that reads the acknowledge first for a new access must fail them with
-  ``pready``, ``pslverr`` and ``prdata`` unknown.
+  that reads the acknowledge first for a new access must fail them. In a
+  scratch copy of the four-state bench with these two reads, the patched copy
+  passed, and a copy whose bridge reads the acknowledge first failed with
+  ``prdata`` unknown from 163 ns and every read left without ``pready``, while
+  it still passed the committed bench.
 - Like every core register, the acknowledge sees ``rst_n`` fall asynchronously.
   A fall in the setup time of the edge that ends A + 4 may or may not raise
   it, and either outcome is a whole answer.

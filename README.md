@@ -88,6 +88,7 @@ Weaknesses found and not yet fixed:
 | `tests/` | unit benches (`tests/units/`), generated cases (`tests/cases/`), the four-state reset bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow: synthesis (Yosys), floorplan, power grid, placement, clock tree, routing, finishing, ECO |
+| `eco/` | the first functional ECO (level `ghaghara_eco1`): its plan, the RTL patch and the list of changed registers |
 | `scripts/` | the project's own checks, view writers and readers, pictures and stage stamps |
 | `signoff/` | sign-off configuration, the specification's locked limits and the open items |
 | `views/` | the LEF and the SS and FF Liberty models handed off, as `make views` wrote them in run 16 |
@@ -115,7 +116,8 @@ part runs to its end, and any failure fails CI. A clean clone of 9977e96, run th
 15 min 0 s and the sign-off checks of the RTL and bench 5 min 21 s beside it. A clean clone of fd77272 had passed in
 15 min 53 s while run 16's placement used twelve threads beside it, and one of 40be35b in 17 min 21 s (run 13).
 
-The reference model regenerates every file in `tests/cases/` bit for bit, after its own self-test, in about 10 s:
+The reference model regenerates every file in `tests/cases/` bit for bit, for the frozen revision and for the
+first functional ECO (`tests/cases/eco1/`), after its own self-test, in about 13 s:
 
     python3 model/regenerate.py
 
@@ -129,6 +131,7 @@ The reference model regenerates every file in `tests/cases/` bit for bit, after 
 | `make checks` | the project's own checks on the current database |
 | `make pictures`, `make ir-map` | the unit, congestion and IR pictures in `build/flow/reports/` |
 | `make signoff` | every stage from a clean checkout to GDS, the views, the full `signoff` run and the project's own checks |
+| `make eco1-rtl`, `eco1-bench`, `eco1-synth`, `eco1-diff`, `eco1-check-reset` | the ECO's patched copy in `build/eco1/`, its bench, its synthesis with the frozen script, the registers whose next state changes, and its four-state reset check (eco/README.rst) |
 
 On this machine (15 cores), run 16 took 8 min for synthesis, 22 min for placement at twelve threads, 6 min for
 the clock tree, 9 min for global route, 1 h 17 min for detailed route at twelve threads (29 GB), 5 min for the
