@@ -236,6 +236,7 @@ $(ECO1)/design.json: design.json $(ECO1_PATCHES) $(RTL_FILES) $(wildcard rtl/sim
 	mkdir -p $(ECO1)/tests
 	cp -r rtl tb $(ECO1)/
 	cp -r tests/cases/eco1 $(ECO1)/tests/cases
+	cp tests/xcheck_tb.sv $(ECO1)/tests/
 	cp design.json $@
 	for patch in $(ECO1_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO1) < $$patch; done
 	sed -i -e 's|"rtl/|"$(ECO1)/rtl/|' -e 's|"tb/|"$(ECO1)/tb/|' $@
@@ -254,7 +255,7 @@ eco1-diff: $(B)/1_synth.v $(ECO1)/1_synth.v
 	python3 scripts/eco1_diff.py $(B)/1_synth.v $(ECO1)/1_synth.v --expect eco/registers.txt --out $(ECO1)/diff
 
 eco1-check-reset: $(ECO1)/design.json
-	python3 scripts/xcheck_reset.py --rtl $(ECO1)/rtl --out $(ECO1)/xcheck
+	python3 scripts/xcheck_reset.py --rtl $(ECO1)/rtl --bench $(ECO1)/tests/xcheck_tb.sv --out $(ECO1)/xcheck
 
 # every landing
 # CI builds the flow through global placement in a folder of its own, beside the sign-off checks of the RTL and the

@@ -36,6 +36,7 @@ def run(command, log, cwd, seconds):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--rtl", default="rtl", help="folder that stands for rtl/ (default rtl)")
+    parser.add_argument("--bench", default="tests/xcheck_tb.sv", help="four-state bench (default tests/xcheck_tb.sv)")
     parser.add_argument("--out", default="build/cov/xcheck", help="work folder")
     args = parser.parse_args()
 
@@ -57,7 +58,7 @@ def main():
     missing = [str(f) for f in files if not f.is_file()]
     if missing:
         fail("missing sources: " + ", ".join(missing))
-    bench = ROOT / "tests" / "xcheck_tb.sv"
+    bench = (ROOT / args.bench).resolve()
     if not bench.is_file():
         fail(f"missing bench {bench}")
 
