@@ -287,15 +287,31 @@ the repair and route steps of ``flow/eco.tcl`` in this order:
    response data gate and of each copy to the new enable, remove the cells
    left without a load, and place the new cells next to the logic that they
    join, with every released cell locked;
-#. run the repair rounds, in which the new nets are timed from the placement
-   and the global route, since the SPEF of ``8_eco`` has no parasitics for
-   them (EST-0027);
-#. end the incremental route, route every signal net again along the kept
-   guides, fill, extract, stream and write the views as for the frozen design.
+#. run two repair rounds as ``flow/eco.tcl`` does, on the released SPEF, in
+   which the new nets have no parasitics (EST-0027) and the margins of
+   15 ps of setup, 10 ps of hold and 10% of slew stand for their wires;
+#. end the incremental route and repair the copies once more on the global
+   routes of every net, with every other cell and every net that meets no
+   copy held, because the global routes misjudge the released clock tree
+   (hold at the memories reads about 20 ps short on them);
+#. save ``build/eco1/8_eco1_groute.odb``, then route every signal net again
+   along the kept guides, fill, extract, stream and write the views as for
+   the frozen design.
+
+Released cells keep their places. The repair removes no buffer, and frees
+for legalisation only a released cell that it made wider, so a threshold
+voltage swap stays in place. Every cell that the ECO adds is named
+``eco1_*``.
 
 ``signoff/ghaghara_eco1.toml`` holds the same limits, a ``[frozen]`` table
-from the released ``8_eco`` with added, removed and resized cells under
-``except``, and goals on the cells added and the released cells moved.
+from the released ``8_eco``, and goals on the cells added and the released
+cells moved. The table's exceptions are the removed cells alone, because
+added cells and cells resized in place change nothing that it keeps. The
+script writes their names into ``build/eco1/frozen_except.toml``, and ``make
+eco1-except`` copies that into ``signoff/ghaghara_eco1_except.toml``, which
+the configuration includes. The committed list comes from run 16's
+database, and the names of the repair's buffers among them differ from run
+to run, so the list is copied again from the release run.
 
 Make targets
 ------------
@@ -319,6 +335,18 @@ Make targets
        ``eco/registers.txt``
    * - ``make eco1-check-reset``
      - ``scripts/xcheck_reset.py --rtl build/eco1/rtl``, the four-state reset check of the copy
+   * - ``make eco1-groute``
+     - ``eco/eco1.tcl`` on the released ``build/flow/8_eco.odb`` and its SPEF, up to
+       ``build/eco1/8_eco1_groute.odb``
+   * - ``make eco1-equiv``
+     - ``signoff run signoff/ghaghara_eco1.toml --only equiv`` on ``8_eco1_groute``, before the detailed route
+   * - ``make eco1``
+     - the whole script, into ``build/eco1/8_eco1.odb`` with its DEF, netlist and SPEF, then its GDS and the
+       views in ``build/eco1/views/``
+   * - ``make eco1-except``
+     - copies the script's list of removed cells into ``signoff/ghaghara_eco1_except.toml``
+   * - ``make eco1-signoff``
+     - ``make eco1`` and then every check of ``signoff/ghaghara_eco1.toml``
 
 The bench reads its cases from ``tests/cases/`` at the repository's root. The
 reference model gives both revisions (``Engine(revision)`` in

@@ -132,6 +132,7 @@ first functional ECO (`tests/cases/eco1/`), after its own self-test, in about 13
 | `make pictures`, `make ir-map` | the unit, congestion and IR pictures in `build/flow/reports/` |
 | `make signoff` | every stage from a clean checkout to GDS, the views, the full `signoff` run and the project's own checks |
 | `make eco1-rtl`, `eco1-bench`, `eco1-synth`, `eco1-diff`, `eco1-check-reset` | the ECO's patched copy in `build/eco1/`, its bench, its synthesis with the frozen script, the registers whose next state changes, and its four-state reset check (eco/README.rst) |
+| `make eco1-groute`, `eco1-equiv`, `eco1`, `eco1-except`, `eco1-signoff` | the ECO on the released database (`eco/eco1.tcl`): up to its global route, the copied logic against the copy's netlist, the routed database with its GDS and views in `build/eco1/`, its list of removed cells for the sign-off configuration, and its sign-off (eco/README.rst) |
 
 On this machine (15 cores), run 16 took 8 min for synthesis, 22 min for placement at twelve threads, 6 min for
 the clock tree, 9 min for global route, 1 h 17 min for detailed route at twelve threads (29 GB), 5 min for the
