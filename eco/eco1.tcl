@@ -6,7 +6,6 @@ set patched $::env(ECO1_NETLIST)
 set out $::env(ECO1_OUT)
 file mkdir $out/reports
 
-# netlist reading
 # bits of a netlist expression, most significant first
 proc expression_bits {text widths} {
   set text [string trim $text]

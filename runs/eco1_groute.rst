@@ -5,7 +5,10 @@ ECO on run 16's database, up to the global route
 the copy's netlist from ``make eco1-synth``, with ``ECO1_GROUTE_ONLY`` set, so that it stopped after writing
 ``8_eco1_groute.odb``. It used 4 threads and took 9 min 2 s and 3.5 GB. Two earlier trials of the script made the
 same copy: the first had no repair on the global routes, and the second differed from the committed script in its
-reports alone. The detailed route and every step after it were not run. The sign-off checks below ran on the
+reports alone. ``make eco1-groute`` and ``make eco1-equiv``, run afterwards with run 16's files in place of
+``build/flow/8_eco.odb`` and its SPEF (``make -o`` on both, so that no frozen stage ran), synthesised the copy
+again, byte for byte the same netlist, and gave the same figures and list of removed cells. The detailed route and
+every step after it were not run. The sign-off checks below ran on the
 database of the global route, with ``-D layout=8_eco1_groute`` and the released ``8_eco`` as the frozen table's
 start.
 
