@@ -192,7 +192,7 @@ Resets
    * - event
      - outcome
    * - ``rst_n`` low, any length
-     - the core domain resets: frames in flight are lost, ``in_ready`` and the valids fall, registers return to their reset values, select bits name bank A, marks clear, a pending swap is dropped, the round is unknown
+     - the core domain resets: frames in flight are lost, registers return to their reset values, select bits name bank A, marks clear, a pending swap is dropped, the round is unknown. After the first rising edge of ``clk`` at which ``rst_n`` is low, ``in_ready`` and the valids are low and the output data is zero
    * - ``rst_n`` released
      - the core stays in reset 2 + 64 cycles, then initialises both banks for 64 cycles with ``STATUS.init`` set; ``CTRL.enable`` is 0, so ``in_ready`` stays low until software sets it
    * - ``rst_n`` low during a solve or with a swap pending
@@ -218,7 +218,8 @@ APB
 Every transfer is 32 bits wide, with ``paddr`` a byte address whose two low bits
 are ignored. Transfers to the core take several ``pclk`` cycles, with
 ``pready`` low until the core answers. ``pslverr`` is set on an unmapped
-address (0x03C to 0x3FC) and on every refusal below. A refused transfer has no
+address (0x03C to 0x3FC) and on every refusal below, and only in the cycle
+in which ``pready`` ends the transfer. A refused transfer has no
 effect, and a refused read returns 0. A write to a read-only register has no
 effect and no error. A write to ``SOLVE`` or ``SWAP_ARM`` with bit 0 clear does
 nothing, and the refusals apply only with bit 0 set. If a write to an error

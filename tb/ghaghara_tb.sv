@@ -153,6 +153,15 @@ module ghaghara_tb;
     cycle <= cycle + 1;
   end
 
+  // rst_n as the core's rising edge sees it
+  // A fall in the same time step as the edge is left out, since the edge may take it either way.
+  realtime reset_fall_time = 0.0;
+  bit      reset_at_edge = 1'b0;
+
+  always @(posedge clk) begin
+    reset_at_edge = !rst_n && $realtime > reset_fall_time;
+  end
+
   event never;
 
   task automatic fail(input string why);
@@ -368,6 +377,16 @@ module ghaghara_tb;
     end else begin
       reset_cycles = 0;
     end
+    if (checking && reset_at_edge) begin
+      if (out_even_valid || out_odd_valid || in_ready) begin
+        fail("output valid or in_ready high after a clk edge with rst_n low");
+      end
+      if (out_even_data != 16'd0 || out_odd_data != 16'd0) begin
+        fail("output data not zero after a clk edge with rst_n low");
+      end
+      flush_outputs();
+      return;
+    end
     if (reset_cycles >= 3) begin
       checking = 1'b1;
       if (out_even_valid || out_odd_valid || in_ready) begin
@@ -449,7 +468,7 @@ module ghaghara_tb;
     end
   end
 
-  // APB side checks while presetn is low
+  // APB side checks
   int apb_reset_cycles = 0;
 
   initial begin
@@ -458,6 +477,9 @@ module ghaghara_tb;
       apb_reset_cycles = presetn ? 0 : apb_reset_cycles + 1;
       if (apb_reset_cycles >= 2 && (pready || pslverr)) begin
         fail("pready or pslverr high during APB reset");
+      end
+      if (apb_reset_cycles != 1 && pslverr && !pready) begin
+        fail("pslverr high without pready");
       end
     end
   end
@@ -484,6 +506,7 @@ module ghaghara_tb;
     end
     if (cut == 1) begin
       rst_n = 1'b0;
+      reset_fall_time = $realtime;
       #(cut_length * 1ps);
       rst_n = 1'b1;
     end
@@ -662,6 +685,7 @@ module ghaghara_tb;
     if (record[96] == 1'b0) begin
       if (core) begin
         rst_n = 1'b0;
+        reset_fall_time = $realtime;
       end
       if (apb) begin
         presetn = 1'b0;
