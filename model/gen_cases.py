@@ -618,7 +618,8 @@ def run_round_wrap():
     run.drain()
     pilots = pilot_words(rng, leak=0.2)
     run.write_pilots(pilots)
-    run.solve()
+    well = run.solve()
+    assert 32 in well
     ahead = (run.next_round() + 0x7000) & 0xFFFF
     run.write(en.SWAP_ROUND, 0x0003)
     err, _ = run.write(en.SWAP_ARM, 1, comment="arm for the last frame's round")
@@ -631,6 +632,11 @@ def run_round_wrap():
     run.frame(random_samples(rng), ahead + 1)
     run.frame(random_samples(rng), ahead + 2)
     run.drain()
+
+    # pair 32, the last pair that the solve above marked, turns ill
+    run.write_pilots(make_ill(pilots, 32)[32:33], 32)
+    well = run.solve()
+    assert 32 not in well and 0 in well
     run.check_registers()
     run.end()
     return run
