@@ -17,7 +17,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 CONFIG := signoff/ghaghara.toml
 
 .PHONY: all synth floorplan pdn place cts groute route finish eco gds image views views-commit checks check-floorplan check-bbox \
-        check-vt check-size check-clocks check-scan check-reset final-checks early bench ci signoff clean-flow \
+        check-vt check-size check-clocks check-scan check-reset bound-checks final-checks early bench ci signoff clean-flow \
         FORCE
 
 all: finish
@@ -191,6 +191,10 @@ check-scan: $(CHECK_DB)
 
 check-reset:
 	python3 scripts/xcheck_reset.py
+
+# the bench with the checks of tb/bound/, which sign-off's bench may not bind
+bound-checks:
+	python3 scripts/bound_checks.py
 
 # the later checks again on the final database
 final-checks: $(FINAL).odb

@@ -512,8 +512,10 @@ Latency
 
 The output stage writes the kept words 4 to 27 of each frame and starts reading
 them 34 cycles after its first input, the earliest cycle at which the read of
-word 27 (beat 23) still follows its write. Every bench run measures the
-latency and its spread over all frames (``latency_cycles``,
+word 27 (beat 23) still follows its write. The read address of the output
+memory is loaded only with a read, so outside a core reset its address inputs
+change only in the cycles in which the memory is read. Every bench run
+measures the latency and its spread over all frames (``latency_cycles``,
 ``latency_spread_cycles``).
 
 
@@ -525,6 +527,13 @@ so 64 rows fill the 64-cycle slot exactly. Row ``r`` belongs to pair
 ``p = min(r, 64 - r)`` for ``r`` in 0 to 63, and a 33-bit select register names
 the bank that holds each pair's active rows (0 for A). The solver and the APB
 window write the other bank, the shadow.
+
+A bank memory is read only for a word that is used. The precoder reads the 64
+rows of a frame in cycles ``S + 23`` to ``S + 86`` of the slot schedule
+(102 to 165 after the frame's first beat is on the ports), each row from the
+bank that its pair's select bit names, so the two memories are never read in
+the same cycle. Outside these cycles a bank memory is read only for a window
+read, one word each.
 
 Marks name the pairs whose shadow rows hold a complete new matrix. A solve
 clears all marks and sets the mark of every pair that it finds well
@@ -725,6 +734,11 @@ stitched by placement with the flops of each clock gate kept together, and the
 ``pclk`` registers form their own chain from
 ``scan_apb_in`` to ``scan_apb_out``. Clock gates are ICG cells inferred from
 register enables, with their test pin driven by ``test_mode``.
+
+Clock gating saves power only where the enables are narrow. A transform that
+holds no frame keeps every register of its butterfly stages and twiddle
+multipliers, and ``split_fwd`` loads its first-entry register only on the
+first entry of each pair.
 
 Unit interfaces
 ---------------

@@ -84,7 +84,7 @@ Weaknesses found and not yet fixed:
 | `doc/` | specification, interface, design review and integration notes (reStructuredText) |
 | `rtl/` | SystemVerilog, one module per file; `rtl/sim/` holds the simulation models of the SRAM macros |
 | `model/` | bit-exact Python reference model, twiddle table generator, schedule model and case generator |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and in `tb/bound/` the checks bound to the memory models and units |
 | `tests/` | unit benches (`tests/units/`), generated cases (`tests/cases/`), the four-state reset bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow: synthesis (Yosys), floorplan, power grid, placement, clock tree, routing, finishing, ECO |
@@ -127,6 +127,7 @@ The reference model regenerates every file in `tests/cases/` bit for bit, after 
 | `make views-commit` | copies the built LEF and Liberty models into `views/` |
 | `make read-views` | reads the views back as an integrator would (`scripts/read_views.py`) |
 | `make checks` | the project's own checks on the current database |
+| `make bound-checks` | every bench run again with the checks of `tb/bound/` on the memory enables and clock-gating intent, which sign-off's bench may not bind (about 1 min) |
 | `make pictures`, `make ir-map` | the unit, congestion and IR pictures in `build/flow/reports/` |
 | `make signoff` | every stage from a clean checkout to GDS, the views, the full `signoff` run and the project's own checks |
 
