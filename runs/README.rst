@@ -214,3 +214,15 @@ that timing repair added after the clock tree and at global route.
      - 79,857 placed (77,073 synthesised)
      - 12,063
      - 16_eco.rst, 16_signoff.txt
+   * - 17
+     - 599c79d (bench, cases and bound checks), 0b0134e (RTL)
+     - sign-off checks design, bench, coverage and three draws of mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 17_mutants.rst

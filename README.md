@@ -47,7 +47,7 @@ figures are on extracted parasitics of the routed database `8_eco`, in both mode
 | placed cells | about 50,000 | 79,857 standard cells in the final database (77,073 synthesised); the plan is corrected in doc/spec.rst | `scripts/check_size.py` |
 | scan | every chain shifts | all nine chains (10,911 flops) arrive after exactly their length | `scripts/check_scan.py` |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.51% of branches | sign-off coverage |
-| mutants | 85% of all, 70% in control (sign-off's bars) | 27 of 30 caught, 18 of 20 in control (90% each) | sign-off mutants |
+| mutants | 85% of all, 70% in control (sign-off's bars) | 27 of 30 caught, 18 of 20 in control (90% each); other draws: 24 of 30 (80%) and 18 of 20 with `--seed 2`, 28 of 30 and 18 of 20 with `--seed 3` (run 17) | sign-off mutants |
 | no unknown output after reset | none | none in 1,079 core and 92 APB cycles (four-state Icarus run) | `scripts/xcheck_reset.py` |
 
 Open after run 16 (signoff/pending):
@@ -72,7 +72,10 @@ Weaknesses found and not yet fixed:
   clock-tree script still makes such pairs.
 - The VDD drop leaves 0.06% of the 3% to the levels above. The power figure counts 27.7 mW in the memories, more than
   the 6 mW of four SRAMs at 1.5 mW, so the drop rests on a higher load than the specification's.
-- Five mutants survive, and each is invisible at the ports (runs/10_mutants.rst).
+- Five mutants of the default draw survive, and each is invisible at the ports (runs/10_mutants.rst). The draw with
+  `--seed 2` catches only 24 of 30, under the bar: of its six survivors over all modules, three are equivalent or
+  undecided, and three change only a register enable, an idle write of `pair_rf` or a memory pin, which sign-off's
+  bench may not see. `make bound-checks` checks these on the RTL, outside sign-off (runs/17_mutants.rst).
 - Two orderings give surprising results at the ports and are documented in doc/interface.rst rather than changed: an
   arm of a swap in the two cycles before the first beat of round `SWAP_ROUND` lands one round late, and a core reset
   while a read's acknowledge crosses to `pclk` can return 0 without `pslverr`.
