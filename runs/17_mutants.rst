@@ -44,7 +44,7 @@ and every run passes on the RTL.
      - ``solver.sv`` line 105, ``iteration[4]`` stuck at 1 in ``iteration >= 6'd1``
      - ``live_1`` is also set in iteration 0 of a solve, so ``ill[1]``, register file entries 12 and 15 and the
        multiplier take one extra operation
-     - equivalent by the sequencer's tables, below; not proved formally
+     - equivalent, proof below
    * - 2, 11
      - ``split_fwd.sv`` line 57, the enable of ``first_im`` stuck at 1
      - the register loads on every cycle; the pair sums are unchanged
@@ -126,8 +126,11 @@ before reading it: ``ill[1]`` (phase 3), which pair 1 writes in phase 3 of itera
 entry 12 (phase 12, when ``ill[1]`` is clear), which is pair 1's ``d1``, written in phase 10 of iteration 1 before
 its first read in phase 12; and entry 15 from the extra product (iteration 1 phase 1), which is read only in
 phases 2 to 5 of an iteration whose phase 1 wrote it. The extra operand selects are overwritten by the issue of
-phase 14. All eleven runs, which read back every shadow row of an extreme solve, pass with the mutant. This was
-decided by reading the sequencer's tables and was not proved formally.
+phase 14. A copy of ``solver`` that takes the condition flag as a free input, so that every pattern of well and
+ill pairs is covered, proved the three facts as assertions on the original schedule (sby, ``abc pdr``, 4 s), and it
+failed when the interval of entry 12 was stretched by two phases. That these writes and the extra product are all
+that the mutant changes was decided by reading the sequencer's tables, and all eleven runs, which read back every
+shadow row of an extreme solve, pass with it.
 
 The clamp of ``u_ifft.u_stage_2`` (draw 3, number 4) is never reached by frame data. Stage 1 takes 12-bit inputs,
 so its sums lie in -4,096 to 4,094 and its differences, rotated or not, in -4,095 to 4,095. The span-2 difference of
@@ -144,8 +147,9 @@ with the shifted bit inverted. ``special_line`` feeds nothing else.
 
 The engine-busy survivor (draw 2, number 25) is run 10's, whose bounded proof left its induction undecided. A proof
 with ``abc pdr`` on ``pair_path``, ``ifft64`` and ``out_stage`` from reset with free inputs, of
-``!out_busy || pair_busy || ifft_busy``, had not converged after 11 min (frame 84) and was stopped. It stays a
-survivor.
+``!out_busy || pair_busy || ifft_busy``, had not converged after 11 min (frame 84) and was stopped, and one of
+``!out_busy || ifft_busy`` on ``ifft64`` and ``out_stage`` alone, fed with frames as ``pair_seq`` gives them, was
+still undecided after 25 min. It stays a survivor.
 
 Figures
 -------
