@@ -110,10 +110,10 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
 +    return (time_ps - longint'(low_ps)) / period_ps + 1;
 +  endfunction
 +
-   event never;
- 
-   task automatic fail(input string why);
-@@ -161,6 +205,87 @@
+   // rst_n as the core's rising edge sees it
+   // A fall in the same time step as the edge is left out, since the edge may take it either way.
+   realtime reset_fall_time = 0.0;
+@@ -170,6 +214,87 @@
      @(never);
    endtask
  
@@ -201,7 +201,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
    // frame driver
    int     frame_queue [$];
    bit     driving = 1'b0;
-@@ -184,16 +309,29 @@
+@@ -193,16 +318,29 @@
    int     cut_frames = 0;
    int     cut_broken = 0;
  
@@ -232,7 +232,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
      if (stream_start < 0.0) begin
        stream_start = $realtime;
      end
-@@ -201,10 +339,15 @@
+@@ -210,10 +348,15 @@
      expected_base.push_back(base);
      expected_variant.push_back(variant);
      expected_sof.push_back(sof);
@@ -248,7 +248,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
      phase = grid_valid ? (cycle - grid_base) % 64 : 0;
      case (start)
        START_GRID: return !grid_valid || phase == 0;
-@@ -233,6 +376,15 @@
+@@ -242,6 +385,15 @@
      drive_gap_start = int'(record[39:32]);
      drive_gap_length = int'(record[47:40]);
      drive_variant = int'(record[31:0]);
@@ -264,7 +264,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
    endtask
  
    task automatic drive_step();
-@@ -241,6 +393,7 @@
+@@ -250,6 +402,7 @@
        frame_queue.delete();
        driving = 1'b0;
        grid_valid = 1'b0;
@@ -272,7 +272,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
        drive_idle();
        return;
      end
-@@ -249,6 +402,9 @@
+@@ -258,6 +411,9 @@
        if (drive_start == START_MISALIGNED && !grid_valid) begin
          fail("misaligned frame without a running slot grid");
        end
@@ -282,7 +282,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
        if (start_allowed(drive_start, drive_offset)) begin
          void'(frame_queue.pop_front());
          driving = 1'b1;
-@@ -274,7 +430,7 @@
+@@ -283,7 +439,7 @@
      in_valid = !(drive_beat >= drive_gap_start && drive_beat < drive_gap_start + drive_gap_length);
      in_sof = (drive_beat == 0 && !drive_no_sof) || (drive_extra != 0 && drive_beat == drive_extra);
      in_frame = in_sof ? 16'(drive_round) : ~16'(drive_round);
@@ -291,7 +291,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
      accepted = in_valid && in_ready;
      if (drive_start == START_READY && drive_beat == 0) begin
        if (!in_ready) begin
-@@ -291,7 +447,13 @@
+@@ -300,7 +456,13 @@
            fail($sformatf("in_ready low at beat %0d of frame %0d", drive_beat, drive_ident));
          end
          if (drive_beat == 0) begin
@@ -306,7 +306,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
          end
        end
        EXPECT_REFUSED: begin
-@@ -320,7 +482,8 @@
+@@ -329,7 +491,8 @@
          if (drive_accepted < 64) begin
            cut_broken = cut_broken + 1;
          end
@@ -316,7 +316,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
          $display("frame %0d cut after %0d beats", drive_ident, drive_accepted);
        end
      end
-@@ -349,19 +512,46 @@
+@@ -358,19 +521,46 @@
    int     latency_min = 0;
    longint previous_first = -1;
    int     interval_max = 0;
@@ -363,7 +363,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
      int latency;
      if (!rst_n) begin
        reset_cycles = reset_cycles + 1;
-@@ -401,6 +591,10 @@
+@@ -420,6 +610,10 @@
        out_ident = expected_ident.pop_front();
        out_base = expected_base.pop_front();
        out_variant = expected_variant.pop_front();
@@ -374,7 +374,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
        latency = int'(cycle - expected_sof.pop_front());
        if (latency_first < 0) begin
          latency_first = latency;
-@@ -428,7 +622,15 @@
+@@ -447,7 +641,15 @@
      end
      seen = {out_odd_data, out_even_data};
      wanted = out_variant ? variants[out_base + out_beat] : expect_beats[out_base + out_beat];
@@ -391,7 +391,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
        fail($sformatf("frame %0d beat %0d: odd,even %h_%h expected %h_%h", out_ident, out_beat,
                       seen[31:16], seen[15:0], wanted[31:16], wanted[15:0]));
      end
-@@ -436,6 +638,9 @@
+@@ -455,6 +657,9 @@
      last_beat_cycle = cycle;
      stream_end = $realtime;
      if (out_beat == 24) begin
@@ -401,12 +401,12 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
        out_active = 1'b0;
        last_out_ident = out_ident;
        frames_out = frames_out + 1;
-@@ -449,20 +654,29 @@
+@@ -468,16 +673,22 @@
      end
    end
  
--  // APB side checks while presetn is low
-+  // APB side checks while presetn is low, and no unknown once it is high
+-  // APB side checks
++  // APB side checks, and no unknown once presetn is high
    int apb_reset_cycles = 0;
 +  int apb_run_cycles = 0;
  
@@ -422,7 +422,10 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
 +      if (apb_run_cycles >= 2 && $isunknown({pready, pslverr, prdata})) begin
 +        fail($sformatf("unknown on pready %b, pslverr %b or prdata %h", pready, pslverr, prdata));
 +      end
-     end
+       if (apb_reset_cycles != 1 && pslverr && !pready) begin
+         fail("pslverr high without pready");
+       end
+@@ -485,6 +696,9 @@
    end
  
    // APB master, driving on the falling edge and sampling 1 ns later
@@ -432,15 +435,15 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
    task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                                input int cut, input int cut_length, output logic [31:0] rdata,
                                output bit err, output bit abandoned);
-@@ -486,6 +700,7 @@
-       rst_n = 1'b0;
+@@ -509,6 +723,7 @@
+       reset_fall_time = $realtime;
        #(cut_length * 1ps);
        rst_n = 1'b1;
 +      core_release_ps = fall_time(pclk_falls) + 1000 + longint'(cut_length);
      end
      if (cut == 2) begin
        presetn = 1'b0;
-@@ -504,6 +719,9 @@
+@@ -527,6 +742,9 @@
          fail($sformatf("APB transfer at %h never ends", address));
        end
      end
@@ -450,7 +453,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
      rdata = prdata;
      err = pslverr;
      @(negedge pclk);
-@@ -528,6 +746,208 @@
+@@ -551,6 +769,208 @@
      end
    endtask
  
@@ -659,7 +662,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
    int     watchdog_us = 400;
    longint solve_mark = 0;
    int     solver_max = -1;
-@@ -565,9 +985,16 @@
+@@ -588,9 +1008,16 @@
      attempt = 0;
      forever begin
        attempt = attempt + 1;
@@ -676,7 +679,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
        if (abandoned) begin
          return;
        end
-@@ -585,12 +1012,36 @@
+@@ -608,12 +1035,36 @@
        end
        break;
      end
@@ -716,7 +719,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
      end
      if (write || err) begin
        return;
-@@ -617,14 +1068,14 @@
+@@ -640,14 +1091,14 @@
      end
      if ((flags & APB_RANGE) != 0) begin
        if ((((rdata & mask) - wanted) & 32'hFFFF) > other) begin
@@ -734,7 +737,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
      end
    endtask
  
-@@ -674,6 +1125,7 @@
+@@ -698,6 +1149,7 @@
      #4ns;
      if (core) begin
        rst_n = 1'b1;
@@ -742,7 +745,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
      end
      if (apb) begin
        presetn = 1'b1;
-@@ -683,6 +1135,14 @@
+@@ -707,6 +1159,14 @@
    task automatic finish_run();
      wait_until_drained();
      repeat (40) @(negedge clk);
@@ -757,7 +760,7 @@ diff -ruN a/tb/ghaghara_tb.sv b/tb/ghaghara_tb.sv
      if (frames_out > 0) begin
        $display("FIGURE latency_cycles %0d", latency_max);
        $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
-@@ -759,6 +1219,17 @@
+@@ -783,6 +1243,17 @@
          end
          OP_DRAIN: wait_until_drained();
          OP_RESET: run_reset(record);
