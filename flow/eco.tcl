@@ -156,6 +156,18 @@ write_spef $build/8_eco.spef
 # reads it
 read_spef -corner slow $build/8_eco.spef
 read_spef -corner fast $build/8_eco.spef
+
+# threshold-voltage swaps on the routed wires
+# Routing every net again moved setup from +15.0 ps to -2.6 ps on run 19. A faster threshold voltage keeps the
+# cell's footprint and pins, so an endpoint short of 5 ps is repaired by swaps alone, which need no new routing and
+# leave the SPEF valid, and the database is written again. The global router must be started first, or the swap's
+# callback into it crashes (signal 11 in GlobalRouter::addDirtyNet).
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -setup_margin 5
+save_stage 8_eco
+write_def $build/8_eco.def
+write_verilog $build/8_eco.v
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
