@@ -11,14 +11,15 @@ block contains four SRAM macros and is signed off flat as the level
 
 The final database is ``8_eco``: the routed and filled database of the
 finishing stage (``7_final``), repaired by the scripted ECO, routed again and
-filled. Run 16 built it, and the views, from an empty build folder. Run 16
-shares every stage through the finishing stage with run 15 (the same
-figures through global route and the same detailed-route passes), and the ECO
-moves no pin, macro or register, so figures of the outline, the pins, the
-grid, the memories and the scan chains that name run 15 hold for run 16 as
-well. Figures of timing, slew, clocks, power, IR drop and the views are run
-16's where a row or paragraph names it. The block is not signed off: run 16's
-sign-off ended OPEN with slew open, and signoff/pending lists the open items.
+filled. Release 1.1 (6c06c89) hands off run 19's ``8_eco`` and the views
+written from it, built from a fresh clone with an empty build folder. Run 19
+differs from run 16 only in the clock-tree stage's ``test_mode``
+distribution (94 buffers in place of 21), and the ECO moves no pin, macro or
+register, so figures of the outline, the pins, the grid, the memories and the
+scan chains that name runs 15 and 16 hold for run 19 as well. Figures of
+timing, slew, clocks, power, IR drop and the views are those of the run that a
+row or paragraph names. The block is not signed off: run 19's sign-off failed
+on setup by 2.6 ps on one endpoint, and signoff/pending lists the open items.
 
 Outline
 -------
@@ -606,9 +607,12 @@ without routing, the SPEF holds placement estimates.
 What was checked
 ----------------
 
-Sign-off ran in full on run 16's final database (``8_eco``) and its GDS, in
-both modes, and ended ``SIGNOFF OPEN ghaghara (not signed off)``
-(runs/16_signoff.txt).
+Sign-off ran in full on run 19's final database (``8_eco``) and its GDS, in
+both modes, from a fresh clone of release 1.1 (6c06c89), and ended
+with three checks failed (runs/19_release.rst). The faults and record
+checks and the verdict line had not ended when the session stopped, and the
+machine with the build was replaced, so they were not read. The block is not
+signed off.
 
 .. list-table::
    :header-rows: 1
@@ -616,22 +620,28 @@ both modes, and ended ``SIGNOFF OPEN ghaghara (not signed off)``
    * - result
      - checks
    * - passed
-     - lock, rebuilt, design, bench, coverage, mutants, size, structure,
-       placement, crossings, equiv, grid, gatesim, lvs, parasitics, slack
-       (setup +1.9 ps at SS, hold +7.8 ps at FF), corners, power,
-       constrained, exceptions, clocks, sdc, macros, drc, ir, routing, rtl,
-       goals, faults (7 of 7)
-   * - open
-     - electrical (slew up to 355.9 ps against 320 ps on 25 pins at SS, 16
-       at TT and 26 at FF, all test pins of clock-gate copies on three
-       ``test_mode`` nets whose buffers the ECO inserted, worst
-       ``_140191__leaf6/SE``)
+     - design, bench, coverage, mutants, size, structure, placement, grid,
+       equiv, macros, crossings, parasitics, corners, lvs, power, gatesim,
+       ir, exceptions, constrained, clocks, sdc, drc, routing, rtl, goals
+   * - failed
+     - slack (setup -2.6 ps at SS in the functional mode on 1 of 23,265
+       endpoints, ``u_pair_path.u_pair_seq.slot[1]`` to ``coef_rd_bank``),
+       rebuilt (the committed Liberty models were run 16's),
+       electrical (only its pending row of run 16 failed, since no pin passes
+       the slew, capacitance or fanout limits any more)
    * - not applicable
-     - antenna (the kit has no antenna rules), frozen, levels, record
+     - antenna (the kit has no antenna rules), frozen, levels, and lock in
+       the clone's folder (run there again beside the locked files, it
+       passed)
+
+The drc check runs the deck on a sample of the die: 60 of its 296 windows
+of 10 um. Runs with ``--seed 2`` and ``--seed 3`` drew 60 other windows each
+on the same GDS, and both passed.
 
 The bench of that run measured a latency of 257 cycles in every frame and
 557 cycles from a solver trigger to done.
 
 Not checked at all: the memories' contents in DRC and LVS (they have no
 layout), antennas, and the views in a parent's flow. The project's own checks
-that ``make signoff`` runs after sign-off are listed in runs/16_eco.rst.
+that ``make signoff`` runs after sign-off were last read in run 16
+(runs/16_eco.rst).

@@ -226,3 +226,27 @@ that timing repair added after the clock tree and at global route.
      - not run
      - not run
      - 17_mutants.rst
+   * - 18
+     - 6c06c89 (flow), on run 16's placement
+     - clock tree and global route; detailed route stopped after its second pass
+     - -23.2 (global route, after repair)
+     - -78.8
+     - +0.2
+     - 1,608 after the tree, 78 at global route
+     - 0
+     - 3,843 after the second pass (stopped)
+     - not counted
+     - not counted
+     - 19_release.rst
+   * - 19
+     - 6c06c89, fresh clone, ``make signoff THREADS=12``
+     - ECO, GDS, views and sign-off up to its faults and record checks (then the machine was replaced)
+     - -2.6 (sign-off, extracted: -2.584 on 1 endpoint)
+     - -2.6 (ECO's own SPEF)
+     - +8.5 (ECO's own SPEF)
+     - 1,608 after the tree, 78 at global route, 111 in the ECO
+     - 0
+     - 0 (router, also after the ECO, and sign-off DRC on three samples of 60 windows)
+     - not read
+     - not read
+     - 19_release.rst

@@ -11,13 +11,25 @@ engines of a lane switch coefficient banks on the same frame round. The block is
 ![routed block of run 16 by unit, macros outlined, pin edges marked; drawn by scripts/layout_units.py](runs/units.png)
 
 The RTL is frozen as of 0b0134e, with a core of 359.10 x 71.82 um and a die of 361.26 x 73.98 um (26,726 um2),
-derived in doc/spec.rst. Release 1.0 is commit 908d502 (run 15). The current state is run 16 (runs/16_eco.rst): the
-flow rebuilt from an empty build folder, with the scripted ECO on the routed database (`make eco`) now part of the
-flow, so that its database `8_eco` is the one signed off, streamed to GDS and handed off. **The design is not signed
-off.** Run 16's `make signoff` at 92b3478 ended SIGNOFF OPEN with one check open, listed in signoff/pending: 25 pins
-at SS (26 at FF) exceed the 320 ps slew limit by up to 36 ps, all behind three `test_mode` buffers that the ECO
-inserted. Setup and hold now pass, and so does every other sign-off check, among them gate-level simulation, the RTL
-comparison, clocks, power, IR drop, routing, DRC and LVS, and the project's own checks.
+derived in doc/spec.rst. Release 1.0 is commit 908d502 (run 15). **Release 1.1 is commit 6c06c89 (run 19,
+runs/19_release.rst), and it is not signed off.** A fresh clone of 6c06c89 with an empty build folder ran `make
+signoff THREADS=12`, every stage at twelve threads, and sign-off ended SIGNOFF FAIL with three checks failing, each
+listed in signoff/pending now:
+
+- slack: setup at SS misses by 2.6 ps on 1 of 23,265 endpoints, after the ECO's detailed route of every net moved its
+  repaired +15.0 ps. A threshold-voltage swap of one buffer on that path, which needs no new routing, gave +5.6 ps
+  on run 19's database in a scratch session; `flow/eco.tcl` makes that swap after 6c06c89, and no full run has
+  used it yet.
+- rebuilt: the committed Liberty models were run 16's; `views/` now holds run 19's.
+- electrical: its only failing item was the pending row of run 16's slew miss, which nothing fails under any more.
+  The `test_mode` distribution that the clock-tree stage now builds (doc/spec.rst, Scan and clock gating) keeps
+  every test pin under 61 ps, against 355.9 ps on run 16, and no pin of the block passes the slew limit.
+
+Every other sign-off check that ended passed, among them gate-level simulation, the RTL comparison, clocks, power,
+IR drop, routing, DRC and LVS. The lock check had nothing to compare in the clone's folder, and passed when run
+there again with the locked files beside it. The faults and record checks, the verdict line and the project's own
+checks had not ended when the session stopped, and the machine with the build was then replaced, so their results
+were not read; the figures in the table below are still run 16's.
 
 ## Targets and results
 
@@ -64,21 +76,26 @@ Open after run 16 (signoff/pending):
 Weaknesses found and not yet fixed:
 
 - The ECO times the nets it creates without wires (`EST-0027`): an estimate of placement parasitics beside the
-  read SPEF stops the repair (`EST-0104`). Its margins stand for those wires. Setup, repaired to +15 ps, came out at
-  +1.9 ps after the ECO's detailed route, and the slew margin of 10% did not hold on the new `test_mode` nets.
-- The ECO routes every signal net again, clock nets included (1 h 20 min at twelve threads), because routing again
-  only the changed nets left scan-flop pins without access points (run 14).
-- The clock tree names each ungated leaf buffer and its net alike; the finishing stage renames the nets, and the
-  clock-tree script still makes such pairs.
+  read SPEF stops the repair (`EST-0104`), and the repair designs its buffers on placement estimates that put
+  4 to 5 times less wire on a net than extraction (runs/19_release.rst). It can therefore count a slew violation
+  on the SPEF and leave it, and its 10% slew margin does not hold on the nets it creates. The `test_mode` tree is
+  kept out of its reach (dont_touch), and the ECO now counts every miss on its own SPEF before the GDS is written.
+- The ECO routes every signal net again, clock nets included (about an hour at twelve threads), because routing
+  again only the changed nets left scan-flop pins without access points (run 14).
 - The VDD drop leaves 0.06% of the 3% to the levels above. The power figure counts 27.7 mW in the memories, more than
   the 6 mW of four SRAMs at 1.5 mW, so the drop rests on a higher load than the specification's.
 - Five mutants of the default draw survive, and each is invisible at the ports (runs/10_mutants.rst). The draw with
   `--seed 2` catches only 24 of 30, under the bar: of its six survivors over all modules, three are equivalent or
   undecided, and three change only a register enable, an idle write of `pair_rf` or a memory pin, which sign-off's
   bench may not see. `make bound-checks` checks these on the RTL, outside sign-off (runs/17_mutants.rst).
-- Two orderings give surprising results at the ports and are documented in doc/interface.rst rather than changed: an
-  arm of a swap in the two cycles before the first beat of round `SWAP_ROUND` lands one round late, and a core reset
-  while a read's acknowledge crosses to `pclk` can return 0 without `pslverr`.
+- Two orderings give surprising results at the ports of the frozen design, documented in doc/interface.rst: an arm
+  of a swap taking effect at the start of the first frame of round `SWAP_ROUND` lands one round late, and a core
+  reset while a read's acknowledge crosses to `pclk` can return 0 without `pslverr`. The first functional ECO
+  (`eco/`, level `ghaghara_eco1`) corrects both. Its patch, bench runs, model revision and netlist comparison pass,
+  and its database script has run on run 16's database up to its global route; it has not yet run on release 1.1's
+  database, nor through its detailed route and sign-off.
+- With random initial values in Verilator (seed 3), the assertion of `rtl/pair_path.sv` at line 157 fires at time 0,
+  before any reset, on the frozen RTL.
 
 ## Repository
 
