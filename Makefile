@@ -46,7 +46,7 @@ INPUTS_cts := flow/cts.tcl flow/test_tree.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_groute := flow/groute.tcl flow/test_tree.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_route := flow/route.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_finish := flow/finish.tcl flow/test_tree.tcl $(STAGE_SETUP) $(STAGE_VALUES)
-INPUTS_eco := flow/eco.tcl flow/test_tree.tcl $(STAGE_SETUP) $(STAGE_VALUES)
+INPUTS_eco := flow/eco.tcl flow/test_tree.tcl flow/vt_swap.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_gds := scripts/write_def.tcl $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py \
               $(PLATFORM_DIR)/KLayout/asap7.lyt --value "openroad=$(OPENROAD_VERSION)" --value platform=$(PLATFORM_DIR)
 
@@ -265,7 +265,7 @@ eco1-check-reset: $(ECO1)/design.json
 # eco/eco1.tcl copies the changed registers' cones from the copy's netlist into 8_eco, repairs, and routes the block
 # again. eco1-groute stops after the global route, for a look at the copy and the repair without the detailed
 # route. The GDS and the views are written as for the frozen design, from the ECO's own database.
-ECO1_INPUTS := $(FINAL).odb $(FINAL).spef $(ECO1)/1_synth.v eco/registers.txt eco/eco1.tcl $(STAGE_SETUP)
+ECO1_INPUTS := $(FINAL).odb $(FINAL).spef $(ECO1)/1_synth.v eco/registers.txt eco/eco1.tcl flow/vt_swap.tcl $(STAGE_SETUP)
 ECO1_RUN = ECO1_START=$(FINAL).odb ECO1_SPEF=$(FINAL).spef ECO1_NETLIST=$(ECO1)/1_synth.v \
            ECO1_REGISTERS=eco/registers.txt ECO1_OUT=$(ECO1) $(OPENROAD) eco/eco1.tcl
 

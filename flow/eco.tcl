@@ -158,12 +158,13 @@ read_spef -corner slow $build/8_eco.spef
 read_spef -corner fast $build/8_eco.spef
 
 # threshold-voltage swaps on the routed wires
-# Routing every net again moved setup from +15.0 ps to -2.6 ps on run 19. A faster threshold voltage keeps the
-# cell's footprint and pins, so an endpoint short of 5 ps is repaired by swaps alone, which need no new routing and
-# leave the SPEF valid, and the database is written again. The global router must be started first, or the swap's
-# callback into it crashes (signal 11 in GlobalRouter::addDirtyNet).
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin 5
+# Routing every net again moved setup from +15.0 ps to -2.6 ps on run 19. A cell's super-low-threshold twin keeps
+# its footprint and pins, so an endpoint short of 5 ps is repaired by swaps alone (flow/vt_swap.tcl), which need no
+# new routing and leave the SPEF valid, and the database is written again. The swaps are made on the database alone:
+# the resizer's own swap (repair_timing -sequence vt_swap, after global_route -start_incremental) tore the wires of
+# 6 nets around the swapped cell in run 20, which sign-off's lvs, parasitics, routing and drc found.
+source flow/vt_swap.tcl
+vt_swap_setup 5
 save_stage 8_eco
 write_def $build/8_eco.def
 write_verilog $build/8_eco.v
