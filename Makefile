@@ -46,7 +46,7 @@ INPUTS_cts := flow/cts.tcl flow/test_tree.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_groute := flow/groute.tcl flow/test_tree.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_route := flow/route.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_finish := flow/finish.tcl flow/test_tree.tcl $(STAGE_SETUP) $(STAGE_VALUES)
-INPUTS_eco := flow/eco.tcl flow/test_tree.tcl flow/vt_swap.tcl $(STAGE_SETUP) $(STAGE_VALUES)
+INPUTS_eco := flow/eco.tcl flow/eco_swap.tcl flow/test_tree.tcl flow/vt_swap.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_gds := scripts/write_def.tcl $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py \
               $(PLATFORM_DIR)/KLayout/asap7.lyt --value "openroad=$(OPENROAD_VERSION)" --value platform=$(PLATFORM_DIR)
 
@@ -91,6 +91,7 @@ $(B)/7_final.odb $(B)/7_final.spef &: $(B)/6_route.odb $(S)/finish
 eco: $(B)/8_eco.odb
 $(B)/8_eco.odb $(B)/8_eco.spef &: $(B)/7_final.odb $(B)/7_final.spef $(S)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/8_eco.log
+	$(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(B)/logs/8_eco_swap.log
 
 # The scripted ECO's database, repaired on the routed parasitics, routed again and filled, is signed off and
 # handed off.
@@ -269,7 +270,7 @@ ECO1_INPUTS := $(FINAL).odb $(FINAL).spef $(ECO1)/1_synth.v eco/registers.txt ec
 ECO1_RUN = ECO1_START=$(FINAL).odb ECO1_SPEF=$(FINAL).spef ECO1_NETLIST=$(ECO1)/1_synth.v \
            ECO1_REGISTERS=eco/registers.txt ECO1_OUT=$(ECO1) $(OPENROAD) eco/eco1.tcl
 
-.PHONY: eco1 eco1-groute eco1-equiv eco1-views eco1-except eco1-signoff
+.PHONY: eco1 eco1-groute eco1-equiv eco1-views eco1-except eco1-signoff eco1-checks
 
 eco1: $(ECO1)/8_eco1.gds eco1-views
 
@@ -296,6 +297,16 @@ eco1-except: $(ECO1)/frozen_except.toml
 
 eco1-signoff: eco1
 	signoff run $(ECO1_CONFIG) -j $(THREADS)
+
+# the project's own checks on the ECO's database and its patched RTL
+eco1-checks: $(ECO1)/8_eco1.odb
+	status=0; \
+	python3 scripts/check_vt.py $< || status=1; \
+	python3 scripts/check_size.py $< || status=1; \
+	python3 scripts/check_scan.py $< --out $(ECO1)/scan || status=1; \
+	python3 scripts/check_clocks.py $< || status=1; \
+	$(SUBMAKE) eco1-check-reset || status=1; \
+	exit $$status
 
 # every landing
 # CI builds the flow through global placement in a folder of its own, beside the sign-off checks of the RTL and the

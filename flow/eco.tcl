@@ -134,9 +134,11 @@ check_supplies
 report_design_area
 report_cell_usage
 
-save_stage 8_eco
-write_def $build/8_eco.def
-write_verilog $build/8_eco.v
+# The routed database is saved ahead of the extraction, which drops the router's patches from the database in
+# memory: saved after it, run 20's database lost them, and sign-off's routing and drc checks found corner-spacing and
+# enclosure faults over the whole die and 6 open nets. flow/eco_swap.tcl makes the final database from this one.
+save_stage 8_eco_routed
+write_def $build/8_eco_routed.def
 
 # layout picture
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
@@ -146,7 +148,7 @@ foreach vt $vts {
 foreach macro $macros {
   lappend lefs $platform/lef/$macro.lef
 }
-exec klayout -b -r scripts/layout_image.py -rd layout=$build/8_eco.def -rd lefs=[join $lefs] \
+exec klayout -b -r scripts/layout_image.py -rd layout=$build/8_eco_routed.def -rd lefs=[join $lefs] \
   -rd png=$build/reports/8_eco.png >& $build/logs/8_eco_image.log
 
 define_process_corner -ext_model_index 0 X
@@ -156,40 +158,6 @@ write_spef $build/8_eco.spef
 # reads it
 read_spef -corner slow $build/8_eco.spef
 read_spef -corner fast $build/8_eco.spef
-
-# threshold-voltage swaps on the routed wires
-# Routing every net again moved setup from +15.0 ps to -2.6 ps on run 19. A cell's super-low-threshold twin keeps
-# its footprint and pins, so an endpoint short of 5 ps is repaired by swaps alone (flow/vt_swap.tcl), which need no
-# new routing and leave the SPEF valid, and the database is written again. The swaps are made on the database alone:
-# the resizer's own swap (repair_timing -sequence vt_swap, after global_route -start_incremental) tore the wires of
-# 6 nets around the swapped cell in run 20, which sign-off's lvs, parasitics, routing and drc found.
-source flow/vt_swap.tcl
-vt_swap_setup 5
-save_stage 8_eco
-write_def $build/8_eco.def
-write_verilog $build/8_eco.v
-
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_tns -digits 1
-report_clock_skew -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_test_nets eco
 
-# the ECO's result on its own wires, counted against each limit ahead of the GDS and the views
-set summary [list \
-  [format "setup: worst slack %s ps, %d endpoints below 0" [sta::format_time [sta::worst_slack_cmd max] 1] \
-    [sta::endpoint_violation_count max]] \
-  [format "hold: worst slack %s ps, %d endpoints below 0" [sta::format_time [sta::worst_slack_cmd min] 1] \
-    [sta::endpoint_violation_count min]] \
-  [format "slew: %d pins over the limit" [sta::max_slew_violation_count]] \
-  [format "capacitance: %d pins over the limit" [sta::max_capacitance_violation_count]] \
-  [format "fanout: %d pins over the limit" [sta::max_fanout_violation_count]]]
-set file [open $build/reports/eco_summary.txt w]
-foreach line $summary {
-  puts "eco on its own SPEF, $line"
-  puts $file $line
-}
-close $file
-report_checks -path_delay max -group_path_count 5 -digits 1 > $build/reports/eco_setup.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/eco_hold.txt
