@@ -266,7 +266,8 @@ eco1-check-reset: $(ECO1)/design.json
 # eco/eco1.tcl copies the changed registers' cones from the copy's netlist into 8_eco, repairs, and routes the block
 # again. eco1-groute stops after the global route, for a look at the copy and the repair without the detailed
 # route. The GDS and the views are written as for the frozen design, from the ECO's own database.
-ECO1_INPUTS := $(FINAL).odb $(FINAL).spef $(ECO1)/1_synth.v eco/registers.txt eco/eco1.tcl flow/vt_swap.tcl $(STAGE_SETUP)
+ECO1_INPUTS := $(FINAL).odb $(FINAL).spef $(ECO1)/1_synth.v eco/registers.txt eco/eco1.tcl eco/eco1_swap.tcl \
+               flow/vt_swap.tcl $(STAGE_SETUP)
 ECO1_RUN = ECO1_START=$(FINAL).odb ECO1_SPEF=$(FINAL).spef ECO1_NETLIST=$(ECO1)/1_synth.v \
            ECO1_REGISTERS=eco/registers.txt ECO1_OUT=$(ECO1) $(OPENROAD) eco/eco1.tcl
 
@@ -282,6 +283,7 @@ $(ECO1)/8_eco1_groute.odb: $(ECO1_INPUTS)
 $(ECO1)/8_eco1.odb $(ECO1)/8_eco1.spef $(ECO1)/frozen_except.toml &: $(ECO1_INPUTS)
 	mkdir -p $(ECO1)/logs
 	$(ECO1_RUN) 2>&1 | tee $(ECO1)/logs/8_eco1.log
+	ECO1_OUT=$(ECO1) $(OPENROAD) eco/eco1_swap.tcl 2>&1 | tee $(ECO1)/logs/8_eco1_swap.log
 
 # the copied logic against the copy's netlist, before the detailed route
 eco1-equiv: $(ECO1)/8_eco1_groute.odb

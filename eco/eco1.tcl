@@ -641,17 +641,19 @@ check_supplies
 report_design_area
 report_cell_usage
 
-write_db $out/8_eco1.odb
-write_def $out/8_eco1.def
-write_verilog $out/8_eco1.v
+# Extraction drops the router's patches from the database in memory, so the routed database is saved first.
+# eco/eco1_swap.tcl makes the final database from it and the SPEF, in a session of its own, as flow/eco_swap.tcl
+# does for the frozen design.
+write_db $out/8_eco1_routed.odb
 
-# Extraction drops the router's patches, so it follows the database.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/8_eco1.spef
-read_spef $out/8_eco1.spef
+# read back once for each corner, as sign-off reads it
+read_spef -corner slow $out/8_eco1.spef
+read_spef -corner fast $out/8_eco1.spef
 report_counts "routed and extracted"
 report_clock_skew -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -digits 1 > $out/reports/eco1_setup.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $out/reports/eco1_hold.txt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $out/reports/eco1_routed_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/reports/eco1_routed_hold.txt
