@@ -250,3 +250,27 @@ that timing repair added after the clock tree and at global route.
      - not read
      - not read
      - 19_release.rst
+   * - 20
+     - 3d8b9df, fresh clone, ``make signoff THREADS=12``
+     - ECO with the resizer's swap after extraction, GDS, views; sign-off stopped after routing
+     - +5.6 (ECO's own SPEF); sign-off slack passed
+     - 0
+     - +8.5
+     - 1,608 after the tree, 78 at global route, 111 in the ECO
+     - 0
+     - router 0; sign-off drc, lvs, routing and parasitics failed on a database saved after extraction
+     - not read
+     - not read
+     - 20_release.rst
+   * - 21
+     - dd2b09e, fresh clone, ``make signoff THREADS=12``
+     - ECO with the swaps in a session of their own, GDS, views, full sign-off (``SIGNOFF PASS``) and ``--release``
+     - +5.6 (sign-off, extracted)
+     - 0
+     - +8.5
+     - 1,608 after the tree, 78 at global route, 111 in the ECO
+     - 0
+     - 0 (router, also after the ECO, and sign-off DRC on 60 sampled windows)
+     - 79,898 placed (77,073 synthesised)
+     - 12,068
+     - 20_release.rst, 21_signoff.txt

@@ -6,19 +6,19 @@ ghaghara,bench_solver_cycles,557
 ghaghara,bench_stream_end_ns,14117
 ghaghara,bench_stream_start_ns,10284
 ghaghara,bench_transform_points,128
-ghaghara,cell_area_um2,12063.4
+ghaghara,cell_area_um2,12068.4
 ghaghara,core_area_um2,25790.6
 ghaghara,die_area_um2,26726
 ghaghara,excepted_endpoints,332
 ghaghara,exceptions,16
 ghaghara,frame_interval_ratio,1
-ghaghara,hold_slack_ns,0.007776
+ghaghara,hold_slack_ns,0.008538
 ghaghara,latency_spread_over_runs,0
 ghaghara,max_delays_ns,0.8889
 ghaghara,new_samples_per_cycle,1.5
 ghaghara,period_ns,0.888889
-ghaghara,power_mw,43.8247
-ghaghara,setup_slack_ns,0.00189
+ghaghara,power_mw,43.826
+ghaghara,setup_slack_ns,0.00559
 ghaghara,synth_cells,77069
 ghaghara,timed_endpoints,46694
-ghaghara,wire_length_um,406216
+ghaghara,wire_length_um,406877
