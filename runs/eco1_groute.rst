@@ -125,3 +125,52 @@ run were not run, so the copies' routed slack and the effect of routing every ne
 (+15.2 ps of setup on the SPEF before it) are still unknown. The list of removed cells names 58 buffers of run
 16's repairs, which another run may name otherwise, so it is copied again from the release run (``make
 eco1-except``).
+
+On release 1.1's database (run 21)
+----------------------------------
+
+``make eco1-groute THREADS=3``, at the lowest priority beside run 21's sign-off, ran ``eco/eco1.tcl`` of d98db2e on
+run 21's ``8_eco.odb`` and SPEF, with ``make -o`` on the frozen files so that no frozen stage ran again; it took 6
+min. The detailed route and the steps after it were not run. From its log
+(``build/eco1/logs/8_eco1_groute.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 21's database
+   * - changed registers, gates whose enable moves
+     - 72; 2 (``_140162_`` and ``_140162__leaf1``)
+   * - cones copied, reconnected pins
+     - 711 cells behind 477 boundary nets; 74
+   * - released cells removed
+     - 516 (519 on run 16's)
+   * - repair on the released SPEF
+     - +15.1 ps setup, +10.1 ps hold, no slew or capacitance miss; 32 hold buffers
+   * - global routes, before their repair
+     - setup -319.3 ps at a reconnected pin, 16 slew pins, hold -23.6 ps on 74 endpoints
+   * - global routes, after their repair
+     - setup +18.1 ps; 12 buffers on 5 slew nets; hold -23.6 ps on 74 endpoints, at ``u_coef_mem_b`` write pins
+       of the released logic, which the script holds because the estimate of the released clock tree reads hold at
+       the memories about 20 ps short of the extracted one
+   * - cells added, removed, resized
+     - 755, 516, 8
+   * - released cells moved
+     - **1**: ``place5020``, resized from BUFx6f to the wider BUFx10 and legalised
+
+The moved buffer breaks the configuration's goal of no moved released cell, and the frozen table's placement item
+would count it. The script frees a released cell for legalisation only where its new size is wider; the repair on
+the global routes should keep released cells at their footprint (or list such a cell under ``except`` with its
+reason) before the detailed route is run. signoff/ghaghara_eco1_except.toml now holds this run's 516 removed cells
+(``make eco1-except``).
+
+``signoff run signoff/ghaghara_eco1.toml --only equiv,frozen,goals -D layout=8_eco1_groute -j 2`` on that
+database (2 min 37 s) printed::
+
+   PASS  equiv        6 of 6 items passed, 96 s
+   FAIL  frozen       6 of 7 items passed, 154 s
+           fail placement: 1 changes: place5020 (was 66.528 20.52 R0, is 66.744 20.25 MX)
+   FAIL  goals        1 of 9 items passed, 0 s
+           fail cells_moved: 1 (at most 0)
+
+The other goals' items were errors only because ``--only`` left out the checks that measure their figures.

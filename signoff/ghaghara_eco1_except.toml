@@ -462,7 +462,6 @@ except = [
   '_139675_',
   '_139676_',
   '_139677_',
-  'load_slew9312',
   'place3211',
   'place3212',
   'place3213',
@@ -516,8 +515,6 @@ except = [
   'place6384',
   'place6385',
   'place6411',
-  'rebuffer9175',
-  'wire9309',
-  'wire9311',
-  'wire9313',
+  'rebuffer9160',
+  'wire9292',
 ]
