@@ -10,16 +10,18 @@ block contains four SRAM macros and is signed off flat as the level
 ``ghaghara``.
 
 The final database is ``8_eco``: the routed and filled database of the
-finishing stage (``7_final``), repaired by the scripted ECO, routed again and
-filled. Release 1.1 (6c06c89) hands off run 19's ``8_eco`` and the views
-written from it, built from a fresh clone with an empty build folder. Run 19
-differs from run 16 only in the clock-tree stage's ``test_mode``
-distribution (94 buffers in place of 21), and the ECO moves no pin, macro or
-register, so figures of the outline, the pins, the grid, the memories and the
-scan chains that name runs 15 and 16 hold for run 19 as well. Figures of
-timing, slew, clocks, power, IR drop and the views are those of the run that a
-row or paragraph names. The block is not signed off: run 19's sign-off failed
-on setup by 2.6 ps on one endpoint, and signoff/pending lists the open items.
+finishing stage (``7_final``), repaired by the scripted ECO, routed again,
+filled, and given threshold-voltage swaps on its extracted wires
+(``flow/eco_swap.tcl``; one cell in release 1.1), which change no wire.
+Release 1.1 (dd2b09e) hands off run 21's ``8_eco`` and the views written from
+it, built from a fresh clone with an empty build folder by ``make signoff
+THREADS=12``, and signed off: ``SIGNOFF PASS``. Run 21 differs from run 16
+in the clock-tree stage's ``test_mode`` distribution (94 buffers in place of
+21) and in the ECO's last step, and the ECO moves no pin, macro or register,
+so figures of the outline, the pins, the grid, the memories and the scan
+chains that name runs 15 and 16 hold for run 21 as well. Figures of timing,
+slew, clocks, power, IR drop and the views are those of the run that a row or
+paragraph names.
 
 Outline
 -------
@@ -325,7 +327,8 @@ at one corner only, and the difference at the other corner comes out of the
 parent's share of the period.
 
 Sign-off's own mean arrival over the sinks of each clock, which its port
-checks use, on the extracted parasitics of run 16 (run 15's within 2 ps):
+checks use, on the extracted parasitics of run 21 (release 1.1; run 16's
+within 2 ps):
 
 .. list-table::
    :header-rows: 1
@@ -335,20 +338,20 @@ checks use, on the extracted parasitics of run 16 (run 15's within 2 ps):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 325.3
-     - 254.1
-     - 214.9
+     - 327.1
+     - 255.8
+     - 216.4
    * - ``pclk``
-     - 81.6
-     - 60.5
-     - 48.7
+     - 81.5
+     - 60.4
+     - 48.6
 
-Sign-off's clocks check passed every item in run 16 (and in run 15, where its
-clock skew figure was 69.2 ps, the worst port register 12.5 ps from the mean
-at SS, and the worst clock pin 45.0 ps of slew at TT against 60 ps).
+Sign-off's clocks check passed every item in run 21, with a clock skew
+figure of 69.2 ps, the worst port register 15.3 ps from the mean, and the
+worst clock pin 45.7 ps of slew against 60 ps.
 
 The spread of the arrivals, from the project's clock check
-(``scripts/check_clocks.py``) on run 16's final database, which reads back
+(``scripts/check_clocks.py``) on run 21's final database, which reads back
 the SPEF that it extracts, so that its means equal sign-off's; each arrival
 lies midway between the early and the late arrival with 5% OCV:
 
@@ -363,35 +366,36 @@ lies midway between the early and the late arrival with 5% OCV:
    * - ``clk``
      - registers
      - 10,832
-     - 290.8 / 325.3 / 358.3
-     - 189.9 / 214.9 / 238.1
+     - 292.9 / 327.1 / 362.1
+     - 191.4 / 216.4 / 241.5
    * - ``clk``
      - memories
      - 4
-     - 324.5 / 333.6 / 342.1
-     - 214.1 / 220.7 / 227.3
+     - 326.3 / 334.9 / 344.1
+     - 214.6 / 221.8 / 228.5
    * - ``clk``
      - port registers
      - 90
-     - 313.1 / 326.0 / 337.2
-     - 209.3 / 216.8 / 225.8
+     - 311.9 / 327.0 / 340.0
+     - 207.8 / 217.2 / 228.1
    * - ``pclk``
      - registers
      - 86
-     - 78.2 / 81.6 / 82.9
-     - 46.5 / 48.7 / 49.8
+     - 78.1 / 81.5 / 83.2
+     - 46.5 / 48.6 / 49.9
    * - ``pclk``
      - port registers
      - 79
-     - 80.2 / 81.8 / 82.9
-     - 47.7 / 48.9 / 49.8
+     - 80.1 / 81.7 / 83.2
+     - 47.7 / 48.8 / 49.9
 
-The worst ``clk`` port register lies 12.2 ps before the mean at SS
-(``u_in_stage.frame_q[7]``) and 10.9 ps after it at FF
+The worst ``clk`` port register lies 15.3 ps before the mean at SS
+(``u_in_stage.frame_q[7]``) and 11.7 ps after it at FF
 (``u_ifft.u_stage_6.delay_re[226]``), against 44.4 ps (5% of the ``clk``
-period), and 11.1 ps after it at TT. The check's worst clock pin sees 45.3 ps
-of slew at TT (``u_solver.u_solver_rf.entry[504]``), against 60 ps. Before fd77272 the check timed the tree without the extracted
-wires, and its arrivals came out about 144 ps low at SS.
+period), and 11.9 ps after it at TT. The check's worst clock pin sees 45.7 ps
+of slew at TT (``u_solver.u_solver_rf.entry[529]``), against 60 ps. Before
+fd77272 the check timed the tree without the extracted wires, and its
+arrivals came out about 144 ps low at SS.
 
 
 Resets
@@ -543,10 +547,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final
-database. In run 16 they were written from ``8_eco``; the finishing stage
-and the ECO rename every net sharing its name with a cell (the clock tree's
-ungated leaf buffers did), because no netlist or SPEF reader accepts such a
-pair. Every Liberty and SPEF view is written in an OpenROAD session with one
+database. In run 21 they were written from ``8_eco``. The clock-tree stage
+names each ungated leaf buffer's net apart from the buffer, and the
+finishing stage and the ECO stop with an error if a net shares its name with
+a cell, because no netlist or SPEF reader accepts such a pair. Every Liberty and SPEF view is written in an OpenROAD session with one
 corner loaded, because a session with several corners gives every view the
 slow corner's clock-to-output.
 
@@ -590,15 +594,15 @@ the same values. The constraints source the mean-arrival procedures of the
 sign-off installation (``/opt/signoff/sdc.tcl``), which the parent must also
 source when it reads them.
 
-The views of run 16 were read back as an integrator would
-(``scripts/read_views.py``, ``make read-views``, runs/16_views.txt), which
+The views of run 21 were read back as an integrator would
+(``scripts/read_views.py``, ``make read-views``, runs/21_views.txt), which
 reported no fault: 140 west and 42 east pins on M4 and M6 with none on the
 long edges, the obstruction on every layer from M1 to M9, both supplies on M9
 with 17 shapes each, both Liberty models loaded cleanly in fresh sessions
 (276 arcs each), all 182 connections of a parent netlist bound to them, and
 every port within its budget from the mean arrival in the table under Clocks
-(smallest setup margin 192.9 ps on ``in_data`` at SS, smallest hold margin
-22.6 ps on ``paddr`` at FF).
+(smallest setup margin 193.5 ps on ``in_sof`` at SS, smallest hold margin
+22.2 ps on ``paddr`` at FF).
 
 ``make views VIEW_DB=FILE VIEW_GDS=FILE VIEWS=FOLDER`` writes the same views
 from another database, such as a copy of the placed one. On a database
@@ -607,12 +611,12 @@ without routing, the SPEF holds placement estimates.
 What was checked
 ----------------
 
-Sign-off ran in full on run 19's final database (``8_eco``) and its GDS, in
-both modes, from a fresh clone of release 1.1 (6c06c89), and ended
-with three checks failed (runs/19_release.rst). The faults and record
-checks and the verdict line had not ended when the session stopped, and the
-machine with the build was replaced, so they were not read. The block is not
-signed off.
+Sign-off ran in full on run 21's final database (``8_eco``) and its GDS, in
+both modes, from a fresh clone of release 1.1 (dd2b09e), and ended
+``SIGNOFF PASS ghaghara: 30 passed; not applicable: frozen, antenna, levels,
+record`` (runs/21_signoff.txt). ``signoff run signoff/ghaghara.toml
+--release`` on the same build gave ``SIGNOFF PASS ghaghara: 31 passed;
+not applicable: frozen, antenna, levels``, with the release bars applied.
 
 .. list-table::
    :header-rows: 1
@@ -620,28 +624,23 @@ signed off.
    * - result
      - checks
    * - passed
-     - design, bench, coverage, mutants, size, structure, placement, grid,
-       equiv, macros, crossings, parasitics, corners, lvs, power, gatesim,
-       ir, exceptions, constrained, clocks, sdc, drc, routing, rtl, goals
-   * - failed
-     - slack (setup -2.6 ps at SS in the functional mode on 1 of 23,265
-       endpoints, ``u_pair_path.u_pair_seq.slot[1]`` to ``coef_rd_bank``),
-       rebuilt (the committed Liberty models were run 16's),
-       electrical (only its pending row of run 16 failed, since no pin passes
-       the slew, capacitance or fanout limits any more)
+     - lock, rebuilt, design, bench, coverage, mutants, size, structure,
+       placement, grid, crossings, equiv, lvs, parasitics, electrical,
+       slack (setup +5.6 ps at SS, hold +8.5 ps at FF), corners, macros,
+       gatesim, power, exceptions, constrained, clocks, sdc, drc, ir,
+       routing, rtl, goals, faults (7 of 7)
    * - not applicable
-     - antenna (the kit has no antenna rules), frozen, levels, and lock in
-       the clone's folder (run there again beside the locked files, it
-       passed)
+     - antenna (the kit has no antenna rules), frozen, levels, record (the
+       run wrote runs/signoff.csv)
 
 The drc check runs the deck on a sample of the die: 60 of its 296 windows
 of 10 um. Runs with ``--seed 2`` and ``--seed 3`` drew 60 other windows each
-on the same GDS, and both passed.
+on the same GDS, and both passed (run 21).
 
 The bench of that run measured a latency of 257 cycles in every frame and
 557 cycles from a solver trigger to done.
 
 Not checked at all: the memories' contents in DRC and LVS (they have no
 layout), antennas, and the views in a parent's flow. The project's own checks
-that ``make signoff`` runs after sign-off were last read in run 16
-(runs/16_eco.rst).
+that ``make signoff`` runs after sign-off passed in run 21
+(runs/20_release.rst).

@@ -8,68 +8,55 @@ and odd samples to the two sub-DACs. A solver inverts the pilot responses writte
 engines of a lane switch coefficient banks on the same frame round. The block is implemented flat on ASAP7 at
 1.125 GHz as the level `ghaghara`, a 5:1 strip with four SRAM macros.
 
-![routed block of run 16 by unit, macros outlined, pin edges marked; drawn by scripts/layout_units.py](runs/units.png)
+![routed block of run 21 (release 1.1) by unit, macros outlined, pin edges marked; drawn by scripts/layout_units.py](runs/units.png)
 
 The RTL is frozen as of 0b0134e, with a core of 359.10 x 71.82 um and a die of 361.26 x 73.98 um (26,726 um2),
-derived in doc/spec.rst. Release 1.0 is commit 908d502 (run 15). **Release 1.1 is commit 6c06c89 (run 19,
-runs/19_release.rst), and it is not signed off.** A fresh clone of 6c06c89 with an empty build folder ran `make
-signoff THREADS=12`, every stage at twelve threads, and sign-off ended SIGNOFF FAIL with three checks failing, each
-listed in signoff/pending now:
+derived in doc/spec.rst. Release 1.0 is commit 908d502 (run 15). **Release 1.1 is commit dd2b09e, and it is signed
+off: `SIGNOFF PASS ghaghara: 30 passed; not applicable: frozen, antenna, levels, record`.** A fresh clone of dd2b09e,
+with `build/` a link to an empty folder and nothing changed in the working tree, ran `make signoff THREADS=12` as run
+21 (runs/20_release.rst), every stage and the sign-off command at twelve threads. The project's own checks that
+`make signoff` runs after sign-off passed, and `signoff run signoff/ghaghara.toml --release` on the same build gave
+`SIGNOFF PASS ghaghara: 31 passed; not applicable: frozen, antenna, levels` (release bars applied; 24 min 30 s). runs/signoff.csv is run 21's `--record`.
 
-- slack: setup at SS misses by 2.6 ps on 1 of 23,265 endpoints, after the ECO's detailed route of every net moved its
-  repaired +15.0 ps. A threshold-voltage swap of one buffer on that path, which needs no new routing, gave +5.6 ps
-  on run 19's database in a scratch session; `flow/eco.tcl` makes that swap after 6c06c89, and no full run has
-  used it yet.
-- rebuilt: the committed Liberty models were run 16's; `views/` now holds run 19's.
-- electrical: its only failing item was the pending row of run 16's slew miss, which nothing fails under any more.
-  The `test_mode` distribution that the clock-tree stage now builds (doc/spec.rst, Scan and clock gating) keeps
-  every test pin under 61 ps, against 355.9 ps on run 16, and no pin of the block passes the slew limit.
-
-Every other sign-off check that ended passed, among them gate-level simulation, the RTL comparison, clocks, power,
-IR drop, routing, DRC and LVS. The lock check had nothing to compare in the clone's folder, and passed when run
-there again with the locked files beside it. The faults and record checks, the verdict line and the project's own
-checks had not ended when the session stopped, and the machine with the build was then replaced, so their results
-were not read; the figures in the table below are still run 16's.
+Release 1.1 hands off the database `8_eco`: the routed block of the finishing stage, repaired by the scripted ECO on
+its extracted parasitics, routed again, filled, and then given one threshold-voltage swap on its extracted wires
+(`flow/eco_swap.tcl`), which repaired the last setup miss of run 19 (-2.6 ps to +5.6 ps) without new routing. The
+clock-tree stage now builds the `test_mode` distribution as a tree of its own (doc/spec.rst, Scan and clock gating),
+which keeps every test pin under 61 ps, against 355.9 ps in run 16.
 
 ## Targets and results
 
-Every figure below comes from run 16. The checkout at fd77272, with the ECO of 53333f8 in its working tree and an
-empty build folder, ran `make finish THREADS=12` and `make eco THREADS=12`; `make views` wrote the views that
-92b3478 committed, and `make signoff THREADS=14` ran at 92b3478 in the same build folder (see the record). Sign-off
-figures are on extracted parasitics of the routed database `8_eco`, in both modes.
+Every figure below comes from run 21, the release run of dd2b09e: the sign-off command's report
+(`build/signoff/ghaghara/report.json`, whose main figures are in runs/signoff.csv) and the project's own checks that
+`make signoff` ran after it, unless the source column names another run. Sign-off figures are on the extracted
+parasitics of the routed database `8_eco`, in both modes.
 
-| target | specification | measured in run 16 | source |
+| target | specification | measured in run 21 | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.889 ps | met, worst slack +1.9 ps (`u_solver.u_cmul.cross_1` to `sum_re[35]`); met in the shift mode too (+680.7 ps in a scratch session on `8_eco` with the shift SDC) | sign-off slack |
-| hold at FF, 8 ps uncertainty | no violation | met, worst slack +7.8 ps in both modes | sign-off slack |
-| port registers against the mean clock arrival | within 44.4 ps (5% of the period) | passes; mean `clk` arrival 325.3 ps at SS and 214.9 ps at FF over 10,832 sinks; worst port register 12.2 ps from the mean at SS and 10.9 ps at FF | sign-off clocks, `scripts/check_clocks.py` |
-| clock slew | at most 60 ps at TT (sign-off's bar) | passes; worst clock pin 45.3 ps at TT; register skew 67.5 ps at SS | sign-off clocks, `scripts/check_clocks.py` |
-| data slew | at most 320 ps (Liberty) | **355.9 ps** at FF, on the worst of 25 pins at SS, 16 at TT and 26 at FF, the test pins of clock-gate copies behind three ECO buffers | sign-off electrical |
-| routing on M1 to M7 | no overflow, no violation | global route without overflow; detailed route with 0 violations, and again after the ECO; routing, DRC and LVS pass | sign-off |
-| static IR drop, each SRAM at 1.5 mW | at most 3% per rail | VDD 2.94% (20.6 mV), VSS 1.70% (11.9 mV), at 43.8 mW in the workload | sign-off power, ir |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.889 ps | met, worst slack +5.6 ps in the functional mode, +679.5 ps in the shift mode | sign-off slack |
+| hold at FF, 8 ps uncertainty | no violation | met, worst slack +8.5 ps in both modes | sign-off slack |
+| port registers against the mean clock arrival | within 44.4 ps (5% of the period) | passes; mean `clk` arrival 327.1 ps at SS and 216.4 ps at FF over 10,832 registers; worst port register 15.3 ps from the mean at SS and 11.7 ps at FF | sign-off clocks, `scripts/check_clocks.py` |
+| clock slew | at most 60 ps at TT (sign-off's bar) | passes; worst clock pin 45.7 ps; register skew 69.2 ps | sign-off clocks |
+| data slew, capacitance | at most 320 ps and the Liberty limits | passes: no pin over a limit at SS, TT or FF; worst `test_mode` pin 60.7 ps and worst `scan_en` pin 98.1 ps on the ECO's own SPEF | sign-off electrical, `eco_swap.tcl` |
+| routing on M1 to M7 | no overflow, no violation | global route without overflow (535,047 um); detailed route with 0 violations, and again after the ECO (406,877 um, 844,946 vias); routing and LVS pass; DRC passes on the 60 sampled windows of 296, and on 60 others with `--seed 2` and with `--seed 3` (run 21) | sign-off routing, lvs, drc |
+| static IR drop, each SRAM at 1.5 mW | at most 3% per rail | 2.94% (20.6 mV) at 43.8 mW in the workload | sign-off power, ir |
 | throughput | one frame every 64 cycles, 1.5 new samples per cycle | 64 cycles, 1.5 | sign-off bench |
 | latency, first sample in to first sample out | fixed, at most 360 cycles | 257 cycles in every frame of every run, spread 0 | sign-off bench |
 | solver, trigger to done | at most 1,200 cycles | 557 cycles | sign-off bench |
-| netlists against the bench and the RTL | every bench run passes, registers match | gate-level simulation passes on both netlists; every register matches the RTL (221 of 33,604 points by 20,000 random cycles) | sign-off gatesim, rtl, equiv |
+| netlists against the bench and the RTL | every bench run passes, registers match | gate-level simulation passes on both netlists; every register matches the RTL (236 of 33,604 points by 20,000 random cycles) | sign-off gatesim, rtl, equiv |
 | register-file read to operand register | one cycle | one cycle in both files (by construction, `pair_rf`, `solver_rf`) | RTL, ed78231 |
 | register files against their readers | bounding boxes overlap | both overlap | `scripts/check_bbox.py` |
-| SLVT share | at most 25% of cells | 6.2% of all cells with fill | `scripts/check_vt.py` |
-| utilisation | 53% | 49% at placement, 51.6% in the final database | `scripts/check_size.py` |
+| SLVT share | at most 25% of cells | 6.17% of all cells with fill | `scripts/check_vt.py` |
+| utilisation | 53% | 49.5% at placement, 51.6% in the final database | `scripts/check_floorplan.py`, `scripts/check_size.py` |
 | aspect ratio and outline | 5:1, die 361.26 x 73.98 um | 5.00, die 26,726 um2 | sign-off goals, `scripts/check_floorplan.py` |
-| placed cells | about 50,000 | 79,857 standard cells in the final database (77,073 synthesised); the plan is corrected in doc/spec.rst | `scripts/check_size.py` |
+| placed cells | about 50,000 | 79,898 standard cells in the final database (77,073 synthesised); the plan is corrected in doc/spec.rst | `scripts/check_size.py` |
 | scan | every chain shifts | all nine chains (10,911 flops) arrive after exactly their length | `scripts/check_scan.py` |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.51% of branches | sign-off coverage |
-| mutants | 85% of all, 70% in control (sign-off's bars) | 27 of 30 caught, 18 of 20 in control (90% each); other draws: 24 of 30 (80%) and 18 of 20 with `--seed 2`, 28 of 30 and 18 of 20 with `--seed 3` (run 17) | sign-off mutants |
+| mutants | 85% of all, 70% in control (sign-off's bars) | default draw 90% over all modules and 95% in control; with `--seed 2` 24 of 30 (80%) and 18 of 20, with `--seed 3` 28 of 30 and 18 of 20 (run 17) | sign-off mutants |
 | no unknown output after reset | none | none in 1,079 core and 92 APB cycles (four-state Icarus run) | `scripts/xcheck_reset.py` |
 
-Open after run 16 (signoff/pending):
+Open (signoff/pending):
 
-- 25 pins at SS, 16 at TT and 26 at FF exceed the 320 ps slew, worst 355.9 ps. All are test pins of clock-gate
-  copies on three `test_mode` nets whose buffers the ECO inserted: its repair sizes new buffers on nets that have no
-  parasitics until they are routed, and the routed wires put them over. The 59 pins of run 15 are within the limit.
-  The repair of a second ECO round on the SPEF of `8_eco`, run without its route, leaves 8 pins on one net at up to
-  324.7 ps. That round with its route, and buffering `test_mode` for each leaf group when the clock tree copies the
-  gates, are untried.
 - The placed count is 1.60 times the planned 50,000. The specification now states the measured counts with a table
   by unit. The transform length stays 128, because the bin-pair file is specified with 64 entries.
 
@@ -84,16 +71,25 @@ Weaknesses found and not yet fixed:
   again only the changed nets left scan-flop pins without access points (run 14).
 - The VDD drop leaves 0.06% of the 3% to the levels above. The power figure counts 27.7 mW in the memories, more than
   the 6 mW of four SRAMs at 1.5 mW, so the drop rests on a higher load than the specification's.
-- Five mutants of the default draw survive, and each is invisible at the ports (runs/10_mutants.rst). The draw with
+- Four mutants of the default draw survived in run 21: three of 30 over all modules (`fft_twiddle.sv:43`,
+  `ghaghara.sv:87` on `engine_busy`, `pair_round.sv:32`) and one of 20 in control (`out_stage.sv:48`). All four are
+  among run 10's five survivors, each explained in runs/10_mutants.rst; the proof for the `engine_busy` survivor
+  stayed undecided (runs/17_mutants.rst). The draw with
   `--seed 2` catches only 24 of 30, under the bar: of its six survivors over all modules, three are equivalent or
   undecided, and three change only a register enable, an idle write of `pair_rf` or a memory pin, which sign-off's
   bench may not see. `make bound-checks` checks these on the RTL, outside sign-off (runs/17_mutants.rst).
 - Two orderings give surprising results at the ports of the frozen design, documented in doc/interface.rst: an arm
   of a swap taking effect at the start of the first frame of round `SWAP_ROUND` lands one round late, and a core
   reset while a read's acknowledge crosses to `pclk` can return 0 without `pslverr`. The first functional ECO
-  (`eco/`, level `ghaghara_eco1`) corrects both. Its patch, bench runs, model revision and netlist comparison pass,
-  and its database script has run on run 16's database up to its global route; it has not yet run on release 1.1's
-  database, nor through its detailed route and sign-off.
+  (`eco/`, level `ghaghara_eco1`) corrects both. Its patch, bench runs, model revision and netlist comparison pass.
+  Its database script has run on release 1.1's database up to its global route (runs/eco1_groute.rst), where its
+  repair moved one released buffer that it had widened, against the goal of none; its detailed route, views and
+  full sign-off have not been run, and `make signoff` does not build it yet.
+- The threshold-voltage swap after the ECO's route (`flow/vt_swap.tcl`) swaps the cell of the largest delay on the
+  worst setup path and does not weigh hold; hold is timed after it, on the same SPEF, and sign-off's hold check
+  judges the result (+8.5 ps in run 21).
+- Sign-off's drc check reads a sample of 60 of the die's 296 windows; three draws of 60 passed in run 21 (the
+  default and seeds 2 and 3), so 116 or more windows have not been checked by the deck.
 - With random initial values in Verilator (seed 3), the assertion of `rtl/pair_path.sv` at line 157 fires at time 0,
   before any reset, on the frozen RTL.
 
@@ -111,7 +107,7 @@ Weaknesses found and not yet fixed:
 | `eco/` | the first functional ECO (level `ghaghara_eco1`): its plan, the RTL patch and the list of changed registers |
 | `scripts/` | the project's own checks, view writers and readers, pictures and stage stamps |
 | `signoff/` | sign-off configuration, the specification's locked limits and the open items |
-| `views/` | the LEF and the SS and FF Liberty models handed off, as `make views` wrote them in run 16 |
+| `views/` | the LEF and the SS and FF Liberty models handed off; sign-off's rebuilt check found run 21's equal to them, Liberty figures within 1% |
 | `runs/` | run table, run records, sign-off figures and the layout pictures |
 
 ## Tools
@@ -131,7 +127,10 @@ global placement, which CI builds in `build/ci`. CI's placement stage (`flow/pla
 set, ending in `flow/gplace.tcl`) places without the timing-driven mode, stitches the scan chains and legalises. It
 stops on an unconstrained endpoint, a constraint of either mode that matches nothing, an illegal macro or an
 unconnected supply. `signoff run --early` and the floorplan check then run side by side on that database. Every
-part runs to its end, and any failure fails CI. A clean clone of 9977e96, run through `.ci/run` with an empty
+part runs to its end, and any failure fails CI. A clean clone of 9157271, run through `.ci/run` with an empty
+`HOME` and `THREADS=2` at the lowest priority, beside the first stages of run 20 at twelve threads, passed in 8 min
+18 s: the flow part took 5 min 42 s and `--early` 2 min 21 s, beside the checks of the RTL and bench (8 min 18 s).
+A clean clone of 9977e96, run through `.ci/run` with an empty
 `HOME`, passed in 17 min 46 s at eight threads, while a scratch OpenROAD session used four more: the flow part took
 15 min 0 s and the sign-off checks of the RTL and bench 5 min 21 s beside it. A clean clone of fd77272 had passed in
 15 min 53 s while run 16's placement used twelve threads beside it, and one of 40be35b in 17 min 21 s (run 13).
@@ -155,9 +154,11 @@ first functional ECO (`tests/cases/eco1/`), after its own self-test, in about 13
 | `make eco1-rtl`, `eco1-bench`, `eco1-synth`, `eco1-diff`, `eco1-check-reset` | the ECO's patched copy in `build/eco1/`, its bench, its synthesis with the frozen script, the registers whose next state changes, and its four-state reset check (eco/README.rst) |
 | `make eco1-groute`, `eco1-equiv`, `eco1`, `eco1-except`, `eco1-signoff` | the ECO on the released database (`eco/eco1.tcl`): up to its global route, the copied logic against the copy's netlist, the routed database with its GDS and views in `build/eco1/`, its list of removed cells for the sign-off configuration, and its sign-off (eco/README.rst) |
 
-On this machine (15 cores), run 16 took 8 min for synthesis, 22 min for placement at twelve threads, 6 min for
-the clock tree, 9 min for global route, 1 h 17 min for detailed route at twelve threads (29 GB), 5 min for the
-finishing stage, 1 h 32 min for the ECO at twelve threads (31 GB, most of it its detailed route), 12 min for the GDS
-and the views, and about 40 min for the sign-off run at fourteen, followed by 17 min of the project's own checks.
+On this machine (15 cores), `make signoff THREADS=12` from an empty build folder (run 21) took 4 min for synthesis,
+1 min for the floorplan and the power grid, 14 min for placement, 3 min for the clock tree, 4 min for global route,
+39 min for detailed route (29.3 GB), 2 min for the finishing stage, 44 min for the ECO (31.3 GB, most of it its
+detailed route), 2 min for the threshold-voltage swap, 6 min for the GDS, the views and the pictures, and 24 min for
+the sign-off run, followed by 10 min of the project's own checks: 2 h 24 min to the verdict and 2 h 34 min in all. Scratch
+sessions of two and three threads ran beside it at times.
 
 `build/` is a scratch folder. It can be a link to a cache folder, and a clean checkout starts without it.
