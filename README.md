@@ -127,13 +127,10 @@ global placement, which CI builds in `build/ci`. CI's placement stage (`flow/pla
 set, ending in `flow/gplace.tcl`) places without the timing-driven mode, stitches the scan chains and legalises. It
 stops on an unconstrained endpoint, a constraint of either mode that matches nothing, an illegal macro or an
 unconnected supply. `signoff run --early` and the floorplan check then run side by side on that database. Every
-part runs to its end, and any failure fails CI. A clean clone of 9157271, run through `.ci/run` with an empty
-`HOME` and `THREADS=2` at the lowest priority, beside the first stages of run 20 at twelve threads, passed in 8 min
-18 s: the flow part took 5 min 42 s and `--early` 2 min 21 s, beside the checks of the RTL and bench (8 min 18 s).
-A clean clone of 9977e96, run through `.ci/run` with an empty
-`HOME`, passed in 17 min 46 s at eight threads, while a scratch OpenROAD session used four more: the flow part took
-15 min 0 s and the sign-off checks of the RTL and bench 5 min 21 s beside it. A clean clone of fd77272 had passed in
-15 min 53 s while run 16's placement used twelve threads beside it, and one of 40be35b in 17 min 21 s (run 13).
+part runs to its end, and any failure fails CI. A clean clone of af95dd9, run through `.ci/run` with an empty `HOME`
+at its default of eight threads, passed in 8 min 1 s with nothing else running: the flow part took 6 min 49 s and
+`--early` 1 min 11 s after it, beside the checks of the RTL and bench (3 min 40 s). A clean clone of 9157271
+at `THREADS=2` and the lowest priority, beside the first stages of run 20, passed in 8 min 18 s.
 
 The reference model regenerates every file in `tests/cases/` bit for bit, for the frozen revision and for the
 first functional ECO (`tests/cases/eco1/`), after its own self-test, in about 13 s:
