@@ -210,14 +210,19 @@ early: $(B)/4_place.odb
 	signoff run $(CONFIG) --early $(B)/4_place.odb
 
 # Every stage is rebuilt as its stamps require, the sign-off command runs on the final layout, and the
-# project's own checks run even when it fails, so that one run reports every miss. The checks are called
-# through SUBMAKE, not MAKE, because make -n runs any recipe line that names MAKE, sign-off included.
+# project's own checks run even when it fails, so that one run reports every miss. The first functional ECO is
+# then built on that final layout and judged the same way: sign-off on its own configuration, and the own checks
+# on its database and its patched RTL. Each level's --record writes its own rows of runs/signoff.csv. The checks
+# are called through SUBMAKE, not MAKE, because make -n runs any recipe line that names MAKE, sign-off included.
 SUBMAKE = $(firstword $(MAKE))
 signoff: $(FINAL).gds views
 	status=0; \
 	signoff run $(CONFIG) --record -j $(THREADS) || status=1; \
 	$(SUBMAKE) check-floorplan check-bbox check-reset || status=1; \
 	$(SUBMAKE) final-checks || status=1; \
+	$(SUBMAKE) eco1 || status=1; \
+	signoff run $(ECO1_CONFIG) --record -j $(THREADS) || status=1; \
+	$(SUBMAKE) eco1-checks || status=1; \
 	exit $$status
 
 # first functional ECO
@@ -235,8 +240,14 @@ ECO1_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(E
 
 eco1-rtl: $(ECO1)/design.json
 
-$(ECO1)/design.json: design.json $(ECO1_PATCHES) $(RTL_FILES) $(wildcard rtl/sim/*.sv) $(wildcard tb/*) \
-                     $(wildcard tests/cases/eco1/*/*.hex)
+# Like the frozen stages, the ECO's steps are rebuilt when the content of their inputs changes, through stamps.
+INPUTS_eco1rtl := design.json $(ECO1_PATCHES) $(RTL_FILES) $(wildcard rtl/sim/*.sv) $(shell find tb tests/cases/eco1 -type f) \
+                  tests/xcheck_tb.sv
+INPUTS_eco1synth := flow/synth.tcl $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v $(FLOW_HOME)/scripts/abc_speed.script \
+                    --value "yosys=$(YOSYS_VERSION)" --value platform=$(PLATFORM_DIR) --value ABC_DELAY_PS=$(ABC_DELAY_PS)
+INPUTS_eco1 := eco/registers.txt eco/eco1.tcl eco/eco1_swap.tcl flow/vt_swap.tcl $(STAGE_SETUP) $(STAGE_VALUES)
+
+$(ECO1)/design.json: $(S)/eco1rtl
 	rm -rf $(ECO1)/rtl $(ECO1)/tb $(ECO1)/tests
 	mkdir -p $(ECO1)/tests
 	cp -r rtl tb $(ECO1)/
@@ -251,7 +262,7 @@ eco1-bench: $(ECO1)/design.json
 
 # synthesis of the copy with the frozen script
 eco1-synth: $(ECO1)/1_synth.v
-$(ECO1)/1_synth.v: $(ECO1)/design.json flow/synth.tcl
+$(ECO1)/1_synth.v: $(ECO1)/design.json $(S)/eco1synth
 	mkdir -p $(ECO1)/logs $(ECO1)/reports
 	BUILD_DIR=$(ECO1) RTL_FILES="$(ECO1_FILES)" yosys -q -l $(ECO1)/logs/1_synth.log -c flow/synth.tcl
 
@@ -266,12 +277,11 @@ eco1-check-reset: $(ECO1)/design.json
 # eco/eco1.tcl copies the changed registers' cones from the copy's netlist into 8_eco, repairs, and routes the block
 # again. eco1-groute stops after the global route, for a look at the copy and the repair without the detailed
 # route. The GDS and the views are written as for the frozen design, from the ECO's own database.
-ECO1_INPUTS := $(FINAL).odb $(FINAL).spef $(ECO1)/1_synth.v eco/registers.txt eco/eco1.tcl eco/eco1_swap.tcl \
-               flow/vt_swap.tcl $(STAGE_SETUP)
+ECO1_INPUTS := $(FINAL).odb $(FINAL).spef $(ECO1)/1_synth.v $(S)/eco1
 ECO1_RUN = ECO1_START=$(FINAL).odb ECO1_SPEF=$(FINAL).spef ECO1_NETLIST=$(ECO1)/1_synth.v \
            ECO1_REGISTERS=eco/registers.txt ECO1_OUT=$(ECO1) $(OPENROAD) eco/eco1.tcl
 
-.PHONY: eco1 eco1-groute eco1-equiv eco1-views eco1-except eco1-signoff eco1-checks
+.PHONY: eco1 eco1-groute eco1-equiv eco1-views eco1-views-commit eco1-except eco1-signoff eco1-checks
 
 eco1: $(ECO1)/8_eco1.gds eco1-views
 
@@ -292,6 +302,12 @@ eco1-equiv: $(ECO1)/8_eco1_groute.odb
 eco1-views: $(ECO1)/8_eco1.odb $(ECO1)/8_eco1.gds
 	$(SUBMAKE) views VIEWS=$(ECO1)/views VIEW_DB=$(ECO1)/8_eco1.odb VIEW_GDS=$(ECO1)/8_eco1.gds
 
+# The ECO's LEF and Liberty models are committed in views/eco1/, beside the frozen design's, and its sign-off
+# compares them with the ones just built. After a run that changes them, make eco1-views-commit copies them in.
+eco1-views-commit: eco1-views
+	mkdir -p views/eco1
+	cp $(addprefix $(ECO1)/views/$(TOP),.lef _ss.lib _ff.lib) views/eco1/
+
 # The frozen table lists the released cells that the ECO removes, by name. After a run that changes them, make
 # eco1-except copies the list that the script wrote into signoff/.
 eco1-except: $(ECO1)/frozen_except.toml
@@ -300,9 +316,12 @@ eco1-except: $(ECO1)/frozen_except.toml
 eco1-signoff: eco1
 	signoff run $(ECO1_CONFIG) -j $(THREADS)
 
-# the project's own checks on the ECO's database and its patched RTL
+# the project's own checks on the ECO's database and its patched RTL; the floorplan and the register-file boxes
+# are judged on the final database here, since the ECO keeps the released placement
 eco1-checks: $(ECO1)/8_eco1.odb
 	status=0; \
+	python3 scripts/check_floorplan.py $< || status=1; \
+	python3 scripts/check_bbox.py $< || status=1; \
 	python3 scripts/check_vt.py $< || status=1; \
 	python3 scripts/check_size.py $< || status=1; \
 	python3 scripts/check_scan.py $< --out $(ECO1)/scan || status=1; \

@@ -467,19 +467,54 @@ report_counts "copied cones, before repair"
 
 # repair, as in the frozen flow's ECO
 # The margins are those of flow/eco.tcl. Buffers are not removed, so that the only released cells to go are the
-# dead logic above. A released cell keeps its place: only one whose new size is wider is freed for legalisation.
-proc repair_round {title} {
-  global block db before
+# dead logic above. Every released cell stays LOCKED where it is, because the ECO moves no released cell.
+# The repair may still resize a released cell. A threshold-voltage twin has the same footprint and pin positions,
+# so such a resize is kept: it changes no wire and moves nothing. Any other new size (a wider buffer, say) would
+# need a new place and new pin positions, so keep_footprints takes the cell back to its released size, in the
+# threshold voltage that the repair chose, and marks it dont_touch; the repair then runs again and buffers the
+# nets that the cell drives, or sizes the copies, in its stead.
+set footprint_held {}
+proc keep_footprints {} {
+  global block db before footprint_held
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set old [lindex [dict get $before $name] 0]
+    set new [[$inst getMaster] getName]
+    if {$new eq $old} continue
+    if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $old -> old_base old_vt]
+        || ![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $new -> new_base new_vt]} {
+      error "keep_footprints: $name is $new, was $old, and neither name parses"
+    }
+    if {$new_base eq $old_base} continue
+    set twin [$db findMaster ${old_base}_ASAP7_75t_$new_vt]
+    if {$twin eq "NULL"} {
+      set twin [$db findMaster $old]
+    }
+    $inst swapMaster $twin
+    $inst setDoNotTouch 1
+    lappend footprint_held $inst
+    puts "kept at its footprint: $name, resized by the repair from $old to $new, now [$twin getName]"
+    incr count
+  }
+  return $count
+}
+
+proc repairs {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 20 -skip_buffer_removal
   repair_timing -hold -hold_margin 10 -skip_buffer_removal
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "LOCKED"} continue
-    set master [$db findMaster [lindex [dict get $before [$inst getName]] 0]]
-    if {[[$inst getMaster] getWidth] != [$master getWidth]} {
-      $inst setPlacementStatus PLACED
+}
+
+proc repair_round {title} {
+  repairs
+  if {[keep_footprints]} {
+    repairs
+    if {[keep_footprints]} {
+      error "$title: the repair resized a dont_touch released cell"
     }
   }
   detailed_placement
@@ -525,7 +560,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_round "repair on the global routes"
 global_route -end_incremental -congestion_report_file $out/reports/eco1_congestion.rpt
-foreach object $held {
+foreach object [concat $held $footprint_held] {
   $object setDoNotTouch 0
 }
 foreach inst [$block getInsts] {

@@ -7,9 +7,12 @@ import sys
 
 import layout_dump
 
-# utilisation counts cells, taps and macros over the core; the clock tree and hold repair still add up to 14%
+# utilisation counts cells, taps and macros over the core; the clock tree and hold repair still add up to 14%.
+# Fill and decap cells are left out by name, as in scripts/check_size.py, so that the check reads a placed and a
+# finished database alike.
 UTILISATION_MAX = 53.0
 UTILISATION_MIN = 53.0 / 1.14
+FILL = re.compile(r"^(FILLER|DECAP)")
 ASPECT = 5.0
 ASPECT_TOLERANCE = 0.01
 HALO = 2.0
@@ -71,7 +74,7 @@ def main(odb):
     width = core[2] - core[0]
     height = core[3] - core[1]
     aspect = width / height
-    used = sum(area(inst["box"]) for inst in insts.values())
+    used = sum(area(inst["box"]) for inst in insts.values() if not FILL.match(inst["master"]))
     utilisation = 100.0 * used / area(core)
     print(f"core {width:.3f} x {height:.3f} um, aspect {aspect:.3f}, utilisation {utilisation:.2f}%")
     if abs(aspect - ASPECT) > ASPECT * ASPECT_TOLERANCE:
