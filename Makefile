@@ -197,10 +197,19 @@ check-reset:
 bound-checks:
 	python3 scripts/bound_checks.py
 
-# the later checks again on the final database
+# the later checks again on the final database, side by side; -k runs every one of them even when one fails
+FINAL_CHECKS := final-vt final-size final-scan final-clocks
+.PHONY: $(FINAL_CHECKS)
 final-checks: $(FINAL).odb
-	$(MAKE) check-vt check-size check-scan CHECK_DB=$(FINAL).odb
-	$(MAKE) check-clocks CLOCK_DB=$(FINAL).odb
+	$(SUBMAKE) -k -j 4 --output-sync=target $(FINAL_CHECKS)
+final-vt:
+	python3 scripts/check_vt.py $(FINAL).odb
+final-size:
+	python3 scripts/check_size.py $(FINAL).odb
+final-scan:
+	python3 scripts/check_scan.py $(FINAL).odb --out build/scan
+final-clocks:
+	python3 scripts/check_clocks.py $(FINAL).odb
 
 # sign-off
 bench:
@@ -218,8 +227,7 @@ SUBMAKE = $(firstword $(MAKE))
 signoff: $(FINAL).gds views
 	status=0; \
 	signoff run $(CONFIG) --record -j $(THREADS) || status=1; \
-	$(SUBMAKE) check-floorplan check-bbox check-reset || status=1; \
-	$(SUBMAKE) final-checks || status=1; \
+	$(SUBMAKE) -k -j 7 --output-sync=target check-floorplan check-bbox check-reset final-checks || status=1; \
 	$(SUBMAKE) eco1 || status=1; \
 	signoff run $(ECO1_CONFIG) --record -j $(THREADS) || status=1; \
 	$(SUBMAKE) eco1-checks || status=1; \
@@ -316,18 +324,24 @@ eco1-except: $(ECO1)/frozen_except.toml
 eco1-signoff: eco1
 	signoff run $(ECO1_CONFIG) -j $(THREADS)
 
-# the project's own checks on the ECO's database and its patched RTL; the floorplan and the register-file boxes
-# are judged on the final database here, since the ECO keeps the released placement
+# the project's own checks on the ECO's database and its patched RTL, side by side; the floorplan and the
+# register-file boxes are judged on the final database here, since the ECO keeps the released placement
+ECO1_OWN := $(addprefix eco1-own-,floorplan bbox vt size scan clocks)
+.PHONY: $(ECO1_OWN)
 eco1-checks: $(ECO1)/8_eco1.odb
-	status=0; \
-	python3 scripts/check_floorplan.py $< || status=1; \
-	python3 scripts/check_bbox.py $< || status=1; \
-	python3 scripts/check_vt.py $< || status=1; \
-	python3 scripts/check_size.py $< || status=1; \
-	python3 scripts/check_scan.py $< --out $(ECO1)/scan || status=1; \
-	python3 scripts/check_clocks.py $< || status=1; \
-	$(SUBMAKE) eco1-check-reset || status=1; \
-	exit $$status
+	$(SUBMAKE) -k -j 7 --output-sync=target $(ECO1_OWN) eco1-check-reset
+eco1-own-floorplan:
+	python3 scripts/check_floorplan.py $(ECO1)/8_eco1.odb
+eco1-own-bbox:
+	python3 scripts/check_bbox.py $(ECO1)/8_eco1.odb
+eco1-own-vt:
+	python3 scripts/check_vt.py $(ECO1)/8_eco1.odb
+eco1-own-size:
+	python3 scripts/check_size.py $(ECO1)/8_eco1.odb
+eco1-own-scan:
+	python3 scripts/check_scan.py $(ECO1)/8_eco1.odb --out $(ECO1)/scan
+eco1-own-clocks:
+	python3 scripts/check_clocks.py $(ECO1)/8_eco1.odb
 
 # every landing
 # CI builds the flow through global placement in a folder of its own, beside the sign-off checks of the RTL and the

@@ -298,10 +298,14 @@ the repair and route steps of ``flow/eco.tcl`` in this order:
    along the kept guides, fill, extract, stream and write the views as for
    the frozen design.
 
-Released cells keep their places. The repair removes no buffer, and frees
-for legalisation only a released cell that it made wider, so a threshold
-voltage swap stays in place. Every cell that the ECO adds is named
-``eco1_*``.
+Released cells keep their places: they stay locked through every
+legalisation, and the repair removes no buffer. A released cell that the
+repair resizes to its threshold-voltage twin keeps its footprint and pins, so
+the swap stands. One that it resizes to another footprint (a wider buffer)
+is taken back to its released size, in the threshold voltage chosen, and
+held dont_touch, and the repair runs again, buffering or cloning in its
+stead; on release 1.1's database that held two buffers (runs/22_eco1.rst).
+Every cell that the ECO adds is named ``eco1_*``.
 
 ``signoff/ghaghara_eco1.toml`` holds the same limits, a ``[frozen]`` table
 from the released ``8_eco``, and goals on the cells added and the released
@@ -309,9 +313,10 @@ cells moved. The table's exceptions are the removed cells alone, because
 added cells and cells resized in place change nothing that it keeps. The
 script writes their names into ``build/eco1/frozen_except.toml``, and ``make
 eco1-except`` copies that into ``signoff/ghaghara_eco1_except.toml``, which
-the configuration includes. The committed list comes from run 16's
-database, and the names of the repair's buffers among them differ from run
-to run, so the list is copied again from the release run.
+the configuration includes. The committed list comes from release 1.1's
+database (run 21, 516 cells). The names of the frozen repair's buffers among
+them can differ between builds, so a release run that builds the frozen
+design again must give the same list, which sign-off's frozen check judges.
 
 Make targets
 ------------

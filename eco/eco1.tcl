@@ -92,8 +92,10 @@ proc net_driver {net} {
   return NULL
 }
 
+# the pins that a net drives: cell inputs and output ports. An input port drives its net and is no load, so the
+# walk of logic_net passes a port's input buffers.
 proc loads {net} {
-  set pins [$net getBTerms]
+  set pins [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]}}]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend pins $iterm
@@ -354,7 +356,7 @@ while {[llength $queue]} {
   if {$net eq "NULL" || [llength [loads $net]]} continue
   set driver [net_driver $net]
   if {$driver eq "NULL"} {
-    if {![llength [$net getITerms]]} {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
       odb::dbNet_destroy $net
     }
     continue

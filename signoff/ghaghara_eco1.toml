@@ -32,6 +32,19 @@ max = 888
 figure = "cells_moved"
 max = 0
 
+# the ECO's own views, committed beside the frozen design's (make eco1-views-commit)
+[[rebuilt]]
+committed = "views/eco1/ghaghara.lef"
+built = "$eco/views/ghaghara.lef"
+
+[[rebuilt]]
+committed = "views/eco1/ghaghara_ss.lib"
+built = "$eco/views/ghaghara_ss.lib"
+
+[[rebuilt]]
+committed = "views/eco1/ghaghara_ff.lib"
+built = "$eco/views/ghaghara_ff.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
