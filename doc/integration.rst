@@ -644,3 +644,53 @@ Not checked at all: the memories' contents in DRC and LVS (they have no
 layout), antennas, and the views in a parent's flow. The project's own checks
 that ``make signoff`` runs after sign-off passed in run 21
 (runs/20_release.rst).
+
+Revision ``ghaghara_eco1``
+--------------------------
+
+Revision ``ghaghara_eco1`` is the first functional ECO on release 1.1's
+database (eco/README.rst). Its database ``8_eco1`` is the one handed off from
+release 1.2. It changes two orderings at the ports, both given in the
+interface specification, section First functional ECO:
+
+- An arm of a swap (a ``SWAP_ARM`` write) that the core performs in the
+  start cycle of the frame of round ``SWAP_ROUND``, or in the cycle after it,
+  now tags that frame. The frozen revision applies the swap one round late.
+  An arm judged against that frame's own round from two cycles after its
+  start is refused with ``pslverr``, as before.
+- A core reset while a transfer's acknowledge crosses to ``pclk`` no longer
+  clears the response: the core holds the acknowledge and the response words
+  through the reset, and the APB side returns the read value whole, or
+  ``pslverr`` for a refused transfer. The frozen revision can return 0, or a
+  mix of the value and 0, without ``pslverr``. A transfer after the core
+  leaves reset may then wait with ``pready`` low for at most one more
+  ``pclk`` cycle, until the core has seen the request withdrawn.
+
+Nothing else changes at the ports. The ECO copies logic into the released
+layout and removes the logic that the copies leave without a load. It keeps
+the ports, the pins and their order, the outline, the released placement and
+the clock tree, which sign-off's frozen check compares with the released
+``8_eco``, and it moves no released cell (sign-off's ``cells_moved`` goal).
+The pin table above, the supply pins, the grid, the memories and the scan
+chains therefore hold for this revision as well. Every cell that the ECO adds
+is named ``eco1_*``.
+
+The views of this revision are written by ``make eco1-views`` from
+``8_eco1`` into ``build/eco1/views/``, as for the frozen design (section
+Views, one corner per session). Every view is rebuilt: GDS, LEF, netlist,
+SPEF, SDC and both timing models. The LEF and the SS and FF Liberty models
+are committed in ``views/eco1/`` beside release 1.1's in ``views/``, and each
+level's rebuilt check compares its own. The committed abstract differs from
+release 1.1's only in its header line, since no pin moves. Every port's
+timing arcs change a little, because the ECO routes every signal net again.
+Comparing the committed models port by port, the largest change of any table
+entry has a median of 1.5 ps at SS and 1.0 ps at FF over the 193 ports; the
+largest are on ``out_even_valid`` and ``out_odd_valid`` (31.5 ps at SS,
+14.2 ps at FF), on ``in_data[21]``, ``in_data[7]`` and ``in_data[5]`` (about
+26 ps at SS), and on ``prdata``, which the copied response logic drives (up
+to 13.4 ps at SS).
+
+The views of run 22 were read back as an integrator would
+(``scripts/read_views.py`` with ``VIEWS=build/eco1/views``), and it reported
+no fault. The smallest hold margins at FF were on ``paddr`` (22.4 ps), and on
+``penable`` and ``psel`` (about 37 ps).

@@ -352,6 +352,12 @@ Make targets
      - copies the script's list of removed cells into ``signoff/ghaghara_eco1_except.toml``
    * - ``make eco1-signoff``
      - ``make eco1`` and then every check of ``signoff/ghaghara_eco1.toml``
+   * - ``make eco1-checks``
+     - the project's own checks on ``build/eco1/8_eco1.odb`` side by side (floorplan, bounding boxes, SLVT share,
+       size, scan, clocks) and ``make eco1-check-reset``
+   * - ``make eco1-views-commit``
+     - copies the ECO's LEF and its SS and FF Liberty models into ``views/eco1/``, which the ECO's rebuilt check
+       compares with the ones just built
 
 The bench reads its cases from ``tests/cases/`` at the repository's root. The
 reference model gives both revisions (``Engine(revision)`` in
@@ -525,9 +531,12 @@ is lost. In the ECO every row from A + 5 on ends with ``pslverr`` for it.
 Checks run
 ----------
 
-These checks were run on the patch at this revision of the repository. The
-bench runs that the plan names for the ECO (``arm_edge``, ``reset_edge``) come
-with the bench patch and have not been run.
+These checks were run on the patch. The bench runs that the plan names for
+the ECO (``arm_edge``, ``reset_edge``) are the two sweeps of the bench patch's
+run ``eco1/edges`` (runs/eco1_bench.rst), which fails on the frozen RTL and
+passes on the patched copy; in the ECO's sign-off of run 22 the bench check
+passed 16 of 16 items with it. The checks of the routed database are recorded
+in runs/22_eco1.rst.
 
 .. list-table::
    :header-rows: 1
@@ -547,6 +556,9 @@ with the bench patch and have not been run.
    * - register comparison (``make eco1-diff``)
      -
      - 72 registers, exactly the list
+   * - bench run ``eco1/edges`` of the bench patch, 276 steps against the interface tables
+     - fails 120 of 276 steps, exactly where the revisions differ
+     - 276 steps as specified (runs/eco1_bench.rst)
    * - scratch sweep of an arm around a frame start, internals probed, against the reference model
      - 694 steps, all as the model
      - 694 steps, all as the model

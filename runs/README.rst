@@ -274,3 +274,15 @@ that timing repair added after the clock tree and at global route.
      - 79,898 placed (77,073 synthesised)
      - 12,068
      - 20_release.rst, 21_signoff.txt
+   * - 22
+     - 2df878e and 0301af0 (ECO 1), on run 21's ``8_eco``
+     - ECO 1 routed, swapped, GDS, views, own checks; its full sign-off cut short with the machine
+     - +7.0 (ECO's own SPEF)
+     - 0
+     - +9.0
+     - not counted
+     - 0
+     - 0 (router)
+     - 80,139 in the final database
+     - not read
+     - 22_eco1.rst
