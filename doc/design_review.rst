@@ -9,9 +9,11 @@ run records, which added cases E1 to E5. A second review of the ECO plan, which
 also simulated its own reading of the patch, added cases F1 to F6. Each finding
 below gives the failing case, its severity, the fix now in the specification
 (or the reason for none) and the test or run that covers it. Bench runs are
-named as in ``design.json``. The bench runs that cover E1 to E3 and F1, F2,
-F5 and F6 are planned and have not been run, because the bench patch is not yet
-written.
+named as in ``design.json``. The planned bench runs ``arm_edge`` and
+``reset_edge`` became the two sweeps of one run, ``eco1/edges``, which the
+bench patch adds to the ECO's bench (sign-off allows twelve runs), and the
+four-state reset check of F2 is changed by the same patch
+(runs/eco1_bench.rst).
 
 .. list-table::
    :header-rows: 1
@@ -163,8 +165,10 @@ written.
      - An arm that takes effect in the frame's start cycle tags it there, and one in the next cycle adds the tag
        ahead of the transform. An arm is refused only when a frame at or after ``SWAP_ROUND`` has already started
        untagged or the predicted round has passed.
-     - planned bench run ``arm_edge`` with frames running, the arm taking effect in every core cycle from S - 4 to
-       S + 4; it must fail on the frozen RTL and pass on the patched copy
+     - bench run ``eco1/edges`` of the bench patch (runs/eco1_bench.rst), whose arm sweep takes the place of the planned
+       ``arm_edge``: with frames running, the arm takes effect in every core cycle from S - 4 to S + 4. The run
+       fails 120 of its 276 steps on the frozen RTL and passes all of them on the patched copy, and it passed in the
+       ECO's sign-off bench of run 22 (16 of 16 items)
    * - E2
      - On the first frame after a core reset the round is unknown, and on a restart after idle ``ROUND`` holds a
        predicted round whatever the frame's start. A refusal judged from ``ROUND`` misses the late arm in both, and the
@@ -172,7 +176,7 @@ written.
      - high
      - Lateness is judged from the starting frame's own round in every state: the round read in the arm's decode cycle
        is the own round of a frame that starts in that cycle.
-     - planned bench run ``arm_edge``, the same sweep with the round unknown and on a restart after idle
+     - bench run ``eco1/edges`` of the bench patch (runs/eco1_bench.rst), the same sweep with the round unknown and on a restart after idle
    * - E3
      - ``rst_n`` falls 6 ns before the APB side takes a response. The reset flag reaches ``pclk`` two to three cycles
        later, so the held response is returned without ``pslverr`` although the core is in reset, and a promise of
@@ -182,8 +186,10 @@ written.
      - The boundary is the core's acknowledge. The response words and the acknowledge hold through a core reset, and
        the APB side takes an acknowledge ahead of the reset flag. A transfer acknowledged before the reset returns its
        response whole, and one not acknowledged ends with ``pslverr`` and 0.
-     - planned bench run ``reset_edge``: a core reset in every core cycle from the request's arrival in the core to
-       ``pready``, for a register read and for a refused write; it must fail on the frozen RTL
+     - bench run ``eco1/edges`` of the bench patch (runs/eco1_bench.rst), whose reset sweep takes the place of the planned ``reset_edge``: a
+       core reset in every core cycle from the request's arrival in the core to ``pready``, for a register read, a
+       register write, a refused write and a pilot read. Its steps fail on the frozen RTL and pass on the patched
+       copy
    * - E4
      - Synthesis puts the 32 response flops behind one clock gate whose enable holds the core reset, and the clock
        tree has copied that gate by leaf group. Copying only the new data cones leaves the old enable, so the words
@@ -191,7 +197,8 @@ written.
      - medium
      - The enable pin of the released gate and of each copy, found from the flops' clock pins, is connected to the
        new enable logic. No other changed register changes its enable.
-     - planned checks ``equiv`` and ``frozen`` in the ``ghaghara_eco1`` sign-off
+     - ``equiv`` (6 of 6) and ``frozen`` (7 of 7) of the ``ghaghara_eco1`` sign-off passed on the global route and
+       on the routed database of run 22 (runs/22_eco1.rst)
    * - E5
      - Run 14 routed only the changed nets again three ways (105, 279 and 885 nets), and each stopped with DRT-1231 on
        scan-flop pins away from any change, so a goal on the nets routed again would fail on the method that
@@ -199,7 +206,8 @@ written.
      - medium
      - The ECO uses the repair rounds of ``flow/eco.tcl`` and its route along the kept global routes, and its goals
        bound the cells added and the released cells moved.
-     - planned run record of the ECO in runs/ and its sign-off figures
+     - runs/22_eco1.rst: 757 cells added, 516 removed, 6 resized in place, 0 released cells moved (the
+       ``cells_moved`` goal passed on the global route); every signal net routed again with 0 violations
    * - F1
      - ``SWAP_ROUND`` is 100, the lane runs rounds 86 to 88, stops, and resumes with 97 in S while ``ROUND`` has
        predicted 100 from S. An arm that takes effect in S - 1 or earlier is accepted, the swap turns due from the
@@ -209,8 +217,9 @@ written.
      - ``due`` is judged from the same round as the arm, the own round in a start cycle, so ``due`` is a 72nd changed
        register. The restart table gives the outcome by ``ROUND`` in E - 2, the word "always" is gone, and the case in
        which the prediction passes ``SWAP_ROUND`` while idle is named: the swap then applies to the restarting frame.
-     - planned bench run ``arm_edge`` with restarts in which ``ROUND`` reaches ``SWAP_ROUND`` 0, 1 and 2 cycles before
-       the start, every step compared with the table (accepted or refused, and which frame switches)
+     - bench run ``eco1/edges`` with restarts in which ``ROUND`` reaches ``SWAP_ROUND`` 0, 1 and 2 cycles before the
+       start, every step compared with the table (accepted or refused, and which frame switches). A patched copy
+       with ``due`` judged from ``ROUND`` as in the frozen revision fails 6 of its steps (runs/eco1_bench.rst)
    * - F2
      - The four-state reset check makes its first access 400 core cycles after ``rst_n`` rises, when the acknowledge,
        which has no reset, is already 0. A bridge that reads the acknowledge ahead of the reset flag for a new access
@@ -219,8 +228,8 @@ written.
      - medium
      - The bridge keeps the reset flag first for a new access. The bench patch adds a ``STATUS`` read with ``presetn``
        released 80 core cycles into the power-up reset, and one in the 64 stretch cycles.
-     - planned four-state check of the patched copy with those reads; in a scratch copy of the bench it passed on the
-       patch and failed on that bridge (``prdata`` unknown from 163 ns)
+     - four-state check of the patched copy with those reads (``make eco1-check-reset``): it passes on the patch
+       and fails on a copy with that bridge (``prdata`` unknown, both reads never end; runs/eco1_bench.rst)
    * - F3
      - The database steps cannot run as written. ``flow/eco.tcl`` opens ``7_final`` and reads its SPEF by name,
        ``8_eco`` is filled, nets made outside an incremental global route get no guides, and the new nets have no
@@ -228,7 +237,8 @@ written.
      - medium
      - The ECO has a script of its own: a copy of ``8_eco``, fillers removed, an incremental global route around the
        inserted and placed cones and the repair rounds, then the route, fill and extraction.
-     - planned run record of the ECO in runs/
+     - runs/eco1_groute.rst and runs/22_eco1.rst: the script ran through its detailed route, fill, extraction,
+       swap, GDS and views on release 1.1's database
    * - F4
      - "Exactly 71 registers" fails under a structural comparison of the netlists, because the patched synthesis has
        two clock gates fewer: ``u_fft.hold[6:0]`` and ``u_ifft.hold[6:0]`` join the first-strobe gate of their
@@ -243,10 +253,11 @@ written.
        synchroniser edge missed it takes about 40 ns.
      - low
      - 40 ns is stated, against the 66-cycle core reset (58.7 ns), a margin of 18.7 ns.
-     - planned bench run ``reset_edge`` (every transfer ends, and none is performed twice)
+     - bench run ``eco1/edges`` of the bench patch (runs/eco1_bench.rst): every transfer of the reset sweep ends, and each step's outcome is
+       compared with the interface tables
    * - F6
      - The plan said that the response words change at a core reset only when it meets an execute step. A pilot read
        whose reset meets the wait step in which the memory answers loads the read word at that edge as well.
      - low
      - Reworded. That transfer has no acknowledge yet either, so it ends with ``pslverr``.
-     - planned bench run ``reset_edge`` with a window read
+     - bench run ``eco1/edges`` of the bench patch (runs/eco1_bench.rst), whose reset sweep includes a pilot read
