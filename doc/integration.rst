@@ -9,13 +9,18 @@ outputs leave on the east edge. The north and south edges carry no pins. The
 block contains four SRAM macros and is signed off flat as the level
 ``ghaghara``.
 
-The final database is ``8_eco``: the routed and filled database of the
-finishing stage (``7_final``), repaired by the scripted ECO, routed again,
-filled, and given threshold-voltage swaps on its extracted wires
-(``flow/eco_swap.tcl``; one cell in release 1.1), which change no wire.
-Release 1.1 (dd2b09e) hands off run 21's ``8_eco`` and the views written from
-it, built from a fresh clone with an empty build folder by ``make signoff
-THREADS=12``, and signed off: ``SIGNOFF PASS``. Run 21 differs from run 16
+Release 1.2 (0301af0) hands off ``8_eco1``, the database of revision
+``ghaghara_eco1`` (section Revision ``ghaghara_eco1`` below), and the views
+written from it. Run 23 built it from a fresh clone with an empty build
+folder by ``make signoff THREADS=12``, and both levels were signed off:
+``SIGNOFF PASS ghaghara`` and ``SIGNOFF PASS ghaghara_eco1``, and again with
+``--release``. Release 1.1's final database is ``8_eco``: the routed and
+filled database of the finishing stage (``7_final``), repaired by the
+scripted ECO, routed again, filled, and given threshold-voltage swaps on its
+extracted wires (``flow/eco_swap.tcl``; one cell in release 1.1), which
+change no wire. Release 1.1 (dd2b09e) hands off run 21's ``8_eco`` and the
+views written from it, signed off: ``SIGNOFF PASS``; run 23 rebuilt it with
+the same sign-off figures. Run 21 differs from run 16
 in the clock-tree stage's ``test_mode`` distribution (94 buffers in place of
 21) and in the ECO's last step, and the ECO moves no pin, macro or register,
 so figures of the outline, the pins, the grid, the memories and the scan
@@ -690,7 +695,23 @@ largest are on ``out_even_valid`` and ``out_odd_valid`` (31.5 ps at SS,
 26 ps at SS), and on ``prdata``, which the copied response logic drives (up
 to 13.4 ps at SS).
 
-The views of run 22 were read back as an integrator would
-(``scripts/read_views.py`` with ``VIEWS=build/eco1/views``), and it reported
-no fault. The smallest hold margins at FF were on ``paddr`` (22.4 ps), and on
-``penable`` and ``psel`` (about 37 ps).
+The views of run 23 were read back as an integrator would (``make
+read-views VIEWS=build/eco1/views``, runs/23_views.txt), and it reported no
+fault: the same 140 west and 42 east pins, the obstruction on every layer,
+both supplies on M9 with 17 shapes each, both Liberty models loaded cleanly
+(276 arcs each), all 182 connections of a parent netlist bound, and every
+port within its budget from the mean arrival. The smallest hold margins at
+FF were on ``paddr`` (22.4 ps), ``pwdata`` (22.9 ps), and ``psel`` and
+``penable`` (37.4 and 38.0 ps). The read-back takes the mean arrivals from
+the table under Clocks, which the ECO's own sign-off matches within 0.7 ps.
+
+Sign-off ran in full on ``8_eco1`` and its GDS, in both modes, in run 23
+and ended ``SIGNOFF PASS ghaghara_eco1: 31 passed; not applicable: antenna,
+levels, record``, with setup +7.0 ps at SS and hold +9.6 ps at FF, the
+frozen check (7 of 7) and the goals on the cells added (757 of at most
+888) and the released cells moved (0). ``--release`` on the same build gave
+``SIGNOFF PASS ghaghara_eco1: 32 passed; not applicable: antenna, levels``
+(runs/23_signoff.txt). Its drc check also passed with ``--seed 2`` and
+``--seed 3``, which draw 60 other windows each. The project's own checks on
+``8_eco1`` passed, among them the four-state reset check of the patched copy
+(runs/23_release.rst).

@@ -100,4 +100,5 @@ The full ``signoff run signoff/ghaghara_eco1.toml -j 12`` on the fixed database,
 passed lock, rebuilt (3 of 3), design, bench (16 of 16), coverage, size, structure, equiv, placement, grid,
 crossings, frozen (7 of 7), macros, mutants, electrical (13 of 13), parasitics, corners, slack (42 of 42), lvs,
 power, exceptions, constrained, clocks, sdc and gatesim when the session ended; ir, drc, routing, rtl, goals and
-faults were still running, and its verdict was lost with the machine. The release run judges the ECO in full.
+faults were still running, and its verdict was lost with the machine. Run 23, the release run, judged the ECO in
+full and signed it off (runs/23_release.rst).

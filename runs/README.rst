@@ -286,3 +286,16 @@ that timing repair added after the clock tree and at global route.
      - 80,139 in the final database
      - not read
      - 22_eco1.rst
+   * - 23
+     - 0301af0, fresh clone, ``make signoff THREADS=12``
+     - both levels: ``ghaghara`` as in run 21, then ECO 1 (``ghaghara_eco1``) routed, swapped, GDS, views; both
+       signed off (``SIGNOFF PASS``), ``--release`` on each
+     - +5.6 (``ghaghara``), +7.0 (``ghaghara_eco1``), sign-off, extracted
+     - 0
+     - +8.5, +9.6
+     - 1,608 after the tree, 78 at global route, 111 in the ECO; the functional ECO's not counted
+     - 0
+     - 0 (router, after both ECOs, and sign-off DRC on 60 sampled windows of each; on the ECO also with seeds 2 and 3)
+     - 79,898 and 80,139 placed
+     - 12,068 and 12,088
+     - 23_release.rst, 23_signoff.txt, 23_views.txt
