@@ -152,9 +152,9 @@ global placement, which CI builds in `build/ci`. CI's placement stage (`flow/pla
 set, ending in `flow/gplace.tcl`) places without the timing-driven mode, stitches the scan chains and legalises. It
 stops on an unconstrained endpoint, a constraint of either mode that matches nothing, an illegal macro or an
 unconnected supply. `signoff run --early` and the floorplan check then run side by side on that database. Every
-part runs to its end, and any failure fails CI. A clean clone of af95dd9, run through `.ci/run` with an empty `HOME`
-at its default of eight threads, passed in 8 min 1 s with nothing else running: the flow part took 6 min 49 s and
-`--early` 1 min 11 s after it, beside the checks of the RTL and bench (3 min 40 s). A clean clone of 9157271
+part runs to its end, and any failure fails CI. A clean clone of 7410366, run through `.ci/run` with an empty `HOME`
+at its default of eight threads, passed in 6 min 46 s with nothing else running: the flow part took 5 min 41 s and
+`--early` 1 min 5 s after it, beside the checks of the RTL and bench (3 min 17 s). A clean clone of 9157271
 at `THREADS=2` and the lowest priority, beside the first stages of run 20, passed in 8 min 18 s.
 
 The reference model regenerates every file in `tests/cases/` bit for bit, for the frozen revision and for the
