@@ -81,7 +81,8 @@
       "+test=short_reset",
       "+test=apb_reset",
       "+test=round_wrap",
-      "+test=init_refusal +core_period_ns=8"
+      "+test=init_refusal +core_period_ns=8",
+      "+test=eco1/edges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -75,17 +75,20 @@ module apb_bridge (
     end else begin
       pready <= 1'b0;
       pslverr <= 1'b0;
+      // a pending request takes the acknowledge ahead of the reset flag, because the core holds an acknowledged
+      // response through its reset; a new access takes the flag first, since the acknowledge is unknown in the
+      // first reset after power-up
       if (req) begin
-        if (in_reset_seen) begin
-          req <= 1'b0;
-          prdata <= '0;
-          pready <= 1'b1;
-          pslverr <= 1'b1;
-        end else if (ack_seen) begin
+        if (ack_seen) begin
           req <= 1'b0;
           prdata <= core_rdata;
           pready <= 1'b1;
           pslverr <= core_err;
+        end else if (in_reset_seen) begin
+          req <= 1'b0;
+          prdata <= '0;
+          pready <= 1'b1;
+          pslverr <= 1'b1;
         end
       end else if (access) begin
         if (in_reset_seen) begin

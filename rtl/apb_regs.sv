@@ -18,6 +18,7 @@ module apb_regs (
   input  logic        engine_busy,
   input  logic [15:0] round_now,
   input  logic        round_known,
+  input  logic        round_reached,
   input  logic        frame_start,
   input  logic        err_align,
   input  logic        err_broken,
@@ -30,6 +31,7 @@ module apb_regs (
   output logic [32:0] select_next,
   output logic        trigger,
   output logic [15:0] threshold,
+  output logic        arm,
 
   output logic        pil_req,
   output logic        pil_write,
@@ -113,20 +115,19 @@ module apb_regs (
   logic        solve_accepted;
   logic        clear_align;
   logic        clear_broken;
-  logic [15:0] round_diff;
   logic [31:0] status_word;
   logic [31:0] read_word;
 
   assign busy_any = solving || solver_busy;
   assign row = cmd_addr[7:1];
   assign high_half = cmd_addr[0];
-  assign round_diff = round_now - swap_round;
 
   // requests that pass every check, in EXECUTE
   assign solve_accepted = state == EXECUTE && !refuse && is_reg && cmd_write && cmd_addr[7:0] == SOLVE && cmd_wdata[0];
   assign arm_accepted = state == EXECUTE && !refuse && is_reg && cmd_write && cmd_addr[7:0] == SWAP_ARM && cmd_wdata[0];
   assign clear_align = state == EXECUTE && is_reg && cmd_write && cmd_addr[7:0] == ERR_ALIGN;
   assign clear_broken = state == EXECUTE && is_reg && cmd_write && cmd_addr[7:0] == ERR_BROKEN;
+  assign arm = arm_accepted;
 
   assign status_word = {26'd0, solve_ended, round_known, engine_busy, swap_pending, busy_any, init};
 
@@ -157,9 +158,6 @@ module apb_regs (
       cmd_write <= 1'b0;
       cmd_addr <= '0;
       cmd_wdata <= '0;
-      ack <= 1'b0;
-      ack_err <= 1'b0;
-      ack_rdata <= '0;
       pil_req <= 1'b0;
       win_req <= 1'b0;
     end else begin
@@ -181,13 +179,8 @@ module apb_regs (
           state <= EXECUTE;
         end
         EXECUTE: begin
-          ack_err <= refuse;
-          ack_rdata <= '0;
           state <= DONE;
           if (!refuse) begin
-            if (is_reg && !cmd_write) begin
-              ack_rdata <= read_word;
-            end
             if (is_pilot && (high_half || !cmd_write)) begin
               pil_req <= 1'b1;
               state <= WAIT;
@@ -202,16 +195,8 @@ module apb_regs (
           if (pil_ack || win_ack) begin
             state <= DONE;
           end
-          if (pil_ack && !cmd_write) begin
-            ack_rdata <= high_half ? pil_rdata[63:32] : pil_rdata[31:0];
-          end
-          if (win_ack && !cmd_write) begin
-            ack_rdata <= high_half ? win_rdata[63:32] : win_rdata[31:0];
-          end
         end
         DONE: begin
-          // a request withdrawn by the APB side gets no answer
-          ack <= req;
           if (!req) begin
             state <= IDLE;
           end
@@ -220,6 +205,31 @@ module apb_regs (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // response, kept through a core reset so that an acknowledged transfer is answered whole
+  always_ff @(posedge clk) begin
+    if (state == EXECUTE) begin
+      ack_err <= refuse;
+      ack_rdata <= '0;
+      if (!refuse && is_reg && !cmd_write) begin
+        ack_rdata <= read_word;
+      end
+    end
+    if (state == WAIT && pil_ack && !cmd_write) begin
+      ack_rdata <= high_half ? pil_rdata[63:32] : pil_rdata[31:0];
+    end
+    if (state == WAIT && win_ack && !cmd_write) begin
+      ack_rdata <= high_half ? win_rdata[63:32] : win_rdata[31:0];
+    end
+  end
+
+  // a request withdrawn by the APB side gets no answer
+  // the acknowledge has no reset, so it is unknown from power-up until the first cycle out of reset
+  always_ff @(posedge clk) begin
+    if (!rst && (state == DONE || !req)) begin
+      ack <= req;
     end
   end
 
@@ -242,7 +252,7 @@ module apb_regs (
       pair <= row[5] && row[4:0] != 5'd0 ? 6'd0 - row[5:0] : row[5:0];
       partner <= 6'd0 - row[5:0];
       self_paired <= row[4:0] == 5'd0;
-      round_passed <= round_known && !round_diff[15];
+      round_passed <= round_reached;
     end
   end
 

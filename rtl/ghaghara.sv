@@ -77,6 +77,8 @@ module ghaghara (
   logic        err_broken;
   logic [15:0] round_now;
   logic        round_known;
+  logic        round_reached;
+  logic        arm;
 
   logic        in_busy;
   logic        fft_busy;
@@ -106,6 +108,7 @@ module ghaghara (
     .engine_busy  (engine_busy),
     .swap_pending (swap_pending),
     .swap_round   (swap_round),
+    .arm          (arm),
     .fft_valid    (in_fft_valid),
     .fft_first    (in_fft_first),
     .fft_re       (in_fft_re),
@@ -116,6 +119,7 @@ module ghaghara (
     .err_broken   (err_broken),
     .round_now    (round_now),
     .round_known  (round_known),
+    .round_reached (round_reached),
     .busy         (in_busy)
   );
 
@@ -387,6 +391,7 @@ module ghaghara (
     .engine_busy  (engine_busy),
     .round_now    (round_now),
     .round_known  (round_known),
+    .round_reached (round_reached),
     .frame_start  (frame_start),
     .err_align    (err_align),
     .err_broken   (err_broken),
@@ -398,6 +403,7 @@ module ghaghara (
     .select_next  (select_next),
     .trigger      (trigger),
     .threshold    (threshold),
+    .arm          (arm),
     .pil_req      (pil_req),
     .pil_write    (pil_write),
     .pil_row      (pil_row),

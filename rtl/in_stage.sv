@@ -13,6 +13,7 @@ module in_stage (
   input  logic        engine_busy,
   input  logic        swap_pending,
   input  logic [15:0] swap_round,
+  input  logic        arm,
 
   output logic        fft_valid,
   output logic        fft_first,
@@ -24,6 +25,7 @@ module in_stage (
   output logic        err_broken,
   output logic [15:0] round_now,
   output logic        round_known,
+  output logic        round_reached,
   output logic        busy
 );
 
@@ -49,6 +51,8 @@ module in_stage (
   logic        missing;
   logic        idle;
   logic        tag;
+  logic        pending;
+  logic        late;
   logic [15:0] frame_diff;
   logic [15:0] round_diff;
 
@@ -133,7 +137,14 @@ module in_stage (
   // round estimate and swap tag
   assign frame_diff = frame_q - swap_round;
   assign round_diff = round_now - swap_round;
-  assign tag = start && swap_pending && !tag_done && (due || !frame_diff[15]);
+
+  // round_now still holds the prediction in a start cycle, so the arm and the due flag judge the frame's own round
+  assign round_reached = start ? !frame_diff[15] : round_known && !round_diff[15];
+  assign pending = swap_pending || arm;
+  assign tag = start && pending && !tag_done && (due || !frame_diff[15]);
+
+  // an arm performed in the cycle after the start still tags that frame, on its way to the transform
+  assign late = first_q && arm && !round_diff[15];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -148,8 +159,8 @@ module in_stage (
       end else if (round_known && slot_count == 6'd63) begin
         round_now <= round_now + 16'd1;
       end
-      due <= swap_pending && (due || (round_known && !round_diff[15]));
-      tag_done <= swap_pending && (tag_done || tag);
+      due <= swap_pending && (due || round_reached);
+      tag_done <= pending && (tag_done || tag || late);
     end
   end
 
@@ -180,7 +191,7 @@ module in_stage (
     end else begin
       fft_valid <= frame_on;
       fft_first <= first_q;
-      fft_tag <= tag_q;
+      fft_tag <= tag_q || late;
       if (frame_on) begin
         fft_re <= re_q;
         fft_im <= im_q;

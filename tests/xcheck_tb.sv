@@ -3,6 +3,7 @@
 module xcheck_tb;
 
   localparam int CORE_LOW_CYCLES = 400;
+  localparam int APB_RELEASE_CYCLES = 80;
   localparam int CORE_SETTLE = 3;
   localparam int APB_SETTLE = 3;
   localparam int CORE_RUN_CYCLES = 400;
@@ -133,8 +134,8 @@ module xcheck_tb;
     end
   endtask
 
-  // one register read once the core is ready
-  task automatic apb_read(input logic [11:0] address);
+  // one register read, refused with 0 while the core is in reset
+  task automatic apb_read(input logic [11:0] address, input bit refused);
     int waited;
     @(negedge pclk);
     psel = 1'b1;
@@ -151,24 +152,30 @@ module xcheck_tb;
     if (pready !== 1'b1) begin
       $display("xcheck: read %h never ended", address);
       errors = errors + 1;
+    end else if (pslverr !== refused || (refused && prdata !== 32'd0)) begin
+      $display("xcheck: read %h ended with pslverr %b and prdata %h, expected pslverr %b%s", address, pslverr,
+               prdata, refused, refused ? " with 0" : "");
+      errors = errors + 1;
     end
     @(negedge pclk);
     psel = 1'b0;
     penable = 1'b0;
   endtask
 
+  // The APB side is released first, so that one access meets the core's power-up reset and one its stretch
+  // cycles, while registers that the core reset does not clear still hold their power-up value.
   initial begin
-    repeat (CORE_LOW_CYCLES) @(posedge clk);
-
-    // released apart, the core first, as at power-up
-    #0.2ns;
-    rst_n = 1'b1;
-    repeat (37) @(posedge clk);
+    repeat (APB_RELEASE_CYCLES) @(posedge clk);
     #0.3ns;
     presetn = 1'b1;
+    apb_read(12'h004, 1'b1);
+    repeat (CORE_LOW_CYCLES - APB_RELEASE_CYCLES) @(posedge clk);
+    #0.2ns;
+    rst_n = 1'b1;
+    apb_read(12'h004, 1'b1);
     repeat (CORE_RUN_CYCLES) @(posedge clk);
-    apb_read(12'h004);
-    apb_read(12'h000);
+    apb_read(12'h004, 1'b0);
+    apb_read(12'h000, 1'b0);
     repeat (100) @(posedge clk);
 
     if (core_checked < CORE_LOW_CYCLES || apb_checked < 20) begin
