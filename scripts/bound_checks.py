@@ -66,7 +66,7 @@ def main():
     period = design["clocks"][0]["period_ns"]
     failed = []
     for plusargs in design["bench"]["plusargs"]:
-        name = plusargs.replace("+", "").replace(" ", ",")
+        name = plusargs.replace("+", "").replace(" ", ",").replace("/", "_")
         log = out / f"{name}.log"
         run = [str(out / "obj" / "bench")] + plusargs.split() + ["+verilator+rand+reset+1",
                                                                  f"+period_ns={period}"]

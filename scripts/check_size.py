@@ -2,16 +2,12 @@
 """Reports the placed standard-cell count against the planned 50,000 and the core utilisation against 53%. Both
 are reported, not judged: the check fails only when a figure cannot be found."""
 
-import re
 import sys
 
 import layout_dump
 
 PLANNED_CELLS = 50000
 PLANNED_UTILISATION = 53.0
-# taps are physical cells in the dump; fill and decap cells are left out by name, since the kit's decaps are
-# ordinary core cells
-FILL = re.compile(r"^(FILLER|DECAP)")
 
 
 def area(box):
@@ -27,9 +23,7 @@ def main(odb):
             core = layout_dump.box(fields[1:5])
         if fields[0] != "INST":
             continue
-        master, kind = fields[2], fields[3]
-        group = "macros" if kind == "macro" else "fill" if FILL.match(master) else \
-                "taps" if kind == "physical" else "cells"
+        group = layout_dump.group(fields)
         counts[group] += 1
         areas[group] += area(layout_dump.box(fields[6:10]))
     faults = []

@@ -2,6 +2,7 @@
 
 import os
 import pathlib
+import re
 import subprocess
 import tempfile
 
@@ -144,6 +145,21 @@ def run(odb, cells=True, fill=True, guides=False):
     if result.returncode or not ended:
         raise SystemExit(f"openroad failed on {odb} (exit {result.returncode}):\n{result.stderr[-2000:]}")
     return records
+
+
+# Taps are physical cells in the dump. Fill and decap cells are told by name, since the kit's decaps are ordinary
+# core cells.
+FILL = re.compile(r"^(FILLER|DECAP)")
+
+
+def group(fields):
+    """Sorts an INST record into macros, fill (fill and decap), taps (other physical-only cells) or cells."""
+    master, kind = fields[2], fields[3]
+    if kind == "macro":
+        return "macros"
+    if FILL.match(master):
+        return "fill"
+    return "taps" if kind == "physical" else "cells"
 
 
 def box(fields):
