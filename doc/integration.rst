@@ -312,7 +312,8 @@ Clocks
 ------
 
 ``clk`` (1.125 GHz) and ``pclk`` (100 MHz) are asynchronous to each other,
-and each enters at one port and drives its own tree. Every register hangs
+and each enters at one port and drives its own tree. ``pclk`` may stop between
+transfers. Every register hangs
 exactly one leaf cell below a single balanced trunk, and each memory takes a
 ``BUFx12f`` of its own in front of its clock pins, so the parent sees one
 insertion delay for each clock at its port. Run 15 has 1,202 leaf cells

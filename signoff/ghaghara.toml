@@ -117,11 +117,11 @@ build = '''echo 'read_db build/flow/4_place.odb; foreach inst [[ord::get_db_bloc
 command = "python3 scripts/check_vt.py build/flow/4_place.odb"
 says = "limit 25%: FAIL"
 
-# every standard cell made SLVT, and the rows filled with LVT filler, which outnumbers the cells about five to one
+# every standard cell made SLVT beside 300,000 RVT filler instances, which the old count took for cells
 [[fault]]
 name = "slvt_cells_among_fill"
 needs = ["build/flow/4_place.odb"]
-build = '''echo 'read_db build/flow/4_place.odb; foreach inst [[ord::get_db_block] getInsts] { set name [[$inst getMaster] getName]; if {[[$inst getMaster] getType] eq "CORE" && [regexp {_ASAP7_75t_[RL]$} $name]} { set other [[ord::get_db] findMaster [regsub {[RL]$} $name SL]]; if {$other ne "NULL"} { $inst swapMaster $other } } }; filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}; write_db build/flow/4_place.odb' | openroad -exit -no_init -no_splash /dev/stdin'''
+build = '''echo 'read_db build/flow/4_place.odb; set block [ord::get_db_block]; foreach inst [$block getInsts] { set name [[$inst getMaster] getName]; if {[[$inst getMaster] getType] eq "CORE" && [regexp {_ASAP7_75t_[RL]$} $name]} { set other [[ord::get_db] findMaster [regsub {[RL]$} $name SL]]; if {$other ne "NULL"} { $inst swapMaster $other } } }; set filler [[ord::get_db] findMaster FILLER_ASAP7_75t_R]; for {set i 0} {$i < 300000} {incr i} { odb::dbInst_create $block $filler FILLER_fault_$i }; write_db build/flow/4_place.odb' | openroad -exit -no_init -no_splash /dev/stdin'''
 command = "python3 scripts/check_vt.py build/flow/4_place.odb"
 says = "limit 25%: FAIL"
 
