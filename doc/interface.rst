@@ -149,7 +149,9 @@ Frame input
 A beat is accepted in a cycle in which ``in_valid`` and ``in_ready`` are both
 high. ``in_ready`` is high while the engine is enabled, out of reset and not
 initialising its banks. It is registered, so it changes one cycle after the
-condition that moves it.
+condition that moves it. ``in_sof`` and ``in_frame`` are seen only on an
+accepted beat. Without one, ``in_sof`` starts no frame and is not counted in
+``ERR_ALIGN``.
 
 A frame is 64 accepted beats on consecutive cycles, the first with ``in_sof``
 high. When no frame is in the engine, an accepted beat with ``in_sof`` starts a
@@ -208,7 +210,7 @@ Resets
    * - APB transfer in progress when ``presetn`` falls
      - abandoned without an answer; it takes effect in the core if the core had already seen the request, and not otherwise. A transfer that the requester still presents after ``presetn`` rises is started again, so a write can then take effect twice
    * - first transfer after ``presetn`` rises
-     - held with ``pready`` low, taken up four to five ``pclk`` cycles after ``presetn`` rises, and later while the core still holds the acknowledge of a transfer that the reset cut short, then performed normally
+     - held with ``pready`` low, taken up four to five ``pclk`` cycles after ``presetn`` rises, and later while the core still holds the acknowledge of a transfer that the reset cut short, then performed normally. While the core is in reset, the transfer then ends with ``pslverr``
    * - first beat after the core is ready
      - ``in_ready`` rises the cycle after ``CTRL.enable`` is seen with the core initialised, and a beat with ``in_sof`` in that cycle starts a frame; ``ROUND.round_known`` is 0 until that frame starts
 
@@ -224,8 +226,7 @@ effect, and a refused read returns 0. A write to a read-only register has no
 effect and no error. A write to ``SOLVE`` or ``SWAP_ARM`` with bit 0 clear does
 nothing, and the refusals apply only with bit 0 set. If a write to an error
 counter meets a counted error in the same cycle, the write wins.
-``SOLVER_CYCLES`` counts from the accepted trigger to the solver's last cycle
-and saturates at 0xFFFF.
+``SOLVER_CYCLES`` saturates at 0xFFFF.
 
 Registers
 ~~~~~~~~~
@@ -257,7 +258,7 @@ Registers
      - ``THRESHOLD``
      - RW
      - 0x1000
-     - [15:0] least ``|det|^2`` of a well-conditioned pair, 14 fraction bits
+     - [15:0] least ``|det|^2`` of a well-conditioned pair, unsigned, 14 fraction bits
    * - 0x010
      - ``SWAP_ROUND``
      - RW
@@ -272,7 +273,7 @@ Registers
      - ``ROUND``
      - RO
      - 0
-     - [15:0] current round, [16] ``round_known``
+     - [15:0] current round, 0 while ``round_known`` is 0, [16] ``round_known``
    * - 0x01C
      - ``FRAMES``
      - RO
@@ -312,7 +313,7 @@ Registers
      - ``SOLVER_CYCLES``
      - RO
      - 0
-     - [15:0] cycles of ``clk`` from the accepted trigger to the end of the last solve
+     - [15:0] counts ``clk`` cycles up from the accepted trigger, and holds from the end of the solve until the next trigger
    * - 0x400 to 0x7FC
      - ``PILOT``
      - RW
@@ -329,6 +330,7 @@ Registers
      -
      - coefficient bank B, as bank A at 0xC00
 
+Bits outside the fields read 0, and writes to them have no effect.
 ``STATUS.engine_busy`` is set while any frame is in the engine, from its first
 beat to its last output beat. ``STATUS.solver_done`` is set when a solve ends
 and cleared by the next accepted trigger. ``STATUS.init`` is set from core reset
@@ -498,8 +500,10 @@ Transfer cycles
 ~~~~~~~~~~~~~~~
 
 The core takes a request in cycle A and runs a register transfer in fixed
-steps. A window transfer waits for its memory between the execute and done
-steps, so its acknowledge rises later, one cycle after the done step as here.
+steps. A window transfer that reads or writes a memory has its acknowledge
+high from A + 8, and a pilot read from A + 9. A refused window transfer, and a
+low-half write, which only loads the staging register, take the register
+steps.
 
 .. list-table::
    :header-rows: 1
