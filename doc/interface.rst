@@ -194,7 +194,7 @@ Resets
    * - ``rst_n`` low, any length
      - the core domain resets: frames in flight are lost, registers return to their reset values, select bits name bank A, marks clear, a pending swap is dropped, the round is unknown. After the first rising edge of ``clk`` at which ``rst_n`` is low, ``in_ready`` and the valids are low and the output data is zero
    * - ``rst_n`` released
-     - the core stays in reset 2 + 64 cycles, then initialises both banks for 64 cycles with ``STATUS.init`` set; ``CTRL.enable`` is 0, so ``in_ready`` stays low until software sets it
+     - with ``rst_n`` rising during cycle r, the core is in reset through r + 65 and writes rows 0 to 63 of both banks in r + 67 to r + 130. ``STATUS.init`` reads 1 through r + 131, and a transfer whose check cycle is r + 131 or earlier is refused by it. ``in_ready`` can be high from r + 132, but ``CTRL.enable`` is 0, so it stays low until software sets it
    * - ``rst_n`` low during a solve or with a swap pending
      - the solve stops and its partial rows are overwritten by initialisation, the marks clear, the swap is dropped and ``SWAP_ROUND`` returns to 0; the pilot memory keeps its contents
    * - APB transfer to the core while the core is in reset (including the 64 stretch cycles)

@@ -632,7 +632,10 @@ the second ``clk`` edge after ``rst_n`` rises, and the core then stays in
 reset for another 64 cycles. The APB side samples a core-domain flag that is
 set throughout this time, so it sees even the shortest core reset, ends a
 transfer to the core with ``pslverr`` and withdraws its request before the core
-leaves reset. The core then initialises both banks for 64 cycles.
+leaves reset. The core then initialises both banks in the 64 cycles that follow
+its first cycle out of reset. The bank write register resets with its write
+enables low, because the core reset can reach its flops at different edges, and
+a reset value that wrote could put a stale row or word into rows 64 to 127.
 
 ``presetn`` resets the APB side of the bridge alone. After it the bridge waits
 until the core has withdrawn any acknowledge of a transfer that the reset cut
@@ -810,7 +813,7 @@ it holds any part of a frame. Data buses are signed two's complement.
        bank memory ports
      - ``rd_data`` is registered and valid 2 cycles after ``rd_en``;
        initialisation writes rows 0 to 63 of both banks in the 64 cycles
-       after reset
+       after the first cycle out of reset
    * - ``solver``
      - ``trigger``, ``threshold[15:0]``, ``select[32:0]``; ``pil_req``,
        ``pil_write``, ``pil_row[6:0]``, ``pil_wdata[63:0]``; pilot memory

@@ -41,29 +41,32 @@ module coef_banks (
   assign window_read = win_req & ~win_write;
 
   // write register shared by both banks
-  // Reset loads the first initialisation write, so rows 0 to 63 are written in
-  // exactly the 64 cycles after reset.
+  // The enables reset to 0 and the first cycle out of reset only raises them. The core reset reaches
+  // these flops at different edges, so a reset value that wrote would put a stale row or word into
+  // rows 64 to 127. Row and word reset to the first initialisation write, row 0's.
   logic        write_a;
   logic        write_b;
   logic [6:0]  write_row;
   logic [63:0] write_data;
   logic        init_last;
 
-  assign init_last = (write_row == 7'd63);
+  assign init_last = write_a && write_row == 7'd63;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       init_busy <= 1'b1;
-      write_a <= 1'b1;
-      write_b <= 1'b1;
+      write_a <= 1'b0;
+      write_b <= 1'b0;
       write_row <= 7'd0;
       write_data <= PASS_WORD0;
     end else if (init_busy) begin
       init_busy <= !init_last;
       write_a <= !init_last;
       write_b <= !init_last;
-      write_row <= write_row + 7'd1;
-      write_data <= PASS_WORD;
+      if (write_a) begin
+        write_row <= write_row + 7'd1;
+        write_data <= PASS_WORD;
+      end
     end else if (sol_wr_en) begin
       write_a <= !sol_wr_bank;
       write_b <= sol_wr_bank;

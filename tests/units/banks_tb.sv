@@ -217,7 +217,7 @@ module banks_tb;
       init_cycles++;
       step();
     end
-    if (init_cycles != 64) begin
+    if (init_cycles != 65) begin
       fail($sformatf("init_busy high for %0d cycles after reset", init_cycles));
     end
     for (int b = 0; b < 2; b++) begin
@@ -235,6 +235,61 @@ module banks_tb;
       step();
     end
     idle_inputs();
+  endtask
+
+  // no write may reach rows 64 to 127 from a core reset
+  bit guard_high_rows;
+
+  always @(posedge clk) begin
+    if (guard_high_rows && ((a_wr_en && a_wr_addr[6]) || (b_wr_en && b_wr_addr[6]))) begin
+      fail($sformatf("row %0d written at a core reset", a_wr_en ? a_wr_addr : b_wr_addr));
+    end
+  end
+
+  task automatic window_write(input bit bank, input logic [6:0] row, input logic [63:0] word);
+    idle_inputs();
+    win_req = 1'b1;
+    win_write = 1'b1;
+    win_bank = bank;
+    win_row = row;
+    win_wdata = word;
+    step();
+    idle_inputs();
+  endtask
+
+  task automatic read_row(input bit bank, input logic [6:0] row);
+    idle_inputs();
+    rd_en = 1'b1;
+    rd_bank = bank;
+    rd_row = row;
+    step();
+    idle_inputs();
+  endtask
+
+  // The reset reaches the write enables one edge before the row and data flops, which hold the last window
+  // write. Rows 64 to 127 of both banks must keep their words. The force lasts to the second edge, at which
+  // the memories still sample the held row and word, so the outcome does not rest on how release acts.
+  task automatic skewed_reset();
+    logic [6:0]  held_row;
+    logic [63:0] held_data;
+    window_write(1'b0, 7'd100, 64'h0123_4567_89AB_CDEF);
+    window_write(1'b1, 7'd100, 64'hFEDC_BA98_7654_3210);
+    repeat (4) step();
+    held_row = u_coef_banks.write_row;
+    held_data = u_coef_banks.write_data;
+    force u_coef_banks.write_row = held_row;
+    force u_coef_banks.write_data = held_data;
+    guard_high_rows = 1'b1;
+    rst = 1'b1;
+    step();
+    step();
+    release u_coef_banks.write_row;
+    release u_coef_banks.write_data;
+    reset_and_init(3);
+    guard_high_rows = 1'b0;
+    read_row(1'b0, 7'd100);
+    read_row(1'b1, 7'd100);
+    repeat (2) step();
   endtask
 
   // random solver and window writes, precoder reads on other cycles or the same
@@ -313,6 +368,7 @@ module banks_tb;
 
   initial begin
     errors = 0;
+    guard_high_rows = 1'b0;
     reads = 0;
     window_acks = 0;
     pilot_checks = 0;
@@ -346,6 +402,9 @@ module banks_tb;
     traffic(500, 1'b1);
     reset_and_init(1);
     traffic(500, 1'b0);
+
+    skewed_reset();
+    traffic(200, 1'b1);
 
     pilot_check(2000);
 
