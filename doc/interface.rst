@@ -171,7 +171,7 @@ cycles, on a slot boundary. The outcome of each case:
      - the beat is taken as data of the frame in progress (or ignored in an empty slot), ``ERR_ALIGN`` counts it
    * - engine disabled during a frame
      - ``in_ready`` falls, the rest of the frame is taken as zeros and counted broken, frames already inside are output
-   * - no frame left in the engine
+   * - no frame left in the engine, from the cycle after the last frame's last output beat
      - the slot timer stops, and the next ``in_sof`` restarts it at any cycle
 
 Output
@@ -329,10 +329,13 @@ Registers
      -
      - coefficient bank B, as bank A at 0xC00
 
-``STATUS.engine_busy`` is set while any frame is in the engine, from its first
-beat to its last output beat. ``STATUS.solver_done`` is set when a solve ends
-and cleared by the next accepted trigger. ``STATUS.init`` is set from core reset
-to the end of bank initialisation.
+``STATUS.engine_busy`` is set while any frame is in the engine. A ``STATUS``
+read returns the flag of its execute cycle (section First functional ECO,
+Transfer cycles). For a frame whose first beat is on the ports in cycle c, the
+flag is set from c + 2 to c + 280, the cycle of its last output beat.
+``STATUS.solver_done`` is set when a solve ends and cleared by the next
+accepted trigger. ``STATUS.init`` is set from core reset to the end of bank
+initialisation.
 
 Memory windows
 ~~~~~~~~~~~~~~

@@ -439,7 +439,8 @@ Times in this section are cycles of ``clk`` relative to the cycle in which the
 frame's first beat is on the input ports (cycle 0). The slot timer is started
 by the first accepted ``in_sof`` when no frame is in the engine, and counts
 0 to 63 from then on. A frame must start on a slot boundary while the timer
-runs. The timer stops when no frame is left in the engine.
+runs. The timer stops after cycle 280 of the last frame that started, the
+cycle of that frame's last output beat.
 
 .. list-table::
    :header-rows: 1
@@ -773,12 +774,12 @@ it holds any part of a frame. Data buses are signed two's complement.
      - timing
    * - ``in_stage``
      - ``in_valid``, ``in_sof``, ``in_frame[15:0]``, ``in_data[23:0]`` (raw ports),
-       ``enable``, ``core_ready``, ``engine_busy``, ``swap_pending``,
-       ``swap_round[15:0]``
+       ``enable``, ``core_ready``, ``swap_pending``, ``swap_round[15:0]``,
+       ``arm``
      - ``in_ready`` (port register), ``fft_valid``, ``fft_first``,
        ``fft_re[11:0]``, ``fft_im[11:0]``, ``fft_tag``, ``frame_start``,
        ``err_align``, ``err_broken``, ``round_now[15:0]``, ``round_known``,
-       ``busy``
+       ``round_reached``, ``engine_busy``
      - ``z[n]`` leaves at cycle 3 + n; ``fft_tag`` is valid with ``fft_first``
    * - ``fft64``
      - ``in_valid``, ``in_first``, ``in_re[11:0]``, ``in_im[11:0]``, ``in_tag``

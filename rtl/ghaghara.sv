@@ -80,14 +80,6 @@ module ghaghara (
   logic        round_reached;
   logic        arm;
 
-  logic        in_busy;
-  logic        fft_busy;
-  logic        pair_busy;
-  logic        ifft_busy;
-  logic        out_busy;
-
-  assign engine_busy = in_busy | fft_busy | pair_busy | ifft_busy | out_busy;
-
   // frame path
   logic        in_fft_valid;
   logic        in_fft_first;
@@ -105,7 +97,6 @@ module ghaghara (
     .in_ready     (in_ready),
     .enable       (enable),
     .core_ready   (~init_busy),
-    .engine_busy  (engine_busy),
     .swap_pending (swap_pending),
     .swap_round   (swap_round),
     .arm          (arm),
@@ -120,7 +111,7 @@ module ghaghara (
     .round_now    (round_now),
     .round_known  (round_known),
     .round_reached (round_reached),
-    .busy         (in_busy)
+    .engine_busy  (engine_busy)
   );
 
   logic        fft_valid;
@@ -142,7 +133,7 @@ module ghaghara (
     .out_re    (fft_re),
     .out_im    (fft_im),
     .out_tag   (fft_tag),
-    .busy      (fft_busy)
+    .busy      ()
   );
 
   logic        ifft_valid;
@@ -173,7 +164,7 @@ module ghaghara (
     .coef_rd_bank (coef_rd_bank),
     .coef_rd_row  (coef_rd_row),
     .swap_apply   (swap_apply),
-    .busy         (pair_busy)
+    .busy         ()
   );
 
   logic        out_valid;
@@ -192,7 +183,7 @@ module ghaghara (
     .out_first (out_first),
     .out_re    (out_re),
     .out_im    (out_im),
-    .busy      (ifft_busy)
+    .busy      ()
   );
 
   logic        out_mem_wr_en;
@@ -219,7 +210,7 @@ module ghaghara (
     .mem_rd_en      (out_mem_rd_en),
     .mem_rd_addr    (out_mem_rd_addr),
     .mem_rd_data    (out_mem_rd_data),
-    .busy           (out_busy)
+    .busy           ()
   );
 
   sram_out u_out_mem (

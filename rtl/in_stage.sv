@@ -10,7 +10,6 @@ module in_stage (
 
   input  logic        enable,
   input  logic        core_ready,
-  input  logic        engine_busy,
   input  logic        swap_pending,
   input  logic [15:0] swap_round,
   input  logic        arm,
@@ -26,7 +25,7 @@ module in_stage (
   output logic [15:0] round_now,
   output logic        round_known,
   output logic        round_reached,
-  output logic        busy
+  output logic        engine_busy
 );
 
   logic        valid_q;
@@ -37,10 +36,9 @@ module in_stage (
 
   logic        running;
   logic [5:0]  slot_count;
+  logic [2:0]  slots_passed;
   logic        frame_on;
   logic        broken_seen;
-  logic        engine_busy_q;
-  logic        engine_busy_qq;
   logic        due;
   logic        tag_done;
 
@@ -49,7 +47,7 @@ module in_stage (
   logic        start;
   logic        frame_beat;
   logic        missing;
-  logic        idle;
+  logic        last_left;
   logic        tag;
   logic        pending;
   logic        late;
@@ -93,24 +91,29 @@ module in_stage (
   assign start = accepted && sof_q && (!running || at_boundary);
   assign frame_beat = start || (frame_on && !at_boundary);
   assign missing = frame_beat && !accepted;
-  assign idle = !frame_on && !fft_valid && !engine_busy_q && !engine_busy_qq;
+
+  // the latency is fixed, so the last frame's last output beat leaves 279 cycles after its start cycle
+  assign last_left = running && slots_passed == 3'd4 && slot_count == 6'd24;
+  assign engine_busy = running && !last_left;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      engine_busy_q <= 1'b0;
-      engine_busy_qq <= 1'b0;
       running <= 1'b0;
       slot_count <= '0;
+      slots_passed <= '0;
       frame_on <= 1'b0;
       broken_seen <= 1'b0;
     end else begin
-      engine_busy_q <= engine_busy;
-      engine_busy_qq <= engine_busy_q;
-      running <= start || (running && !idle);
+      running <= start || (running && !last_left);
       if (start) begin
         slot_count <= 6'd1;
       end else if (running || round_known) begin
         slot_count <= slot_count + 6'd1;
+      end
+      if (start) begin
+        slots_passed <= '0;
+      end else if (running && slot_count == 6'd63) begin
+        slots_passed <= slots_passed + 3'd1;
       end
       frame_on <= frame_beat;
       if (start) begin
@@ -198,7 +201,5 @@ module in_stage (
       end
     end
   end
-
-  assign busy = frame_on || fft_valid;
 
 endmodule
