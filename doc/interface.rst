@@ -431,13 +431,15 @@ the datapath, the solver, a swap or initialisation.
      - tagged frame's first row at the precoder
      - select bits of marked pairs flip, marks clear, ``swap_pending`` clears
 
-A swap is tagged to the first frame whose round is at or after ``SWAP_ROUND``,
-compared modulo 2\ :sup:`16` as above. While no frame arrives, the round
-advances by one every 64 cycles, and a pending swap whose round is passed this
-way applies to the next frame that arrives. This also holds while the engine
-is disabled. Before the first frame after a core reset the round is unknown,
-an arm is not checked against it, and the swap applies to the first frame
-whose round is at or after ``SWAP_ROUND``, except in the late case of the
+A swap is tagged to the first frame whose own round is at or after
+``SWAP_ROUND``, compared modulo 2\ :sup:`16` as above. While no frame arrives,
+``ROUND`` advances by one every 64 cycles, also while the engine is disabled,
+and an arm is judged against it. This advanced round tags no frame, except when
+it has run 2\ :sup:`15` rounds or more past ``SWAP_ROUND`` since the last frame
+started. The next frame's own round can then no longer be judged, and the swap
+applies to that frame. Before the first frame after a core reset the round is
+unknown, an arm is not checked against it, and the swap applies to the first
+frame whose round is at or after ``SWAP_ROUND``, except in the late case of the
 table. To stay clear of the late case in the table, software arms while
 ``ROUND`` is at least two rounds before ``SWAP_ROUND``, counting the rounds
 that pass during its own transfers (one every 64 core cycles, about six
@@ -544,12 +546,9 @@ is refused with ``pslverr`` when that round is at or after ``SWAP_ROUND``
 (modulo 2\ :sup:`16` as above), and is not judged when there is none.
 
 An accepted arm tags the first frame that starts in cycle E - 1 or later with
-its own round at or after ``SWAP_ROUND``, with one exception. When ``ROUND``,
-predicted while no frame arrives, reads ``SWAP_ROUND`` or later in a cycle
-from E + 1 up to the cycle before the next frame starts, the swap is due and
-applies to that next frame whatever its own round. A start cycle does not
-count, because the frame's own round is judged there in place of the
-prediction that ``ROUND`` still shows.
+its own round at or after ``SWAP_ROUND``. The only exception is a ``ROUND``
+that has run 2\ :sup:`15` rounds or more past ``SWAP_ROUND`` since the last
+frame started (section Where requests meet).
 
 With frames in consecutive slots, and before the first frame after a core
 reset, the prediction cannot pass ``SWAP_ROUND`` ahead of a frame whose own
@@ -602,10 +601,10 @@ the first frame whose own round is at or after ``SWAP_ROUND``:
 
 The prediction passes ``SWAP_ROUND`` ahead of an older frame when the lane
 resumes after idle with a round before ``SWAP_ROUND`` while ``ROUND`` has
-already reached it. The outcome then depends on ``ROUND`` in E - 2 and on the
-cycle in which it first reached ``SWAP_ROUND``. S below is the start cycle of
-the restarting frame, whose own round is before ``SWAP_ROUND``, and the later
-frames follow in consecutive slots:
+already reached it. The outcome then depends on ``ROUND`` in E - 2, and in the
+frozen revision also on the cycle in which it first reached ``SWAP_ROUND``. S
+below is the start cycle of the restarting frame, whose own round is before
+``SWAP_ROUND``, and the later frames follow in consecutive slots:
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +620,7 @@ frames follow in consecutive slots:
    * - S - 2 or earlier
      - before ``SWAP_ROUND``, and at or after it by S - 1
      - tags the restarting frame
-     - tags the restarting frame
+     - tags the first frame at or after ``SWAP_ROUND``
    * - S - 2 or earlier
      - before ``SWAP_ROUND``, first at or after it in S
      - tags the frame after the restarting frame
@@ -645,8 +644,9 @@ frames follow in consecutive slots:
 
 For example, with ``SWAP_ROUND`` at 100 the lane runs rounds 86 to 88, stops,
 and resumes with round 97 in S, while ``ROUND`` has predicted 100 from S - 1.
-An arm that takes effect in S - 2 or earlier tags frame 97, one in S - 1 or S
-tags frame 100, one in S + 1 is refused and one in S + 2 tags frame 100.
+An arm that takes effect in S or earlier tags frame 100, one in S + 1 is
+refused and one in S + 2 or later tags frame 100. The frozen revision tags
+frame 97 for an arm in S - 2 or earlier.
 
 Software still arms every engine of a lane at least two rounds ahead of
 ``SWAP_ROUND`` and then meets none of these cases. A refused arm names the

@@ -547,15 +547,18 @@ pending. An unmarked pair, such as an ill-conditioned one, keeps its bit and
 so its previous matrix without a copy, and a second swap with no new solve
 changes nothing.
 
-The swap applies to the first frame whose round ``R`` satisfies
-``(R - SWAP_ROUND) mod 2^16 < 2^15``. The distributor gives the same round to
-the frames of one round at every engine, so every engine of the lane switches
-on the same round, even after a core reset or a dropped frame. While no frame
-arrives, the engine's round advances by one every 64 cycles from the last
-frame's round, and a pending swap whose round is passed this way is marked
-due, so that it applies to the next frame that arrives. A swap for a round
-already passed is refused, except before the first frame after a core reset,
-when the engine does not know the round.
+The swap applies to the first frame whose round ``R`` satisfies ``(R -
+SWAP_ROUND) mod 2^16 < 2^15``. The distributor gives the same round to the
+frames of one round at every engine, so every engine of the lane switches on
+the same round, even after a core reset, a dropped frame or a stall of the
+lane. While no frame arrives, the engine's round advances by one every 64
+cycles from the last frame's round. An arm is judged against this round, and a
+swap for a round already passed is refused, except before the first frame after
+a core reset, when the engine does not know the round. The advanced round never
+tags a frame in place of the frame's own round, except when it has run 2\
+:sup:`15` rounds or more past ``SWAP_ROUND`` since the last frame started. The
+next frame's 16-bit round can then no longer be judged, and the swap applies to
+that frame.
 
 After a core reset every select bit names bank A and both banks are written
 with the pass-through matrix in 64 cycles, during which ``in_ready`` stays low

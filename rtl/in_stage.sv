@@ -39,7 +39,8 @@ module in_stage (
   logic [2:0]  slots_passed;
   logic        frame_on;
   logic        broken_seen;
-  logic        due;
+  logic        reached;
+  logic        stale;
   logic        tag_done;
 
   logic        accepted;
@@ -141,10 +142,13 @@ module in_stage (
   assign frame_diff = frame_q - swap_round;
   assign round_diff = round_now - swap_round;
 
-  // round_now still holds the prediction in a start cycle, so the arm and the due flag judge the frame's own round
+  // round_now still holds the prediction in a start cycle, so the arm judges the frame's own round
   assign round_reached = start ? !frame_diff[15] : round_known && !round_diff[15];
   assign pending = swap_pending || arm;
-  assign tag = start && pending && !tag_done && (due || !frame_diff[15]);
+
+  // The frame's own round decides the tag. Only a prediction that has run 2^15 rounds past SWAP_ROUND since the
+  // last start makes that round unreadable, and the swap then applies to the next frame whatever its round.
+  assign tag = start && pending && !tag_done && (stale || !frame_diff[15]);
 
   // an arm performed in the cycle after the start still tags that frame, on its way to the transform
   assign late = first_q && arm && !round_diff[15];
@@ -153,7 +157,8 @@ module in_stage (
     if (rst) begin
       round_now <= '0;
       round_known <= 1'b0;
-      due <= 1'b0;
+      reached <= 1'b0;
+      stale <= 1'b0;
       tag_done <= 1'b0;
     end else begin
       if (start) begin
@@ -162,7 +167,8 @@ module in_stage (
       end else if (round_known && slot_count == 6'd63) begin
         round_now <= round_now + 16'd1;
       end
-      due <= swap_pending && (due || round_reached);
+      reached <= swap_pending && !start && (reached || (round_known && !round_diff[15]));
+      stale <= swap_pending && !start && (stale || (reached && round_diff[15]));
       tag_done <= pending && (tag_done || tag || late);
     end
   end
