@@ -173,7 +173,7 @@ cycles, on a slot boundary. The outcome of each case:
      - the beat is taken as data of the frame in progress (or ignored in an empty slot), ``ERR_ALIGN`` counts it
    * - engine disabled during a frame
      - ``in_ready`` falls, the rest of the frame is taken as zeros and counted broken, frames already inside are output
-   * - no frame left in the engine
+   * - no frame left in the engine, from the cycle after the last frame's last output beat
      - the slot timer stops, and the next ``in_sof`` restarts it at any cycle
 
 Output
@@ -196,7 +196,7 @@ Resets
    * - ``rst_n`` low, any length
      - the core domain resets: frames in flight are lost, registers return to their reset values, select bits name bank A, marks clear, a pending swap is dropped, the round is unknown. After the first rising edge of ``clk`` at which ``rst_n`` is low, ``in_ready`` and the valids are low and the output data is zero
    * - ``rst_n`` released
-     - the core stays in reset 2 + 64 cycles, then initialises both banks for 64 cycles with ``STATUS.init`` set; ``CTRL.enable`` is 0, so ``in_ready`` stays low until software sets it
+     - with ``rst_n`` rising during cycle r, the core is in reset through r + 65 and writes rows 0 to 63 of both banks in r + 67 to r + 130. ``STATUS.init`` reads 1 through r + 131, and a transfer whose check cycle is r + 131 or earlier is refused by it. ``in_ready`` can be high from r + 132, but ``CTRL.enable`` is 0, so it stays low until software sets it
    * - ``rst_n`` low during a solve or with a swap pending
      - the solve stops and its partial rows are overwritten by initialisation, the marks clear, the swap is dropped and ``SWAP_ROUND`` returns to 0; the pilot memory keeps its contents
    * - APB transfer to the core while the core is in reset (including the 64 stretch cycles)
@@ -331,10 +331,12 @@ Registers
      - coefficient bank B, as bank A at 0xC00
 
 Bits outside the fields read 0, and writes to them have no effect.
-``STATUS.engine_busy`` is set while any frame is in the engine, from its first
-beat to its last output beat. ``STATUS.solver_done`` is set when a solve ends
-and cleared by the next accepted trigger. ``STATUS.init`` is set from core reset
-to the end of bank initialisation.
+``STATUS.engine_busy`` is set while any frame is in the engine. A ``STATUS``
+read returns the flag of its execute cycle (section Transfer cycles). For a
+frame whose first beat is on the ports in cycle c, the flag is set from c + 2
+to c + 280, the cycle of its last output beat. ``STATUS.solver_done`` is set
+when a solve ends and cleared by the next accepted trigger. ``STATUS.init`` is
+set from core reset to the end of bank initialisation.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -430,13 +432,15 @@ the datapath, the solver, a swap or initialisation.
      - tagged frame's first row at the precoder
      - select bits of marked pairs flip, marks clear, ``swap_pending`` clears
 
-A swap is tagged to the first frame whose round is at or after ``SWAP_ROUND``,
-compared modulo 2\ :sup:`16` as above. While no frame arrives, the round
-advances by one every 64 cycles, and a pending swap whose round is passed this
-way applies to the next frame that arrives. This also holds while the engine
-is disabled. Before the first frame after a core reset the round is unknown,
-an arm is not checked against it, and the swap applies to the first frame
-whose round is at or after ``SWAP_ROUND``, except in the late case of the
+A swap is tagged to the first frame whose own round is at or after
+``SWAP_ROUND``, compared modulo 2\ :sup:`16` as above. While no frame arrives,
+``ROUND`` advances by one every 64 cycles, also while the engine is disabled,
+and an arm is judged against it. This advanced round tags no frame, except when
+it has run 2\ :sup:`15` rounds or more past ``SWAP_ROUND`` since the last frame
+started. The next frame's own round can then no longer be judged, and the swap
+applies to that frame. Before the first frame after a core reset the round is
+unknown, an arm is not checked against it, and the swap applies to the first
+frame whose round is at or after ``SWAP_ROUND``, except in the late case of the
 table. To stay clear of the late case in the table, software arms while
 ``ROUND`` is at least two rounds before ``SWAP_ROUND``, counting the rounds
 that pass during its own transfers (one every 64 core cycles, about six
@@ -545,12 +549,9 @@ is refused with ``pslverr`` when that round is at or after ``SWAP_ROUND``
 (modulo 2\ :sup:`16` as above), and is not judged when there is none.
 
 An accepted arm tags the first frame that starts in cycle E - 1 or later with
-its own round at or after ``SWAP_ROUND``, with one exception. When ``ROUND``,
-predicted while no frame arrives, reads ``SWAP_ROUND`` or later in a cycle
-from E + 1 up to the cycle before the next frame starts, the swap is due and
-applies to that next frame whatever its own round. A start cycle does not
-count, because the frame's own round is judged there in place of the
-prediction that ``ROUND`` still shows.
+its own round at or after ``SWAP_ROUND``. The only exception is a ``ROUND``
+that has run 2\ :sup:`15` rounds or more past ``SWAP_ROUND`` since the last
+frame started (section Where requests meet).
 
 With frames in consecutive slots, and before the first frame after a core
 reset, the prediction cannot pass ``SWAP_ROUND`` ahead of a frame whose own
@@ -603,10 +604,10 @@ the first frame whose own round is at or after ``SWAP_ROUND``:
 
 The prediction passes ``SWAP_ROUND`` ahead of an older frame when the lane
 resumes after idle with a round before ``SWAP_ROUND`` while ``ROUND`` has
-already reached it. The outcome then depends on ``ROUND`` in E - 2 and on the
-cycle in which it first reached ``SWAP_ROUND``. S below is the start cycle of
-the restarting frame, whose own round is before ``SWAP_ROUND``, and the later
-frames follow in consecutive slots:
+already reached it. The outcome then depends on ``ROUND`` in E - 2, and in the
+frozen revision also on the cycle in which it first reached ``SWAP_ROUND``. S
+below is the start cycle of the restarting frame, whose own round is before
+``SWAP_ROUND``, and the later frames follow in consecutive slots:
 
 .. list-table::
    :header-rows: 1
@@ -622,7 +623,7 @@ frames follow in consecutive slots:
    * - S - 2 or earlier
      - before ``SWAP_ROUND``, and at or after it by S - 1
      - tags the restarting frame
-     - tags the restarting frame
+     - tags the first frame at or after ``SWAP_ROUND``
    * - S - 2 or earlier
      - before ``SWAP_ROUND``, first at or after it in S
      - tags the frame after the restarting frame
@@ -646,8 +647,9 @@ frames follow in consecutive slots:
 
 For example, with ``SWAP_ROUND`` at 100 the lane runs rounds 86 to 88, stops,
 and resumes with round 97 in S, while ``ROUND`` has predicted 100 from S - 1.
-An arm that takes effect in S - 2 or earlier tags frame 97, one in S - 1 or S
-tags frame 100, one in S + 1 is refused and one in S + 2 tags frame 100.
+An arm that takes effect in S or earlier tags frame 100, one in S + 1 is
+refused and one in S + 2 or later tags frame 100. The frozen revision tags
+frame 97 for an arm in S - 2 or earlier.
 
 Software still arms every engine of a lane at least two rounds ahead of
 ``SWAP_ROUND`` and then meets none of these cases. A refused arm names the

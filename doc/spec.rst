@@ -439,7 +439,8 @@ Times in this section are cycles of ``clk`` relative to the cycle in which the
 frame's first beat is on the input ports (cycle 0). The slot timer is started
 by the first accepted ``in_sof`` when no frame is in the engine, and counts
 0 to 63 from then on. A frame must start on a slot boundary while the timer
-runs. The timer stops when no frame is left in the engine.
+runs. The timer stops after cycle 280 of the last frame that started, the
+cycle of that frame's last output beat.
 
 .. list-table::
    :header-rows: 1
@@ -546,15 +547,18 @@ pending. An unmarked pair, such as an ill-conditioned one, keeps its bit and
 so its previous matrix without a copy, and a second swap with no new solve
 changes nothing.
 
-The swap applies to the first frame whose round ``R`` satisfies
-``(R - SWAP_ROUND) mod 2^16 < 2^15``. The distributor gives the same round to
-the frames of one round at every engine, so every engine of the lane switches
-on the same round, even after a core reset or a dropped frame. While no frame
-arrives, the engine's round advances by one every 64 cycles from the last
-frame's round, and a pending swap whose round is passed this way is marked
-due, so that it applies to the next frame that arrives. A swap for a round
-already passed is refused, except before the first frame after a core reset,
-when the engine does not know the round.
+The swap applies to the first frame whose round ``R`` satisfies ``(R -
+SWAP_ROUND) mod 2^16 < 2^15``. The distributor gives the same round to the
+frames of one round at every engine, so every engine of the lane switches on
+the same round, even after a core reset, a dropped frame or a stall of the
+lane. While no frame arrives, the engine's round advances by one every 64
+cycles from the last frame's round. An arm is judged against this round, and a
+swap for a round already passed is refused, except before the first frame after
+a core reset, when the engine does not know the round. The advanced round never
+tags a frame in place of the frame's own round, except when it has run 2\
+:sup:`15` rounds or more past ``SWAP_ROUND`` since the last frame started. The
+next frame's 16-bit round can then no longer be judged, and the swap applies to
+that frame.
 
 After a core reset every select bit names bank A and both banks are written
 with the pass-through matrix in 64 cycles, during which ``in_ready`` stays low
@@ -632,7 +636,10 @@ the second ``clk`` edge after ``rst_n`` rises, and the core then stays in
 reset for another 64 cycles. The APB side samples a core-domain flag that is
 set throughout this time, so it sees even the shortest core reset, ends a
 transfer to the core with ``pslverr`` and withdraws its request before the core
-leaves reset. The core then initialises both banks for 64 cycles.
+leaves reset. The core then initialises both banks in the 64 cycles that follow
+its first cycle out of reset. The bank write register resets with its write
+enables low, because the core reset can reach its flops at different edges, and
+a reset value that wrote could put a stale row or word into rows 64 to 127.
 
 ``presetn`` resets the APB side of the bridge alone. After it the bridge waits
 until the core has withdrawn any acknowledge of a transfer that the reset cut
@@ -770,12 +777,12 @@ it holds any part of a frame. Data buses are signed two's complement.
      - timing
    * - ``in_stage``
      - ``in_valid``, ``in_sof``, ``in_frame[15:0]``, ``in_data[23:0]`` (raw ports),
-       ``enable``, ``core_ready``, ``engine_busy``, ``swap_pending``,
-       ``swap_round[15:0]``
+       ``enable``, ``core_ready``, ``swap_pending``, ``swap_round[15:0]``,
+       ``arm``
      - ``in_ready`` (port register), ``fft_valid``, ``fft_first``,
        ``fft_re[11:0]``, ``fft_im[11:0]``, ``fft_tag``, ``frame_start``,
        ``err_align``, ``err_broken``, ``round_now[15:0]``, ``round_known``,
-       ``busy``
+       ``round_reached``, ``engine_busy``
      - ``z[n]`` leaves at cycle 3 + n; ``fft_tag`` is valid with ``fft_first``
    * - ``fft64``
      - ``in_valid``, ``in_first``, ``in_re[11:0]``, ``in_im[11:0]``, ``in_tag``
@@ -810,7 +817,7 @@ it holds any part of a frame. Data buses are signed two's complement.
        bank memory ports
      - ``rd_data`` is registered and valid 2 cycles after ``rd_en``;
        initialisation writes rows 0 to 63 of both banks in the 64 cycles
-       after reset
+       after the first cycle out of reset
    * - ``solver``
      - ``trigger``, ``threshold[15:0]``, ``select[32:0]``; ``pil_req``,
        ``pil_write``, ``pil_row[6:0]``, ``pil_wdata[63:0]``; pilot memory

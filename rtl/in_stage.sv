@@ -10,7 +10,6 @@ module in_stage (
 
   input  logic        enable,
   input  logic        core_ready,
-  input  logic        engine_busy,
   input  logic        swap_pending,
   input  logic [15:0] swap_round,
   input  logic        arm,
@@ -26,7 +25,7 @@ module in_stage (
   output logic [15:0] round_now,
   output logic        round_known,
   output logic        round_reached,
-  output logic        busy
+  output logic        engine_busy
 );
 
   logic        valid_q;
@@ -37,11 +36,11 @@ module in_stage (
 
   logic        running;
   logic [5:0]  slot_count;
+  logic [2:0]  slots_passed;
   logic        frame_on;
   logic        broken_seen;
-  logic        engine_busy_q;
-  logic        engine_busy_qq;
-  logic        due;
+  logic        reached;
+  logic        stale;
   logic        tag_done;
 
   logic        accepted;
@@ -49,7 +48,7 @@ module in_stage (
   logic        start;
   logic        frame_beat;
   logic        missing;
-  logic        idle;
+  logic        last_left;
   logic        tag;
   logic        pending;
   logic        late;
@@ -93,24 +92,29 @@ module in_stage (
   assign start = accepted && sof_q && (!running || at_boundary);
   assign frame_beat = start || (frame_on && !at_boundary);
   assign missing = frame_beat && !accepted;
-  assign idle = !frame_on && !fft_valid && !engine_busy_q && !engine_busy_qq;
+
+  // the latency is fixed, so the last frame's last output beat leaves 279 cycles after its start cycle
+  assign last_left = running && slots_passed == 3'd4 && slot_count == 6'd24;
+  assign engine_busy = running && !last_left;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      engine_busy_q <= 1'b0;
-      engine_busy_qq <= 1'b0;
       running <= 1'b0;
       slot_count <= '0;
+      slots_passed <= '0;
       frame_on <= 1'b0;
       broken_seen <= 1'b0;
     end else begin
-      engine_busy_q <= engine_busy;
-      engine_busy_qq <= engine_busy_q;
-      running <= start || (running && !idle);
+      running <= start || (running && !last_left);
       if (start) begin
         slot_count <= 6'd1;
       end else if (running || round_known) begin
         slot_count <= slot_count + 6'd1;
+      end
+      if (start) begin
+        slots_passed <= '0;
+      end else if (running && slot_count == 6'd63) begin
+        slots_passed <= slots_passed + 3'd1;
       end
       frame_on <= frame_beat;
       if (start) begin
@@ -138,10 +142,13 @@ module in_stage (
   assign frame_diff = frame_q - swap_round;
   assign round_diff = round_now - swap_round;
 
-  // round_now still holds the prediction in a start cycle, so the arm and the due flag judge the frame's own round
+  // round_now still holds the prediction in a start cycle, so the arm judges the frame's own round
   assign round_reached = start ? !frame_diff[15] : round_known && !round_diff[15];
   assign pending = swap_pending || arm;
-  assign tag = start && pending && !tag_done && (due || !frame_diff[15]);
+
+  // The frame's own round decides the tag. Only a prediction that has run 2^15 rounds past SWAP_ROUND since the
+  // last start makes that round unreadable, and the swap then applies to the next frame whatever its round.
+  assign tag = start && pending && !tag_done && (stale || !frame_diff[15]);
 
   // an arm performed in the cycle after the start still tags that frame, on its way to the transform
   assign late = first_q && arm && !round_diff[15];
@@ -150,7 +157,8 @@ module in_stage (
     if (rst) begin
       round_now <= '0;
       round_known <= 1'b0;
-      due <= 1'b0;
+      reached <= 1'b0;
+      stale <= 1'b0;
       tag_done <= 1'b0;
     end else begin
       if (start) begin
@@ -159,7 +167,8 @@ module in_stage (
       end else if (round_known && slot_count == 6'd63) begin
         round_now <= round_now + 16'd1;
       end
-      due <= swap_pending && (due || round_reached);
+      reached <= swap_pending && !start && (reached || (round_known && !round_diff[15]));
+      stale <= swap_pending && !start && (stale || (reached && round_diff[15]));
       tag_done <= pending && (tag_done || tag || late);
     end
   end
@@ -198,7 +207,5 @@ module in_stage (
       end
     end
   end
-
-  assign busy = frame_on || fft_valid;
 
 endmodule
