@@ -36,8 +36,9 @@ YOSYS_VERSION := $(strip $(shell yosys -V 2>/dev/null))
 STAGE_SETUP := flow/setup.tcl constraints/func.sdc /opt/signoff/sdc.tcl
 STAGE_VALUES := --value "openroad=$(OPENROAD_VERSION)" --value platform=$(PLATFORM_DIR)
 
-INPUTS_synth := design.json flow/synth.tcl $(RTL_FILES) $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v \
-                $(FLOW_HOME)/scripts/abc_speed.script --value "yosys=$(YOSYS_VERSION)" --value platform=$(PLATFORM_DIR) \
+# synthesis reads only the file list of design.json, so a change to its bench runs rebuilds nothing
+INPUTS_synth := flow/synth.tcl $(RTL_FILES) $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v \
+                $(FLOW_HOME)/scripts/abc_speed.script --value "files=$(RTL_FILES)" --value "yosys=$(YOSYS_VERSION)" --value platform=$(PLATFORM_DIR) \
                 --value ABC_DELAY_PS=$(ABC_DELAY_PS)
 INPUTS_floorplan := flow/floorplan.tcl $(STAGE_SETUP) $(STAGE_VALUES)
 INPUTS_pdn := flow/pdn.tcl $(STAGE_SETUP) $(STAGE_VALUES)
