@@ -198,6 +198,10 @@ check-reset:
 bound-checks:
 	python3 scripts/bound_checks.py --rtl rtl --out build/bound
 
+# the unit benches of tests/units/ against their generated vectors
+units:
+	python3 scripts/unit_benches.py -j 3 --out build/units
+
 # the later checks again on the final database, side by side; -k runs every one of them even when one fails
 FINAL_CHECKS := final-vt final-size final-scan final-clocks
 .PHONY: $(FINAL_CHECKS)
@@ -238,16 +242,19 @@ CI_BUILD ?= build/ci
 CI_TIME = TIMEFORMAT="$@: %0lR"; time
 INPUTS_gplace := flow/place.tcl flow/gplace.tcl constraints/shift.sdc $(STAGE_SETUP) $(STAGE_VALUES)
 
-.PHONY: ci-bench ci-bound ci-tests ci-gplace ci-early ci-floorplan
+.PHONY: units ci-bench ci-bound ci-units ci-tests ci-gplace ci-early ci-floorplan
 
 ci:
-	+$(SUBMAKE) -k -j 4 --output-sync=target --no-print-directory ci-bench ci-bound ci-tests ci-early ci-floorplan
+	+$(SUBMAKE) -k -j 4 --output-sync=target --no-print-directory ci-bench ci-bound ci-units ci-tests ci-early ci-floorplan
 
 ci-bench:
 	$(CI_TIME) signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_BUILD)/bench
 
 ci-bound:
 	$(CI_TIME) python3 scripts/bound_checks.py --rtl rtl --out $(CI_BUILD)/bound
+
+ci-units:
+	$(CI_TIME) python3 scripts/unit_benches.py -j 2 --out $(CI_BUILD)/units
 
 ci-tests:
 	$(CI_TIME) python3 tests/make_test.py
