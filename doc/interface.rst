@@ -202,9 +202,9 @@ Resets
    * - APB transfer to the core while the core is in reset (including the 64 stretch cycles)
      - ends with ``pslverr``, takes no effect, ``prdata`` is 0
    * - APB transfer in progress when ``rst_n`` falls
-     - a transfer that the core had not yet acknowledged ends with ``pslverr`` and ``prdata`` at 0. A register write that the core had already performed is undone by the reset, and so is a bank write to rows 0 to 63, which initialisation overwrites. A bank write to rows 64 to 127 stays, and a pilot memory write may or may not have taken place, but never changes part of a word. A transfer that the core had acknowledged is answered from the core's response register. Revision ``ghaghara_eco1`` returns it whole (section First functional ECO). In the frozen revision the reset clears that register and the acknowledge at any instant, so a transfer whose acknowledge had not yet reached the ``pclk`` synchroniser ends with ``pslverr``, and one whose acknowledge was crossing (about two ``pclk`` cycles before ``pready``) returns 0, or a mix of the read value and 0, without an error, even where the core had refused it
+     - a transfer that the core had not yet acknowledged ends with ``pslverr`` and ``prdata`` at 0. A register write that the core had already performed is undone by the reset, and so is a bank write to rows 0 to 63, which initialisation overwrites. A bank write to rows 64 to 127 stays, and a pilot memory write may or may not have taken place, but never changes part of a word. A transfer that the core had acknowledged returns its response whole from the core's response register (section Core reset while a transfer crosses)
    * - first transfer after the core leaves reset
-     - ``pslverr`` until the APB side sees the reset flag clear, two to three ``pclk`` cycles after the core leaves reset. In revision ``ghaghara_eco1``, where an acknowledge was held through the reset, the transfer then waits with ``pready`` low for at most one more ``pclk`` cycle
+     - ``pslverr`` until the APB side sees the reset flag clear, two to three ``pclk`` cycles after the core leaves reset. Where an acknowledge was held through the reset, the transfer then waits with ``pready`` low for at most one more ``pclk`` cycle
    * - ``presetn`` low
      - the APB side of the bridge resets, ``pready`` and ``pslverr`` are low, core registers, frames and the solver are not affected
    * - APB transfer in progress when ``presetn`` falls
@@ -384,11 +384,8 @@ the datapath, the solver, a swap or initialisation.
      - ``init``, ``solver_busy`` or ``swap_pending``
      - ``pslverr``
    * - ``SWAP_ARM``
-     - ``round_known`` and ``(ROUND - SWAP_ROUND) mod 2^16 < 2^15`` in the transfer's decode cycle; revision ``ghaghara_eco1`` takes the own round of a frame that starts in that cycle in place of ``ROUND``
+     - ``round_known`` and ``(ROUND - SWAP_ROUND) mod 2^16 < 2^15`` in the transfer's decode cycle, with the own round of a frame that starts in that cycle in place of ``ROUND``
      - ``pslverr``, the round has passed
-   * - ``SWAP_ARM``, frozen revision
-     - decoded in the cycle in which the first beat of the first frame at or after ``SWAP_ROUND`` is on the ports, or in the cycle before, and also in the cycle after when the round is unknown or ``ROUND`` predicts a round before that frame's own
-     - accepted, but too late to tag that frame, so the swap applies to the next frame (one round late). Revision ``ghaghara_eco1`` tags that frame or refuses the arm (section First functional ECO)
    * - ``SWAP_ARM``
      - otherwise
      - ``swap_pending`` is set with the current marks
@@ -440,11 +437,11 @@ it has run 2\ :sup:`15` rounds or more past ``SWAP_ROUND`` since the last frame
 started. The next frame's own round can then no longer be judged, and the swap
 applies to that frame. Before the first frame after a core reset the round is
 unknown, an arm is not checked against it, and the swap applies to the first
-frame whose round is at or after ``SWAP_ROUND``, except in the late case of the
-table. To stay clear of the late case in the table, software arms while
-``ROUND`` is at least two rounds before ``SWAP_ROUND``, counting the rounds
-that pass during its own transfers (one every 64 core cycles, about six
-``pclk`` cycles).
+frame whose round is at or after ``SWAP_ROUND``. Software arms while ``ROUND``
+is at least two rounds before ``SWAP_ROUND``, counting the rounds that pass
+during its own transfers (one every 64 core cycles, about six ``pclk``
+cycles). An arm closer to ``SWAP_ROUND`` meets the cases of section Arm at the
+swap frame's start.
 
 Inside the core, requests meet on these resources:
 
@@ -490,15 +487,10 @@ Latency and throughput
    * - solver, trigger to done
      - at most 1,200 cycles
 
-First functional ECO
---------------------
+Transfer timing
+---------------
 
-Revision ``ghaghara_eco1`` is the frozen engine with two orderings changed. In
-each of them the frozen revision gives a wrong result that no error reports:
-an arm that the core performs as the swap frame starts, and a core reset while
-the acknowledge of a transfer crosses to ``pclk``. Ports, registers and every
-other behaviour are those of the frozen revision given above. Cycles in this
-section are ``clk`` cycles.
+Cycles in this section are ``clk`` cycles.
 
 Transfer cycles
 ~~~~~~~~~~~~~~~
@@ -542,7 +534,7 @@ first beat) and decides its tag, and ``ROUND`` shows the own round from
 S + 1. While frames arrive in consecutive slots, ``ROUND`` already predicts
 the next frame's round in its start cycle.
 
-In revision ``ghaghara_eco1`` an arm that takes effect in cycle E is judged
+An arm that takes effect in cycle E is judged
 from the round in cycle E - 2. That round is the own round of a frame that
 starts in E - 2, and otherwise ``ROUND`` while ``round_known`` is set. The arm
 is refused with ``pslverr`` when that round is at or after ``SWAP_ROUND``
@@ -571,87 +563,35 @@ the first frame whose own round is at or after ``SWAP_ROUND``:
 
    * - round in the swap frame's start cycle
      - E
-     - frozen revision
-     - revision ``ghaghara_eco1``
+     - outcome
    * - known, ``ROUND`` predicts the frame's own round (frames in consecutive slots)
-     - S - 1 or earlier
-     - tags the frame
-     - tags the frame
-   * -
-     - S or S + 1
-     - accepted, applies one round late
+     - S + 1 or earlier
      - tags the frame
    * -
      - S + 2 or later
      - ``pslverr``
-     - ``pslverr``
    * - unknown (first frame after a core reset), or ``ROUND`` predicting a round before the frame's own (restart after idle)
-     - S - 1 or earlier
-     - tags the frame
-     - tags the frame
-   * -
-     - S or S + 1
-     - accepted, applies one round late
+     - S + 1 or earlier
      - tags the frame
    * -
-     - S + 2
-     - accepted, applies one round late
-     - ``pslverr``
-   * -
-     - S + 3 or later
-     - ``pslverr``
+     - S + 2 or later
      - ``pslverr``
 
 The prediction passes ``SWAP_ROUND`` ahead of an older frame when the lane
 resumes after idle with a round before ``SWAP_ROUND`` while ``ROUND`` has
-already reached it. The outcome then depends on ``ROUND`` in E - 2, and in the
-frozen revision also on the cycle in which it first reached ``SWAP_ROUND``. S
-below is the start cycle of the restarting frame, whose own round is before
-``SWAP_ROUND``, and the later frames follow in consecutive slots:
-
-.. list-table::
-   :header-rows: 1
-
-   * - E
-     - ``ROUND`` in E - 2
-     - frozen revision
-     - revision ``ghaghara_eco1``
-   * - S + 1 or earlier
-     - at or after ``SWAP_ROUND``
-     - ``pslverr``
-     - ``pslverr``
-   * - S - 2 or earlier
-     - before ``SWAP_ROUND``, and at or after it by S - 1
-     - tags the restarting frame
-     - tags the first frame at or after ``SWAP_ROUND``
-   * - S - 2 or earlier
-     - before ``SWAP_ROUND``, first at or after it in S
-     - tags the frame after the restarting frame
-     - tags the first frame at or after ``SWAP_ROUND``
-   * - S - 1
-     - before ``SWAP_ROUND``
-     - tags the frame after the restarting frame
-     - tags the first frame at or after ``SWAP_ROUND``
-   * - S or S + 1
-     - before ``SWAP_ROUND``
-     - tags the first frame at or after ``SWAP_ROUND``
-     - tags the first frame at or after ``SWAP_ROUND``
-   * - S + 2
-     - the prediction in S, at or after ``SWAP_ROUND``
-     - ``pslverr``
-     - tags the first frame at or after ``SWAP_ROUND``, since the restarting frame's own round is judged
-   * - S + 3 or later, before that frame starts
-     - the restarting frame's own round or a later one, before ``SWAP_ROUND``
-     - tags the first frame at or after ``SWAP_ROUND``
-     - tags the first frame at or after ``SWAP_ROUND``
+already reached it. An arm is then refused when ``ROUND`` in E - 2 is at or
+after ``SWAP_ROUND``, and otherwise it tags the first frame whose own round is
+at or after ``SWAP_ROUND``. The frames of the stalled lane thus switch on
+``SWAP_ROUND`` at every engine, whatever the length of the stall. In the
+restarting frame's start cycle S its own round is judged, so an arm in S + 2 is
+accepted.
 
 For example, with ``SWAP_ROUND`` at 100 the lane runs rounds 86 to 88, stops,
 and resumes with round 97 in S, while ``ROUND`` has predicted 100 from S - 1.
 An arm that takes effect in S or earlier tags frame 100, one in S + 1 is
-refused and one in S + 2 or later tags frame 100. The frozen revision tags
-frame 97 for an arm in S - 2 or earlier.
+refused and one in S + 2 or later tags frame 100.
 
-Software still arms every engine of a lane at least two rounds ahead of
+Software arms every engine of a lane at least two rounds ahead of
 ``SWAP_ROUND`` and then meets none of these cases. A refused arm names the
 engine that will not switch with the lane, and that engine is then armed for a
 later round.
@@ -663,9 +603,8 @@ A core reset in cycle c means that ``rst_n`` falls during cycle c, so the
 core's registers take their reset values at the edge that ends c. A fall
 within the setup and hold time of that edge may act at it or at the next.
 
-In revision ``ghaghara_eco1`` the response words (read data and error) change
-only in the execute cycle and when a window's memory answers, and never at a
-core reset. The acknowledge stays high through a core reset until the core,
+The response words (read data and error) change only in the execute cycle and
+when a window's memory answers, and never at a core reset. The acknowledge stays high through a core reset until the core,
 out of reset, sees the request withdrawn, and the APB side takes an
 acknowledge ahead of the reset flag. A transfer that the core acknowledged
 before its reset therefore returns its response whole, and one that the core
@@ -680,34 +619,25 @@ The outcome of a register transfer with a core reset in cycle c:
 
    * - c
      - transfer
-     - frozen revision
-     - revision ``ghaghara_eco1``
+     - outcome
    * - before A
      - request not taken
-     - ``pslverr``, ``prdata`` 0, no effect
      - ``pslverr``, ``prdata`` 0, no effect
    * - A to A + 3
      - taken, not performed (a reset in A + 3 stops the execute step)
      - ``pslverr``, ``prdata`` 0, no effect
-     - ``pslverr``, ``prdata`` 0, no effect
    * - A + 4
      - performed, not acknowledged
      - ``pslverr``, ``prdata`` 0, a register write is undone
-     - ``pslverr``, ``prdata`` 0, a register write is undone
    * - A + 5 to the cycle before p1
      - acknowledged, acknowledge not yet taken at ``pclk``
-     - ``pslverr``, ``prdata`` 0
      - response whole
    * - the cycle of p1 to the cycle before p3
      - acknowledge crossing
-     - ``prdata`` 0 and no ``pslverr``, also for a refused transfer
      - response whole
    * - the cycle of p3 or later
      - response taken
      - response whole
-     - response whole
 
-In the frozen revision, where p1 or p3 falls within the setup and hold time of
-the edge that ends c, either neighbouring outcome can occur, and at p3 also a
-mix of the read value and 0. For a window transfer the same rows hold with
-A + 5 replaced by the first cycle of its acknowledge.
+For a window transfer the same rows hold with A + 5 replaced by the first
+cycle of its acknowledge.

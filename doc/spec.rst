@@ -176,9 +176,11 @@ tree).
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as of commit 0b0134e, its last change, together with the
-outline given under Floorplan. A later change to the RTL needs a reason from a
-report, a review or a failing test, and is recorded in runs/.
+The RTL was frozen as of commit 0b0134e, together with the outline given
+under Floorplan. A later change to the RTL needs a reason from a report, a
+review or a failing test, and is recorded in runs/. The RTL has changed since
+only for the corrections laid out in the frozen outline by the release run
+recorded in runs/25_release.rst.
 
 Clocks, resets and modes
 ------------------------
