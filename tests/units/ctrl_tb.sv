@@ -5,7 +5,10 @@ module ctrl_tb;
   localparam string CASES = "tests/cases/units/ctrl/";
   localparam int SOLVE_LENGTH = 900;
   localparam int APPLY_DELAY = 97;
-  localparam int DOWNSTREAM_HOLD = 150;
+  localparam int LAST_BEAT = 280;
+  localparam int STATUS_WAIT = 16;
+  localparam int STALL_ROUNDS [7] = '{88, 88, 88, 87, 87, 87, 88};
+  localparam int STALL_GAPS [7] = '{700, 720, 800, 700, 720, 800, 800};
   // the bank model initialises for longer than the real 64 cycles, so that APB transfers fit inside
   localparam int INIT_LENGTH = 400;
 
@@ -62,7 +65,8 @@ module ctrl_tb;
   logic        err_broken;
   logic [15:0] round_now;
   logic        round_known;
-  logic        in_busy;
+  logic        round_reached;
+  logic        arm;
 
   logic        fft_valid;
   logic        fft_first;
@@ -148,6 +152,7 @@ module ctrl_tb;
     .engine_busy  (engine_busy),
     .round_now    (round_now),
     .round_known  (round_known),
+    .round_reached (round_reached),
     .frame_start  (frame_start),
     .err_align    (err_align),
     .err_broken   (err_broken),
@@ -159,6 +164,7 @@ module ctrl_tb;
     .select_next  (select_next),
     .trigger      (trigger),
     .threshold    (threshold),
+    .arm          (arm),
     .pil_req      (pil_req),
     .pil_write    (pil_write),
     .pil_row      (pil_row),
@@ -184,9 +190,9 @@ module ctrl_tb;
     .in_ready     (in_ready),
     .enable       (enable),
     .core_ready   (~init_busy),
-    .engine_busy  (engine_busy),
     .swap_pending (swap_pending),
     .swap_round   (swap_round),
+    .arm          (arm),
     .fft_valid    (fft_valid),
     .fft_first    (fft_first),
     .fft_re       (fft_re),
@@ -197,7 +203,8 @@ module ctrl_tb;
     .err_broken   (err_broken),
     .round_now    (round_now),
     .round_known  (round_known),
-    .busy         (in_busy)
+    .round_reached (round_reached),
+    .engine_busy  (engine_busy)
   );
 
   int errors = 0;
@@ -354,21 +361,6 @@ module ctrl_tb;
     end
   end
 
-  // downstream units hold frames for a while after the last fft beat
-  int quiet;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      quiet <= DOWNSTREAM_HOLD;
-    end else if (fft_valid) begin
-      quiet <= 0;
-    end else if (quiet < DOWNSTREAM_HOLD) begin
-      quiet <= quiet + 1;
-    end
-  end
-
-  assign engine_busy = in_busy || quiet < DOWNSTREAM_HOLD;
-
   // every fft sample is the accepted beat three cycles earlier, or zero
   logic        taken_1;
   logic        taken_2;
@@ -394,15 +386,18 @@ module ctrl_tb;
   end
 
   // stream vectors
-  logic [47:0] beats [4096];
-  logic [59:0] expect_rows [4096];
+  logic [47:0] beats [8192];
+  logic [63:0] expect_rows [8192];
   logic [31:0] totals [4];
   logic [39:0] tag_rows [16];
   int          stream_length;
   int          stream_at = -1;
 
   always_ff @(posedge clk) begin
-    logic [59:0] row;
+    logic [63:0] row;
+    if (stream_at >= 0 && stream_at < stream_length) begin
+      check(engine_busy == expect_rows[stream_at][60], $sformatf("engine_busy at %0d", stream_at));
+    end
     if (stream_at >= 3 && stream_at < stream_length + 3) begin
       row = expect_rows[stream_at - 3];
       check(fft_valid == row[56] && fft_first == row[52], $sformatf("fft strobes at %0d", stream_at - 3));
@@ -512,6 +507,116 @@ module ctrl_tb;
         last_tag = fft_tag;
       end
     join
+  endtask
+
+  task automatic wait_until(input int target);
+    while (cycle < target) begin
+      @(posedge clk);
+    end
+    #0.1;
+  endtask
+
+  // execute cycle of the last read
+  int read_execute;
+
+  always_ff @(posedge clk) begin
+    if (u_apb_regs.state == u_apb_regs.EXECUTE && !u_apb_regs.cmd_write) begin
+      read_execute <= cycle;
+    end
+  end
+
+  // STATUS.engine_busy read with its execute cycle at a sweep of offsets from a lone frame's first beat
+  task automatic status_sweep();
+    int first_beat;
+    int offset;
+    int seen [int];
+    string offsets;
+    for (int phase = 0; phase < 24; phase++) begin
+      wait (!engine_busy);
+      @(posedge pclk);
+      repeat (phase % 12 + 12) @(posedge clk);
+      #0.1;
+      first_beat = cycle;
+      send_frame(16'(3000 + phase), -1);
+      repeat (STATUS_WAIT + phase / 12) @(posedge pclk);
+      apb(1'b0, 12'h004, 32'd0);
+      offset = read_execute - first_beat;
+      seen[offset] = 1;
+      check(!read_err && read_data[3] == (offset >= 2 && offset <= LAST_BEAT),
+            $sformatf("STATUS.engine_busy %0d at %0d cycles after the first beat", read_data[3], offset));
+    end
+    foreach (seen[offset]) begin
+      offsets = {offsets, $sformatf(" %0d", offset)};
+    end
+    $display("ctrl_tb: STATUS read at offsets%s", offsets);
+    check(seen.exists(LAST_BEAT) && seen.exists(LAST_BEAT + 1), "STATUS sweep missed the last output beat");
+  endtask
+
+  // lane stall after round stop_round, swap armed for round 100 while the first frames run
+  task automatic stall_case(input int stop_round, input int gap, input bit disabled);
+    int tag_rounds [$];
+    int resume;
+    string rounds;
+    core_reset_pulse(2.0);
+    wait_ready_core();
+    write_reg(12'h010, 32'd100, 1'b0);
+    write_reg(12'h000, 32'h1, 1'b0);
+    wait (in_ready);
+    @(posedge clk);
+    #0.1;
+    fork
+      for (int round_number = 80; round_number <= stop_round; round_number++) begin
+        send_and_tag(16'(round_number));
+        if (last_tag) begin
+          tag_rounds.push_back(round_number);
+        end
+      end
+      begin
+        @(posedge clk iff frame_start);
+        write_reg(12'h014, 32'h1, 1'b0);
+        read_reg(12'h004, 32'h1C, 1'b0);
+      end
+    join
+
+    resume = cycle + gap;
+    if (disabled) begin
+      write_reg(12'h000, 32'h0, 1'b0);
+      wait_clk(100);
+      write_reg(12'h000, 32'h1, 1'b0);
+    end
+    check(cycle < resume - 2, "stall too short for the disable");
+    wait_until(resume);
+    check(in_ready, "in_ready low after the stall");
+    for (int round_number = stop_round + 1; round_number <= 102; round_number++) begin
+      send_and_tag(16'(round_number));
+      if (last_tag) begin
+        tag_rounds.push_back(round_number);
+      end
+    end
+
+    foreach (tag_rounds[i]) begin
+      rounds = {rounds, $sformatf(" %0d", tag_rounds[i])};
+    end
+    check(tag_rounds.size() == 1 && tag_rounds[0] == 100,
+          $sformatf("stall of %0d cycles after round %0d%s: tagged rounds%s", gap, stop_round,
+                    disabled ? " while disabled" : "", rounds));
+    wait (!swap_pending);
+  endtask
+
+  // The frame starts in the middle of the round in which ROUND reads passed, so that the estimate has settled.
+  task automatic long_pause(input int last_beat, input int last_round, input int passed, input int frame_round,
+                            input bit expect_tag);
+    int round_begins;
+    round_begins = last_beat + 1 + 64 * (passed - last_round);
+    write_reg(12'h000, 32'h0, 1'b0);
+    wait_until(round_begins - 192 + 2);
+    read_reg(12'h018, {15'd0, 1'b1, 16'(passed - 3)}, 1'b0);
+    write_reg(12'h000, 32'h1, 1'b0);
+    wait (in_ready);
+    check(cycle < round_begins + 30, "enable took too long");
+    wait_until(round_begins + 31);
+    send_and_tag(16'(frame_round));
+    check(last_tag == expect_tag, $sformatf("frame %0d with ROUND at %0d tagged %0d", frame_round, passed, last_tag));
   endtask
 
   initial begin
@@ -660,6 +765,7 @@ module ctrl_tb;
     write_reg(12'h034, 32'h0, 1'b0);
     read_reg(12'h034, 32'h0, 1'b0);
     read_reg(12'h030, totals[2], 1'b0);
+    status_sweep();
 
     // disable during a frame: the rest is zeros and counted broken once
     fork
@@ -713,14 +819,21 @@ module ctrl_tb;
     // bank B row 8 is now active and bank A row 8 shadow
     write_reg(12'hC04 + 12'd64, 32'h0, 1'b1);
     write_reg(12'h804 + 12'd64, 32'h8, 1'b0);
-    // a second swap with no solve changes nothing; with no frame the round estimate passes
-    // the swap round, so the next frame is tagged whatever its round
-    write_reg(12'h010, 32'(u_in_stage.round_now + 16'd4), 1'b0);
+    // a second swap with no solve changes nothing; the round estimate passing the swap round
+    // tags no frame of an earlier round
+    apb(1'b0, 12'h018, 32'd0);
+    value = 32'(read_data[15:0] + 16'd6);
+    write_reg(12'h010, value, 1'b0);
     write_reg(12'h014, 32'h1, 1'b0);
-    idle_slots(6);
-    check(u_in_stage.due, "due after the round estimate passed");
+    idle_slots(8);
+    apb(1'b0, 12'h018, 32'd0);
+    check(16'(read_data[15:0] - value[15:0]) < 16'h8000, "round estimate passed");
+    @(posedge clk);
+    #0.1;
     send_and_tag(16'd5);
-    check(last_tag, "due swap not tagged");
+    check(!last_tag, "earlier round tagged after the estimate passed");
+    send_and_tag(value[15:0]);
+    check(last_tag, "frame at the swap round not tagged after the estimate passed");
     wait (!swap_pending);
     check(applies == 2, "second swap applied");
     read_reg(12'h020, 32'h104, 1'b0);
@@ -745,6 +858,28 @@ module ctrl_tb;
       send_and_tag(frame_round);
       check(last_tag == expect_tag, $sformatf("tag of round %h against %h", frame_round, arm_round));
     end
+
+    // lane stalls around the swap round, engine A and engine B one round behind it
+    for (int i = 0; i < 7; i++) begin
+      stall_case(STALL_ROUNDS[i], STALL_GAPS[i], i == 6);
+    end
+
+    // disabled with a swap pending while the lane runs on: 2^15 - 1 rounds past leaves the frame's own round
+    // to decide, 2^15 rounds past tags the next frame whatever its round
+    core_reset_pulse(2.0);
+    wait_ready_core();
+    write_reg(12'h010, 32'd1000, 1'b0);
+    write_reg(12'h000, 32'h1, 1'b0);
+    wait (in_ready);
+    @(posedge clk);
+    #0.1;
+    send_frame(16'd990, -1);
+    value = cycle;
+    send_frame(16'd991, -1);
+    write_reg(12'h014, 32'h1, 1'b0);
+    long_pause(value, 991, 1000 + 32767, 995, 1'b0);
+    value = cycle - 64;
+    long_pause(value, 995, 1000 + 32768, 996, 1'b1);
 
     // the first beat after core reset and enable starts a frame at once
     core_reset_pulse(1.0);
@@ -860,7 +995,7 @@ module ctrl_tb;
   end
 
   initial begin
-    #300us;
+    #6ms;
     $display("FAIL: watchdog");
     $finish;
   end
