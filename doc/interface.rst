@@ -432,9 +432,9 @@ the datapath, the solver, a swap or initialisation.
 A swap is tagged to the first frame whose own round is at or after
 ``SWAP_ROUND``, compared modulo 2\ :sup:`16` as above. While no frame arrives,
 ``ROUND`` advances by one every 64 cycles, also while the engine is disabled,
-and an arm is judged against it. This advanced round tags no frame, except when
-it has run 2\ :sup:`15` rounds or more past ``SWAP_ROUND`` since the last frame
-started. The next frame's own round can then no longer be judged, and the swap
+and an arm is judged against it. This advanced round tags no frame, except when,
+with the swap pending, it has reached ``SWAP_ROUND`` and run 2\ :sup:`15`
+rounds or more past it since the last frame started. The next frame's own round can then no longer be judged, and the swap
 applies to that frame. Before the first frame after a core reset the round is
 unknown, an arm is not checked against it, and the swap applies to the first
 frame whose round is at or after ``SWAP_ROUND``. Software arms while ``ROUND``
@@ -542,8 +542,8 @@ is refused with ``pslverr`` when that round is at or after ``SWAP_ROUND``
 
 An accepted arm tags the first frame that starts in cycle E - 1 or later with
 its own round at or after ``SWAP_ROUND``. The only exception is a ``ROUND``
-that has run 2\ :sup:`15` rounds or more past ``SWAP_ROUND`` since the last
-frame started (section Where requests meet).
+that, after the arm, has reached ``SWAP_ROUND`` and run 2\ :sup:`15` rounds or
+more past it since the last frame started (section Where requests meet).
 
 With frames in consecutive slots, and before the first frame after a core
 reset, the prediction cannot pass ``SWAP_ROUND`` ahead of a frame whose own

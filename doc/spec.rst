@@ -557,8 +557,9 @@ lane. While no frame arrives, the engine's round advances by one every 64
 cycles from the last frame's round. An arm is judged against this round, and a
 swap for a round already passed is refused, except before the first frame after
 a core reset, when the engine does not know the round. The advanced round never
-tags a frame in place of the frame's own round, except when it has run 2\
-:sup:`15` rounds or more past ``SWAP_ROUND`` since the last frame started. The
+tags a frame in place of the frame's own round, except when, with the swap
+pending, it has reached ``SWAP_ROUND`` and run 2\ :sup:`15` rounds or more past
+it since the last frame started. The
 next frame's 16-bit round can then no longer be judged, and the swap applies to
 that frame.
 
