@@ -82,7 +82,7 @@
       "+test=apb_reset",
       "+test=round_wrap",
       "+test=init_refusal +core_period_ns=8",
-      "+test=eco1/edges"
+      "+test=edges"
     ]
   },
   "spec": "doc/spec.rst",

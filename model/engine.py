@@ -23,8 +23,6 @@ PILOT = 0x400
 BANK_A = 0x800
 BANK_B = 0xC00
 
-REVISIONS = ("frozen", "eco1")
-
 # steps of a transfer at which a core reset can meet it, in the order of the interface's table
 CUT_STEPS = ("before", "taken", "performed", "acknowledged", "crossing", "answered")
 
@@ -38,6 +36,23 @@ STATUS_SWAP_PENDING = 1 << 2
 STATUS_ENGINE_BUSY = 1 << 3
 STATUS_ROUND_KNOWN = 1 << 4
 STATUS_SOLVER_DONE = 1 << 5
+
+# core cycles after rst_n rises in cycle r
+RESET_LAST = 65
+INIT_FIRST_WRITE = 67
+INIT_LAST_WRITE = 130
+INIT_STATUS_LAST = 131
+INIT_CHECK_LAST = 131
+READY_FIRST = 132
+
+# core cycles after a frame's first beat is on the ports
+LATENCY = 257
+OUTPUT_BEATS = 24
+SLOT = 64
+LAST_BEAT_OUT = LATENCY + OUTPUT_BEATS - 1
+
+# rounds that the prediction must run past SWAP_ROUND before it overrides a frame's own round
+OVERRUN = 1 << 15
 
 
 class Unknown(Exception):
@@ -72,11 +87,30 @@ def output_words(samples, words):
     return [(odd << 16) | even for even, odd in nm.frame_beats(samples, words)]
 
 
+def init_status(offset):
+    """STATUS.init of a read that executes `offset` cycles after rst_n rises."""
+    return offset <= INIT_STATUS_LAST
+
+
+def init_refuses(offset):
+    """Whether initialisation refuses a transfer checked `offset` cycles after rst_n rises."""
+    return offset <= INIT_CHECK_LAST
+
+
+def busy_after_start(offset):
+    """STATUS.engine_busy of a read that executes `offset` cycles after the first beat of the last frame."""
+    return 0 <= offset <= LAST_BEAT_OUT
+
+
+def second_start(offset):
+    """Outcome of an in_sof `offset` cycles after the first beat of the only frame in the engine."""
+    if offset > LAST_BEAT_OUT or offset % SLOT == 0:
+        return "start"
+    return "misaligned"
+
+
 class Engine:
-    def __init__(self, revision="frozen"):
-        if revision not in REVISIONS:
-            raise ValueError(f"revision {revision!r} is not one of {', '.join(REVISIONS)}")
-        self.revision = revision
+    def __init__(self):
         self.pilot = [None] * ROWS
         self.bank = [[None] * ROWS, [None] * ROWS]
         self.core_reset()
@@ -97,7 +131,8 @@ class Engine:
         self.written = [False] * 64
         self.pending = False
         self.armed_marks = set()
-        self.due = False
+        self.overrun = False
+        self.passed = False
         self.start_outcome = None
         self.round = 0
         self.round_known = False
@@ -245,7 +280,6 @@ class Engine:
         if self.round_known and round_reached(self.round, self.swap_round):
             return True, 0
         self.pending = True
-        self.due = False
         self.armed_marks = set(self.marks)
         return False, 0
 
@@ -258,39 +292,19 @@ class Engine:
             return True, 0
         own = round_reached(frame_round, self.swap_round)
 
-        # the round that ROUND shows in cycle S + t, for t up to 0, where the start cycle still shows the prediction
-        def predicted(t):
-            return self.round_known and lead is not None and t >= -lead
-
-        def shown(t):
-            return predicted(t) if t <= 0 else own
-
-        # the revision judges the arm in its decode cycle, E - 2, and eco1 takes the own round in the start cycle
+        # the arm is judged in its decode cycle, E - 2, from the prediction before S and the own round from S on
         decode = offset - 2
-        judged = own if self.revision == "eco1" and decode == 0 else shown(decode)
+        if decode < 0:
+            judged = self.round_known and lead is not None and decode >= -lead
+        else:
+            judged = own
         if judged:
             return True, 0
         self.pending = True
-        self.due = False
         self.armed_marks = set(self.marks)
 
-        # the swap is due once ROUND reads SWAP_ROUND or later while it is pending, from E + 1
-        if self.revision == "eco1":
-            if offset >= 2:
-                tagged = False
-            elif offset >= 0:
-                tagged = own
-            else:
-                tagged = own or any(predicted(t) for t in range(offset + 1, 0))
-            due_after = False
-        else:
-            if offset >= 0:
-                tagged = False
-                due_after = own
-            else:
-                tagged = own or any(predicted(t) for t in range(offset + 1, 0))
-                due_after = predicted(0)
-        self.start_outcome = (tagged, due_after)
+        # an arm that takes effect in S + 1 or earlier still decides that frame, from its own round
+        self.start_outcome = own if offset <= 1 else False
         return False, 0
 
     def apb_cut(self, addr, write, data, step):
@@ -304,10 +318,6 @@ class Engine:
             result = self.apb(addr, write, data)
             if step == "performed":
                 result = True, 0
-            elif step == "acknowledged" and self.revision == "frozen":
-                result = True, 0
-            elif step == "crossing" and self.revision == "frozen":
-                result = False, 0
         self.core_reset()
         return result
 
@@ -371,13 +381,16 @@ class Engine:
     # frames and rounds
 
     def idle_slots(self, slots):
-        """The round estimate advances while no frame arrives."""
+        """The round estimate advances while no frame arrives. Once it has run OVERRUN rounds past SWAP_ROUND since
+        the last frame, the next frame switches whatever its own round."""
         if not self.round_known:
             return
         for _ in range(slots):
             self.round = (self.round + 1) % 65536
-            if self.pending and round_reached(self.round, self.swap_round):
-                self.due = True
+            if self.round == self.swap_round:
+                self.passed = True
+            if self.passed and self.round == (self.swap_round + OVERRUN) % 65536:
+                self.overrun = True
 
     def misaligned_sof(self):
         self.err_align = min(self.err_align + 1, 0xFFFF)
@@ -390,17 +403,17 @@ class Engine:
         self.round_known = True
         if missing:
             self.err_broken = min(self.err_broken + 1, 0xFFFF)
-        tagged = self.pending and (self.due or round_reached(self.round, self.swap_round))
+        tagged = self.pending and (self.overrun or round_reached(self.round, self.swap_round))
         if self.start_outcome is not None:
-            tagged = self.pending and self.start_outcome[0]
-            self.due = self.pending and not tagged and self.start_outcome[1]
+            tagged = self.pending and self.start_outcome
             self.start_outcome = None
+        self.overrun = False
+        self.passed = False
         if tagged:
             self.select = self.select_next()
             self.marks = set()
             self.armed_marks = set()
             self.written = [False] * 64
             self.pending = False
-            self.due = False
         taken = missing_zeroed(samples, missing)
         return taken, self.active_words(), tagged

@@ -8,7 +8,6 @@ module ghaghara_tb;
   localparam int VARIANTS = 65 * 24 * 8;
   localparam int POINTS = 128;
   localparam int LATENCY_LIMIT = 360;
-  localparam int BUSY_TAIL = 8;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_WAIT_CYCLES = 8'h01;
@@ -56,6 +55,8 @@ module ghaghara_tb;
   localparam int TIMED_RESET = 3;
   localparam int TIMED_IN_RESET = 4;
   localparam int TIMED_STRETCH = 5;
+  localparam int TIMED_AT = 6;
+  localparam int TIMED_INIT = 7;
 
   // step kinds
   localparam int STEP_CALIBRATE = 0;
@@ -69,6 +70,12 @@ module ghaghara_tb;
   localparam int STEP_RESET_PILOT = 11;
   localparam int STEP_IN_RESET = 12;
   localparam int STEP_IN_STRETCH = 13;
+  localparam int STEP_STALL_A = 14;
+  localparam int STEP_STALL_B = 15;
+  localparam int STEP_RESTART = 16;
+  localparam int STEP_INIT_STATUS = 17;
+  localparam int STEP_INIT_CHECK = 18;
+  localparam int STEP_INIT_READY = 19;
 
   // ports
   logic        clk = 1'b0;
@@ -221,6 +228,7 @@ module ghaghara_tb;
   int     step_number = 0;
   int     step_kind = 0;
   int     step_offset = 0;
+  int     step_second = 0;
   int     step_misses = 0;
   int     steps_run = 0;
   int     steps_missed = 0;
@@ -249,6 +257,12 @@ module ghaghara_tb;
       STEP_RESET_PILOT: return $sformatf("pilot read, core reset in A%s", signed_text(step_offset));
       STEP_IN_RESET: return "access in the power-up core reset";
       STEP_IN_STRETCH: return "access in the stretch cycles";
+      STEP_STALL_A: return $sformatf("swap after a stall of %0d cycles, engine A", step_offset);
+      STEP_STALL_B: return $sformatf("swap after a stall of %0d cycles, engine B", step_offset);
+      STEP_RESTART: return $sformatf("second frame in c+%0d, STATUS in c+%0d", step_offset, step_second);
+      STEP_INIT_STATUS: return $sformatf("STATUS in r+%0d", step_offset);
+      STEP_INIT_CHECK: return $sformatf("bank write checked in r+%0d", step_offset);
+      STEP_INIT_READY: return $sformatf("enable in r+%0d, in_ready", step_offset);
       default: return $sformatf("kind %0d, offset %0d", step_kind, step_offset);
     endcase
   endfunction
@@ -268,7 +282,8 @@ module ghaghara_tb;
       return;
     end
     steps_run = steps_run + 1;
-    if (step_kind >= STEP_ARM_KNOWN && step_kind <= STEP_ARM_PASSED + 2) begin
+    if ((step_kind >= STEP_ARM_KNOWN && step_kind <= STEP_ARM_PASSED + 2) || step_kind == STEP_STALL_A ||
+        step_kind == STEP_STALL_B) begin
       step_note = step_switch_round < 0 ? {step_note, ", coefficients unchanged"}
                   : $sformatf("%s, coefficients switch at round %04h", step_note, step_switch_round);
     end
@@ -286,6 +301,7 @@ module ghaghara_tb;
     step_number = int'(record[159:128]);
     step_kind = int'(record[127:96]);
     step_offset = int'(signed'(record[95:64]));
+    step_second = int'(signed'(record[63:32]));
     step_misses = 0;
     step_note = "";
     step_switch_round = -1;
@@ -673,6 +689,13 @@ module ghaghara_tb;
     end
   end
 
+  // first in_ready cycle after a timed release
+  always @(negedge clk) begin
+    if (release_cycle >= 0 && ready_cycle < 0 && cycle >= release_cycle && rst_n && in_ready) begin
+      ready_cycle = cycle;
+    end
+  end
+
   // APB side checks, and no unknown once presetn is high
   int apb_reset_cycles = 0;
   int apb_run_cycles = 0;
@@ -757,13 +780,12 @@ module ghaghara_tb;
   endfunction
 
   // STATUS.engine_busy against the output ports
-  // The core samples the flag after the transfer starts and before it ends. The flag may outlast the
-  // last output beat by a few cycles of the output pipeline, so BUSY_TAIL allows for that.
+  // The core samples the flag after the transfer starts and before it ends.
   task automatic check_engine_busy(input bit busy, input bit due_at_start, input longint start_cycle);
     if (!busy && frames_due()) begin
       fail("STATUS.engine_busy clear while output beats are still due");
     end
-    if (busy && !due_at_start && start_cycle > last_beat_cycle + BUSY_TAIL) begin
+    if (busy && !due_at_start && start_cycle > last_beat_cycle) begin
       fail($sformatf("STATUS.engine_busy set in a read that began %0d cycles after the last output beat",
                      start_cycle - last_beat_cycle));
     end
@@ -785,8 +807,11 @@ module ghaghara_tb;
   longint launch_ps = 0;
   longint launch_cycle = 0;
   longint launch_wait_ps = 0;
+  int     timing_ready = 0;
   longint reset_cycle = 0;
   bit     reset_done = 1'b1;
+  longint release_cycle = -1;
+  longint ready_cycle = -1;
 
   function automatic bit phase_allowed(input longint phase);
     longint third;
@@ -853,7 +878,8 @@ module ghaghara_tb;
         anchored = 1'b1;
       end
     end
-    if (timing_kind == TIMED_ARM || timing_kind == TIMED_RESET) begin
+    if (timing_kind == TIMED_ARM || timing_kind == TIMED_RESET || timing_kind == TIMED_AT ||
+        timing_kind == TIMED_INIT) begin
       derive_execute_offset();
     end
 
@@ -870,8 +896,9 @@ module ghaghara_tb;
       phase = launch - rise_time(taken);
       case (timing_kind)
         TIMED_CALIBRATE: start = taken + timing_offset;
-        TIMED_ARM: start = taken + execute_offset - timing_offset;
+        TIMED_ARM, TIMED_AT: start = taken + execute_offset - timing_offset;
         TIMED_RESET: start = taken + execute_offset - 3 + timing_offset;
+        TIMED_INIT: start = taken + execute_offset - timing_offset - timing_length;
         default: start = cycle + 2;
       endcase
       placed = fall - now >= 2000 && phase_allowed(phase) && start >= cycle + 2;
@@ -893,9 +920,31 @@ module ghaghara_tb;
     end
     launch_ps = launch;
     launch_cycle = taken;
-    if (timing_kind == TIMED_CALIBRATE || timing_kind == TIMED_ARM) begin
+    if (timing_kind == TIMED_CALIBRATE || timing_kind == TIMED_ARM || timing_kind == TIMED_AT) begin
       anchor = start;
       anchor_valid = 1'b1;
+    end
+
+    // rst_n low from cycle start for timing_length cycles, rising in cycle r
+    if (timing_kind == TIMED_INIT) begin
+      release_cycle = start + longint'(timing_length);
+      ready_cycle = -1;
+      reset_done = 1'b0;
+      fork
+        begin
+          while (cycle < release_cycle - longint'(timing_length)) begin
+            @(negedge clk);
+          end
+          rst_n = 1'b0;
+          reset_fall_time = $realtime;
+          while (cycle < release_cycle) begin
+            @(negedge clk);
+          end
+          rst_n = 1'b1;
+          core_release_ps = rise_time(cycle) + longint'(high_ps);
+          reset_done = 1'b1;
+        end
+      join_none
     end
 
     // core reset in its cycle, low for timing_length cycles
@@ -966,6 +1015,24 @@ module ghaghara_tb;
       TIMED_STRETCH: begin
         step_note = $sformatf("%s, request taken %0d cycles after rst_n rose, %s", step_note,
                               (launch_ps - core_release_ps) / period_ps, outcome);
+      end
+      TIMED_AT: begin
+        step_note = $sformatf("%s, executes in S%s, %s", step_note, signed_text(timing_offset), outcome);
+      end
+      TIMED_INIT: begin
+        step_note = $sformatf("%s, executes in r+%0d, %s", step_note, launch_cycle + execute_offset - release_cycle,
+                              outcome);
+        if (timing_ready != 0) begin
+          while (ready_cycle < 0 && cycle < release_cycle + 400) begin
+            @(negedge clk);
+          end
+          step_note = ready_cycle < 0 ? {step_note, ", in_ready stays low"}
+                      : $sformatf("%s, in_ready from r+%0d", step_note, ready_cycle - release_cycle);
+          if (ready_cycle != release_cycle + longint'(timing_ready)) begin
+            miss($sformatf("in_ready first high in r+%0d, expected r+%0d", ready_cycle - release_cycle,
+                           timing_ready));
+          end
+        end
       end
       default: ;
     endcase
@@ -1122,7 +1189,10 @@ module ghaghara_tb;
     while (out_active || expected_ident.size() != 0) begin
       @(negedge clk);
       waited = waited + 1;
-      if (waited > 2000) begin
+      if (waited > 2000 && step_mode) begin
+        miss($sformatf("%0d frames never came out", expected_ident.size() + int'(out_active)));
+        flush_outputs();
+      end else if (waited > 2000) begin
         fail($sformatf("%0d frames never came out", expected_ident.size() + int'(out_active)));
       end
     end
@@ -1248,6 +1318,7 @@ module ghaghara_tb;
           timing_offset = int'(signed'(record[127:96]));
           timing_window = int'(record[95:64]);
           timing_length = int'(record[63:32]);
+          timing_ready = int'(record[31:0]);
         end
         OP_STEP: begin
           wait_until_drained();

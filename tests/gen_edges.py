@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-"""Writes the run edges of revision ghaghara_eco1 into tests/cases/eco1/edges/.
+"""Writes the bench run edges into tests/cases/edges/.
 
 The run is a list of steps. A step places one APB transfer to the core cycle, against the start of a frame or
-against a core reset, and takes its expected outcome from the interface specification, section First functional
-ECO. The arm steps start from a core reset, so that the bench can go on after a step that differs and list them
-all. The bench allows twelve runs, and the frozen design has eleven, so both sweeps share one run. Only the bench of
-eco/bench.patch reads it, as +test=eco1/edges.
+against a core reset, and takes its expected outcome from the reference model. Most steps start from a core reset,
+so that the bench can go on after a step that differs and list them all.
+
+The bench places a transfer from the calibration at the start of the run: a transfer taken at the pclk edge in
+core cycle L executes in L + X. A step's timing record names the execute cycle E, against the anchor S of the step's
+frames (S is the cycle after the first beat at S + 0 is on the ports) or against the cycle r in which the bench
+raises rst_n, and the bench then picks a pclk edge with L = E - X.
 """
 
 import pathlib
@@ -29,6 +32,8 @@ TIMED_ARM = 2
 TIMED_RESET = 3
 TIMED_IN_RESET = 4
 TIMED_STRETCH = 5
+TIMED_AT = 6
+TIMED_INIT = 7
 
 STEP_CALIBRATE = 0
 STEP_ARM_KNOWN = 1
@@ -41,10 +46,22 @@ STEP_RESET_REFUSED = 10
 STEP_RESET_PILOT = 11
 STEP_IN_RESET = 12
 STEP_IN_STRETCH = 13
+STEP_STALL_A = 14
+STEP_STALL_B = 15
+STEP_RESTART = 16
+STEP_INIT_STATUS = 17
+STEP_INIT_CHECK = 18
+STEP_INIT_READY = 19
 
 ARM_OFFSETS = range(-4, 5)
 RESET_OFFSETS = range(-1, 41)
 CALIBRATION_OFFSETS = range(0, 10)
+STALLS = (700, 720, 800)
+STALL_SWAP_ROUND = 100
+
+# second frame against the first beat of the first, and the STATUS read a cycle or more before it
+RESTARTS = ((280, 279), (281, 280), (282, 281), (283, 282), (284, 283), (285, 284), (286, 284))
+INIT_OFFSETS = (130, 131, 132, 133)
 
 # shadow rows that the arm swaps in: pair 0 exchanges DC and Nyquist, pair 32 is negated
 SHADOW_ROWS = {0: nm.pack_words([0, 0x4000, 0x4000, 0]), 32: nm.pack_words([-0x4000, 0, 0, 0])}
@@ -59,8 +76,6 @@ UNMAPPED = 0x200
 class EdgeRun(gc.Run):
     """A run of steps. The first frames of its beat file are sample sets that every step reuses, with their
     output beats before the swap in expect.hex and after it in variants.hex, at the same place."""
-
-    revision = "eco1"
 
     def __init__(self, name, seed, sources):
         super().__init__(name, seed, watchdog_us=1000)
@@ -81,7 +96,7 @@ class EdgeRun(gc.Run):
             self.variants.extend(after)
 
     def write_files(self):
-        folder = ROOT / "tests" / "cases" / "eco1" / self.name
+        folder = ROOT / "tests" / "cases" / self.name
         folder.mkdir(parents=True, exist_ok=True)
         lines = [HEADER]
         for op, a, b, c, d, e, comment in self.commands:
@@ -93,20 +108,20 @@ class EdgeRun(gc.Run):
             text = "\n".join([HEADER] + [f"{w:0{digits}x}" for w in words]) + "\n"
             (folder / f"{name}.hex").write_text(text)
 
-    def step(self, kind, offset):
+    def step(self, kind, offset, second=0):
         self.drain()
-        self.emit(OP_STEP, self.steps, kind, offset, comment=f"step {self.steps}")
+        self.emit(OP_STEP, self.steps, kind, offset, second, comment=f"step {self.steps}")
         self.steps += 1
 
-    def timing(self, kind, offset=0, window=0, length=0):
-        self.emit(OP_TIMING, kind, offset, window, length)
+    def timing(self, kind, offset=0, window=0, length=0, ready=0):
+        self.emit(OP_TIMING, kind, offset, window, length, ready)
 
-    def anchored_frame(self, frame_round, at, new=False):
+    def anchored_frame(self, frame_round, at, new=False, expect=gc.EXPECT_ACCEPT):
         """A frame whose start cycle is `at` cycles after the step's anchor S."""
         source = self.anchored % self.sources
         ident = 0x10000 + self.anchored
         self.anchored += 1
-        mode = gc.START_NOW | (gc.EXPECT_ACCEPT << 2) | FRAME_AT | (FRAME_NEW if new else 0)
+        mode = gc.START_NOW | (expect << 2) | FRAME_AT | (FRAME_NEW if new else 0)
         self.emit(gc.OP_FRAME, ident, frame_round & 0xFFFF, mode, at, source,
                   comment=f"round {frame_round & 0xFFFF:#06x} at S{at:+d}{', new' if new else ''}")
 
@@ -134,13 +149,19 @@ def arm_outcome(kind, k):
     if kind in (STEP_ARM_KNOWN, STEP_ARM_UNKNOWN, STEP_ARM_BELOW):
         return 0 if k <= 1 else None
     j = kind - STEP_ARM_PASSED
-    if j == 0:
-        return 0
-    if k <= -2:
-        return -3
-    if j == 1:
-        return None if k == 1 else 0
-    return None if k in (0, 1) else 0
+    frame_round = STALL_SWAP_ROUND - 3
+    engine = en.Engine()
+    engine.init_done()
+    engine.apb(en.CTRL, True, 1)
+    engine.apb(en.SWAP_ROUND, True, STALL_SWAP_ROUND)
+    engine.frame([0] * 128, STALL_SWAP_ROUND - 12)
+    err, _ = engine.swap_arm_at(k, frame_round, j if j else None)
+    if err:
+        return None
+    for n in range(6):
+        if engine.frame([0] * 128, frame_round + n)[2]:
+            return frame_round + n - STALL_SWAP_ROUND
+    raise AssertionError(f"arm at S{k:+d} never switches")
 
 
 def calibrate(run, first_round):
@@ -232,6 +253,104 @@ def reset_step(run, kind, m, window):
         run.read(en.THRESHOLD, comment="reset value, any write undone")
 
 
+# swap after a lane stall
+
+def stall_frames(kind, stall):
+    """Rounds and start cycles of one engine of a stalled lane, against the start S of its last frame before the
+    stall. Engine A's last frame is of round 88, engine B's of round 87, and both resume 64 + stall cycles later."""
+    last = 88 if kind == STEP_STALL_A else 87
+    frames = [(r, 64 * (r - last)) for r in range(80, last + 1)]
+    frames += [(r, 64 + stall + 64 * (r - last - 1)) for r in range(last + 1, STALL_SWAP_ROUND + 2)]
+    return frames
+
+
+def stall_switch(frames, arm_at):
+    engine = en.Engine()
+    engine.init_done()
+    engine.apb(en.CTRL, True, 1)
+    engine.apb(en.SWAP_ROUND, True, STALL_SWAP_ROUND)
+    previous = None
+    for frame_round, at in frames:
+        if previous is not None:
+            engine.idle_slots((at - previous) // 64 - 1)
+        if previous is not None and previous < arm_at <= at:
+            assert not engine.apb(en.SWAP_ARM, True, 1)[0]
+            assert (STALL_SWAP_ROUND - engine.round) % 65536 >= 8
+        if engine.frame([0] * 128, frame_round)[2]:
+            return frame_round
+        previous = at
+    return None
+
+
+def stall_step(run, kind, stall):
+    run.step(kind, stall)
+    run.core_reset_ready()
+    for row, word in SHADOW_ROWS.items():
+        run.write_row(1, row, word)
+    run.write(en.SWAP_ROUND, STALL_SWAP_ROUND)
+    run.write(en.CTRL, 1)
+    frames = stall_frames(kind, stall)
+    arm_at = frames[1][1] + 40
+    switch = stall_switch(frames, arm_at)
+    assert switch == STALL_SWAP_ROUND
+    for frame_round, at in frames:
+        run.anchored_frame(frame_round, at, new=frame_round >= switch)
+    run.timing(TIMED_AT, arm_at)
+    run.transfer(en.SWAP_ARM, write=True, data=1, comment=f"arm while round {frames[1][0]} runs")
+    run.drain()
+    for pair in run.model.marks:
+        run.model.select[pair] ^= 1
+    run.model.marks = set()
+    run.model.written = [False] * 64
+    run.read(en.SELECT0)
+    run.read(en.SELECT1)
+    run.read(en.MARKS0)
+    run.read(en.STATUS, mask=en.STATUS_SWAP_PENDING)
+
+
+# restart after the last output beat
+
+def restart_step(run, second, read):
+    run.step(STEP_RESTART, second, read)
+    run.core_reset_ready()
+    run.write(en.CTRL, 1)
+    started = en.second_start(second) == "start"
+    run.anchored_frame(0x3000 + second, 0)
+    run.anchored_frame(0x3001 + second, second,
+                       expect=gc.EXPECT_ACCEPT if started else gc.EXPECT_IGNORED)
+
+    # the first beat is on the ports in S - 1
+    run.timing(TIMED_AT, read - 1)
+    busy = en.busy_after_start(read)
+    value = en.STATUS_ROUND_KNOWN | (en.STATUS_ENGINE_BUSY if busy else 0)
+    run.transfer(en.STATUS, value=value, comment=f"STATUS in c+{read}")
+    run.drain()
+    run.transfer(en.ERR_ALIGN, value=0 if started else 1)
+    run.transfer(en.FRAMES, value=2 if started else 1)
+    run.transfer(en.STATUS, value=en.STATUS_ROUND_KNOWN)
+
+
+# initialisation against the release of rst_n
+
+def init_step(run, kind, offset):
+    run.step(kind, offset)
+    if kind == STEP_INIT_STATUS:
+        run.timing(TIMED_INIT, offset, 0, 4)
+        init = en.init_status(offset)
+        run.transfer(en.STATUS, value=en.STATUS_INIT if init else 0, comment=f"STATUS in r+{offset}")
+    elif kind == STEP_INIT_CHECK:
+        run.timing(TIMED_INIT, offset + 1, 0, 4)
+        run.transfer(gc.bank_address(1, 100, 0), write=True, data=0x5A5A5A5A, err=en.init_refuses(offset),
+                     comment=f"low half checked in r+{offset}")
+    else:
+        run.timing(TIMED_INIT, offset, 0, 4, en.READY_FIRST)
+        run.transfer(en.CTRL, write=True, data=1, comment=f"enable in r+{offset}")
+    run.model.core_reset()
+    run.model.reset_released()
+    run.wait_ready()
+    run.write(en.CTRL, 0)
+
+
 def run_edges():
     sources = [gc.random_samples(gc.Run("sources", 20).rng, 1800) for _ in range(8)]
     run = EdgeRun("edges", 21, sources)
@@ -257,6 +376,15 @@ def run_edges():
             arm_step(run, kind, k, swap_round)
             swap_round += 0x40
 
+    # swap after a lane stall
+    for stall in STALLS:
+        for kind in (STEP_STALL_A, STEP_STALL_B):
+            stall_step(run, kind, stall)
+
+    # a second frame after the first one's last output beat
+    for second, read in RESTARTS:
+        restart_step(run, second, read)
+
     # core reset against a transfer
     run.drain()
     run.write(gc.pilot_address(9, 0), PILOT_WORD & gc.FULL)
@@ -265,6 +393,13 @@ def run_edges():
                          (STEP_RESET_REFUSED, 2), (STEP_RESET_PILOT, 2)):
         for m in RESET_OFFSETS:
             reset_step(run, kind, m, window)
+
+    # initialisation against the release of rst_n
+    for offset in INIT_OFFSETS:
+        init_step(run, STEP_INIT_STATUS, offset)
+    for offset in INIT_OFFSETS:
+        init_step(run, STEP_INIT_CHECK, offset)
+    init_step(run, STEP_INIT_READY, 100)
     run.end()
     return run
 

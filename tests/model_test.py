@@ -27,8 +27,8 @@ def through(samples):
     return kept_samples(en.output_words(samples, PASS_WORDS))
 
 
-def ready_engine(revision="frozen"):
-    engine = en.Engine(revision)
+def ready_engine():
+    engine = en.Engine()
     engine.init_done()
     return engine
 
@@ -167,18 +167,85 @@ def test_swap_flips_marked_pairs_once():
     assert engine.apb(en.SWAP_ARM, True, 1)[0]
 
 
-def test_round_wrap_and_due():
+def test_round_wrap_own_round_decides():
     engine = ready_engine()
     engine.apb(en.CTRL, True, 1)
     engine.apb(en.SWAP_ROUND, True, 0x0002)
     engine.frame([0] * 128, 0xFFFE)
     assert engine.apb(en.SWAP_ARM, True, 1) == (False, 0)
-    engine.idle_slots(3)
-    assert not engine.due
-    engine.idle_slots(1)
-    assert engine.due and engine.round == 0x0002
+    engine.idle_slots(12)
+    assert engine.round == 0x000A and not engine.overrun
     _, _, tagged = engine.frame([0] * 128, 0x0001)
+    assert not tagged and engine.pending
+    _, _, tagged = engine.frame([0] * 128, 0x0002)
     assert tagged
+
+
+def test_overrun_after_2_15_rounds():
+    # one round short of the overrun, then exactly at it
+    for slots, switches in ((en.OVERRUN + 1, False), (en.OVERRUN + 2, True)):
+        engine = ready_engine()
+        engine.apb(en.CTRL, True, 1)
+        engine.apb(en.SWAP_ROUND, True, 0x0100)
+        engine.frame([0] * 128, 0x00FE)
+        assert engine.apb(en.SWAP_ARM, True, 1) == (False, 0)
+        engine.apb(en.CTRL, True, 0)
+        engine.idle_slots(slots)
+        assert engine.overrun == switches
+        engine.apb(en.CTRL, True, 1)
+        lane = (0x00FE + slots + 2) & 0xFFFF
+        assert not en.round_reached(lane, 0x0100)
+        _, _, tagged = engine.frame([0] * 128, lane)
+        assert tagged == switches and engine.pending != switches
+
+    # a frame in between starts the count again
+    engine = ready_engine()
+    engine.apb(en.CTRL, True, 1)
+    engine.apb(en.SWAP_ROUND, True, 0x0100)
+    engine.frame([0] * 128, 0x00FE)
+    engine.apb(en.SWAP_ARM, True, 1)
+    engine.idle_slots(20)
+    engine.frame([0] * 128, 0x00FF)
+    engine.idle_slots(en.OVERRUN)
+    assert not engine.overrun
+
+
+def stall_switch(last, stall):
+    """Round on which an engine switches whose lane stops after its frame of round `last` and resumes `stall`
+    cycles after the next slot, with SWAP_ROUND 100 armed while round 82 runs."""
+    engine = ready_engine()
+    engine.apb(en.CTRL, True, 1)
+    engine.apb(en.SWAP_ROUND, True, 100)
+    for frame_round in range(80, last + 1):
+        engine.frame([0] * 128, frame_round)
+        if frame_round == 82:
+            assert engine.apb(en.SWAP_ARM, True, 1) == (False, 0)
+    engine.idle_slots((64 + stall) // 64)
+    for frame_round in range(last + 1, 103):
+        if engine.frame([0] * 128, frame_round)[2]:
+            return frame_round
+    return None
+
+
+def test_swap_after_a_lane_stall():
+    for stall in (700, 720, 768, 800, 2000):
+        assert stall_switch(88, stall) == 100
+        assert stall_switch(87, stall) == 100
+
+
+def test_initialisation_cycles():
+    assert en.RESET_LAST + 2 == en.INIT_FIRST_WRITE
+    assert en.INIT_LAST_WRITE - en.INIT_FIRST_WRITE + 1 == 64
+    assert [en.init_status(m) for m in (130, 131, 132)] == [True, True, False]
+    assert [en.init_refuses(m) for m in (130, 131, 132)] == [True, True, False]
+    assert en.READY_FIRST == en.INIT_STATUS_LAST + 1
+
+
+def test_restart_after_the_last_output_beat():
+    assert en.LAST_BEAT_OUT == 280
+    assert [en.busy_after_start(k) for k in (0, 279, 280, 281, 284)] == [True, True, True, False, False]
+    assert [en.second_start(k) for k in (64, 256, 279, 280)] == ["start", "start", "misaligned", "misaligned"]
+    assert all(en.second_start(k) == "start" for k in range(281, 400))
 
 
 def test_arm_before_first_frame_after_reset():
@@ -203,9 +270,9 @@ def test_counters():
     assert engine.apb(en.ERR_BROKEN, False) == (False, 0)
 
 
-def arm_outcome(revision, offset, frame_round, lead, known=True):
+def arm_outcome(offset, frame_round, lead, known=True):
     """Round of the frame that an arm near a start tags, with SWAP_ROUND at 100, or "pslverr"."""
-    engine = ready_engine(revision)
+    engine = ready_engine()
     engine.apb(en.CTRL, True, 1)
     engine.apb(en.SWAP_ROUND, True, 100)
     if known:
@@ -224,64 +291,39 @@ def test_arm_at_the_swap_frame_start():
     # frames in consecutive slots, then the round unknown and a restart with ROUND below the frame's own
     for known, lead in ((True, 0), (False, None), (True, None)):
         for offset in range(-4, 5):
-            frozen = arm_outcome("frozen", offset, 100, lead, known)
-            eco1 = arm_outcome("eco1", offset, 100, lead, known)
-            if offset <= -1:
-                assert frozen == eco1 == 100
-            elif offset <= 1:
-                assert frozen == 101 and eco1 == 100
-            elif offset == 2 and lead is None:
-                assert frozen == 101 and eco1 == "pslverr"
+            outcome = arm_outcome(offset, 100, lead, known)
+            if offset <= 1:
+                assert outcome == 100
             else:
-                assert frozen == eco1 == "pslverr"
+                assert outcome == "pslverr"
 
 
 def test_arm_on_a_restart_past_the_prediction():
     # the lane resumes with round 97 while ROUND has predicted 100 from `lead` cycles before the start
     expected = {
-        0: {"frozen": [98, 98, 98, 100, 100, "pslverr", 100], "eco1": [100] * 7},
-        1: {"frozen": [97, 97, 98, 100, "pslverr", "pslverr", 100], "eco1": [97, 97, 100, 100, "pslverr", 100, 100]},
-        2: {"frozen": [97, 97, 98, "pslverr", "pslverr", "pslverr", 100],
-            "eco1": [97, 97, 100, "pslverr", "pslverr", 100, 100]},
-        3: {"frozen": [97, 97, "pslverr", "pslverr", "pslverr", "pslverr", 100],
-            "eco1": [97, 97, "pslverr", "pslverr", "pslverr", 100, 100]},
+        0: [100] * 7,
+        1: [100, 100, 100, 100, "pslverr", 100, 100],
+        2: [100, 100, 100, "pslverr", "pslverr", 100, 100],
+        3: [100, 100, "pslverr", "pslverr", "pslverr", 100, 100],
     }
-    for lead, outcomes in expected.items():
-        for revision, rounds in outcomes.items():
-            seen = [arm_outcome(revision, offset, 97, lead) for offset in range(-3, 4)]
-            assert seen == rounds, (lead, revision, seen)
+    for lead, rounds in expected.items():
+        seen = [arm_outcome(offset, 97, lead) for offset in range(-3, 4)]
+        assert seen == rounds, (lead, seen)
 
 
 def test_core_reset_across_a_transfer():
-    answers = {
-        "frozen": {"acknowledged": (True, 0), "crossing": (False, 0)},
-        "eco1": {"acknowledged": (False, 0x1234), "crossing": (False, 0x1234)},
-    }
-    for revision, late in answers.items():
-        for step in en.CUT_STEPS:
-            engine = ready_engine(revision)
-            engine.apb(en.THRESHOLD, True, 0x1234)
-            outcome = engine.apb_cut(en.THRESHOLD, False, 0, step)
-            if step in ("before", "taken", "performed"):
-                assert outcome == (True, 0)
-            elif step == "answered":
-                assert outcome == (False, 0x1234)
-            else:
-                assert outcome == late[step], (revision, step, outcome)
-            assert engine.phase == "reset" and engine.threshold == 0x1000
+    for step in en.CUT_STEPS:
+        engine = ready_engine()
+        engine.apb(en.THRESHOLD, True, 0x1234)
+        outcome = engine.apb_cut(en.THRESHOLD, False, 0, step)
+        if step in ("before", "taken", "performed"):
+            assert outcome == (True, 0)
+        else:
+            assert outcome == (False, 0x1234), (step, outcome)
+        assert engine.phase == "reset" and engine.threshold == 0x1000
 
-            # an unmapped write is refused, and only the frozen revision loses the refusal while it crosses
-            engine = ready_engine(revision)
-            outcome = engine.apb_cut(0x100, True, 5, step)
-            assert outcome == ((False, 0) if revision == "frozen" and step == "crossing" else (True, 0))
-
-
-def test_revision_is_checked():
-    try:
-        en.Engine("eco2")
-    except ValueError:
-        return
-    raise AssertionError("an unknown revision was taken")
+        engine = ready_engine()
+        assert engine.apb_cut(0x100, True, 5, step) == (True, 0)
 
 
 def main():
