@@ -10,10 +10,10 @@ also simulated its own reading of the patch, added cases F1 to F6. Each finding
 below gives the failing case, its severity, the fix now in the specification
 (or the reason for none) and the test or run that covers it. Bench runs are
 named as in ``design.json``. The planned bench runs ``arm_edge`` and
-``reset_edge`` became the two sweeps of one run, ``eco1/edges``, which the
-bench patch adds to the ECO's bench (sign-off allows twelve runs), and the
-four-state reset check of F2 is changed by the same patch
-(runs/eco1_bench.rst).
+``reset_edge`` became the two sweeps of one run, ``edges`` (sign-off allows
+twelve runs), first written as a patch of the ECO's bench together with the
+four-state reset reads of F2 (runs/eco1_bench.rst). Both are part of the bench
+and of ``tests/xcheck_tb.sv`` since the ECO's changes joined the RTL (run 25).
 
 .. list-table::
    :header-rows: 1
@@ -119,9 +119,10 @@ four-state reset check of F2 is changed by the same patch
        would take the read port from the precoder, and a re-enable would restart the slot timer under the old
        frame.
      - medium
-     - ``engine_busy`` stays set until the last frame has left. Window reads are refused while it is set, and the
-       slot timer keeps its phase until no frame is left.
-     - bench run ``disable``
+     - ``engine_busy`` stays set until the last frame's last output beat, counted by the input stage from that
+       frame's start. Window reads are refused while it is set, and the slot timer keeps its phase until then.
+     - bench run ``disable``; bench run ``edges`` (a second frame 280 to 286 cycles after the first, with ``STATUS``
+       reads in each cycle around the last output beat); control unit bench
    * - R15
      - The pass-through value ``a = 1``, ``b = 0`` in word 0 gives ``m00 = 1`` and ``m11 = 0``, which removes the
        Nyquist bin.
@@ -132,9 +133,13 @@ four-state reset check of F2 is changed by the same patch
      - An engine disabled for more than 2\ :sup:`15` rounds sees a pending swap round as still ahead, and after a
        reset an arm for a future round is refused against round 0.
      - medium
-     - The round advances every 64 cycles while no frame arrives and a passed swap is marked due. The passed-round
-       check is skipped until the first frame after reset.
-     - bench runs ``round_wrap`` (round estimate across a pause near the wrap) and ``short_reset`` (arm before the first frame after reset)
+     - The round advances every 64 cycles while no frame arrives. The starting frame's own round decides the swap,
+       except once the advanced round has reached ``SWAP_ROUND`` with the swap pending and run 2\ :sup:`15`
+       rounds past it, when the next frame switches whatever its round. The passed-round check is skipped until the
+       first frame after reset.
+     - bench runs ``round_wrap`` (a pause near the wrap, and an engine disabled for 2\ :sup:`15` + 8 rounds with a
+       swap pending), ``short_reset`` (arm before the first frame after reset) and ``edges`` (lane stalls of 700,
+       720 and 800 cycles at two engines); control unit bench (2\ :sup:`15` - 1 and 2\ :sup:`15` rounds past)
    * - R17
      - A trigger or window write during the 64-cycle bank initialisation meets the initialisation writes on the
        same port.
@@ -165,7 +170,7 @@ four-state reset check of F2 is changed by the same patch
      - An arm that takes effect in the frame's start cycle tags it there, and one in the next cycle adds the tag
        ahead of the transform. An arm is refused only when a frame at or after ``SWAP_ROUND`` has already started
        untagged or the predicted round has passed.
-     - bench run ``eco1/edges`` of the bench patch (runs/eco1_bench.rst), whose arm sweep takes the place of the planned
+     - bench run ``edges`` (runs/eco1_bench.rst), whose arm sweep takes the place of the planned
        ``arm_edge``: with frames running, the arm takes effect in every core cycle from S - 4 to S + 4. The run
        fails 120 of its 276 steps on the frozen RTL and passes all of them on the patched copy, and it passed in the
        ECO's sign-off bench of run 22 (16 of 16 items)
@@ -176,7 +181,7 @@ four-state reset check of F2 is changed by the same patch
      - high
      - Lateness is judged from the starting frame's own round in every state: the round read in the arm's decode cycle
        is the own round of a frame that starts in that cycle.
-     - bench run ``eco1/edges`` of the bench patch (runs/eco1_bench.rst), the same sweep with the round unknown and on a restart after idle
+     - bench run ``edges`` (runs/eco1_bench.rst), the same sweep with the round unknown and on a restart after idle
    * - E3
      - ``rst_n`` falls 6 ns before the APB side takes a response. The reset flag reaches ``pclk`` two to three cycles
        later, so the held response is returned without ``pslverr`` although the core is in reset, and a promise of
@@ -186,7 +191,7 @@ four-state reset check of F2 is changed by the same patch
      - The boundary is the core's acknowledge. The response words and the acknowledge hold through a core reset, and
        the APB side takes an acknowledge ahead of the reset flag. A transfer acknowledged before the reset returns its
        response whole, and one not acknowledged ends with ``pslverr`` and 0.
-     - bench run ``eco1/edges`` of the bench patch (runs/eco1_bench.rst), whose reset sweep takes the place of the planned ``reset_edge``: a
+     - bench run ``edges`` (runs/eco1_bench.rst), whose reset sweep takes the place of the planned ``reset_edge``: a
        core reset in every core cycle from the request's arrival in the core to ``pready``, for a register read, a
        register write, a refused write and a pilot read. Its steps fail on the frozen RTL and pass on the patched
        copy
@@ -214,22 +219,23 @@ four-state reset check of F2 is changed by the same patch
        prediction in S, and frame 98 is tagged, two rounds early, although the plan promised that an accepted arm
        always applies to the first frame at or after ``SWAP_ROUND``.
      - medium
-     - ``due`` is judged from the same round as the arm, the own round in a start cycle, so ``due`` is a 72nd changed
-       register. The restart table gives the outcome by ``ROUND`` in E - 2, the word "always" is gone, and the case in
-       which the prediction passes ``SWAP_ROUND`` while idle is named: the swap then applies to the restarting frame.
-     - bench run ``eco1/edges`` with restarts in which ``ROUND`` reaches ``SWAP_ROUND`` 0, 1 and 2 cycles before the
-       start, every step compared with the table (accepted or refused, and which frame switches). A patched copy
-       with ``due`` judged from ``ROUND`` as in the frozen revision fails 6 of its steps (runs/eco1_bench.rst)
+     - The ECO judged ``due`` from the same round as the arm, which still let the prediction tag the restarting
+       frame. Since run 25 the starting frame's own round decides the swap (R16), so an accepted arm applies to the
+       first frame at or after ``SWAP_ROUND``, and the restart table gives the arm's refusal by ``ROUND`` in E - 2.
+     - bench run ``edges`` with restarts in which ``ROUND`` reaches ``SWAP_ROUND`` 0, 1 and 2 cycles before the
+       start, every step compared with the table (accepted or refused, and which frame switches); six of these
+       steps fail on the RTL of release 1.2 (runs/25_release.rst)
    * - F2
      - The four-state reset check makes its first access 400 core cycles after ``rst_n`` rises, when the acknowledge,
        which has no reset, is already 0. A bridge that reads the acknowledge ahead of the reset flag for a new access
        passes it, although it returns unknown ``pready``, ``pslverr`` and ``prdata`` while the core is in its first
        reset.
      - medium
-     - The bridge keeps the reset flag first for a new access. The bench patch adds a ``STATUS`` read with ``presetn``
+     - The bridge keeps the reset flag first for a new access. The four-state check makes a ``STATUS`` read with ``presetn``
        released 80 core cycles into the power-up reset, and one in the 64 stretch cycles.
-     - four-state check of the patched copy with those reads (``make eco1-check-reset``): it passes on the patch
-       and fails on a copy with that bridge (``prdata`` unknown, both reads never end; runs/eco1_bench.rst)
+     - four-state check with those reads (``make check-reset``): it passed on the ECO's patched copy and failed on a
+       copy with that bridge (``prdata`` unknown, both reads never end; runs/eco1_bench.rst), and passes on the RTL
+       of run 25
    * - F3
      - The database steps cannot run as written. ``flow/eco.tcl`` opens ``7_final`` and reads its SPEF by name,
        ``8_eco`` is filled, nets made outside an incremental global route get no guides, and the new nets have no
@@ -253,11 +259,11 @@ four-state reset check of F2 is changed by the same patch
        synchroniser edge missed it takes about 40 ns.
      - low
      - 40 ns is stated, against the 66-cycle core reset (58.7 ns), a margin of 18.7 ns.
-     - bench run ``eco1/edges`` of the bench patch (runs/eco1_bench.rst): every transfer of the reset sweep ends, and each step's outcome is
+     - bench run ``edges`` (runs/eco1_bench.rst): every transfer of the reset sweep ends, and each step's outcome is
        compared with the interface tables
    * - F6
      - The plan said that the response words change at a core reset only when it meets an execute step. A pilot read
        whose reset meets the wait step in which the memory answers loads the read word at that edge as well.
      - low
      - Reworded. That transfer has no acknowledge yet either, so it ends with ``pslverr``.
-     - bench run ``eco1/edges`` of the bench patch (runs/eco1_bench.rst), whose reset sweep includes a pilot read
+     - bench run ``edges`` (runs/eco1_bench.rst), whose reset sweep includes a pilot read
