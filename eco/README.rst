@@ -1,6 +1,14 @@
 First functional ECO
 ====================
 
+The ECO's changes have been part of ``rtl/`` and ``tb/`` since commit 09eb351,
+and run 25 laid them out with the later corrections in the frozen outline. The
+patches, ``eco/eco1.tcl``, ``eco/eco1_swap.tcl``, the make targets in
+``eco/eco1.mk`` and ``signoff/ghaghara_eco1.toml`` are kept as they ran at
+release 1.2: they build and sign off level ``ghaghara_eco1`` at commit
+64546b1, where ``rtl/`` is still the frozen RTL, and neither the build nor CI
+uses them.
+
 Level ``ghaghara_eco1`` is the released engine with two orderings corrected:
 an arm that the core performs as the swap frame starts, and a core reset while
 a transfer's acknowledge crosses to ``pclk``. The behaviour of both revisions
