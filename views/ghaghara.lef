@@ -1516,35 +1516,35 @@ MACRO ghaghara
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 1.057 361.26 73.301 ;
+     RECT  0 1.021 361.26 72.959 ;
     LAYER LVTP ;
-     RECT  0 1.057 361.26 73.301 ;
+     RECT  0 1.021 361.26 72.959 ;
     LAYER RVTN ;
-     RECT  0 1.057 361.26 73.301 ;
+     RECT  0 1.021 361.26 72.959 ;
     LAYER RVTP ;
-     RECT  0 1.057 361.26 73.301 ;
+     RECT  0 1.021 361.26 72.959 ;
     LAYER SLVTN ;
-     RECT  0 1.057 361.26 73.301 ;
+     RECT  0 1.021 361.26 72.959 ;
     LAYER SLVTP ;
-     RECT  0 1.057 361.26 73.301 ;
+     RECT  0 1.021 361.26 72.959 ;
     LAYER M1 ;
-     RECT  0 1.057 361.26 73.301 ;
+     RECT  0 1.021 361.26 72.959 ;
     LAYER M2 ;
-     RECT  0 1.057 361.26 73.301 ;
+     RECT  0 1.021 361.26 72.959 ;
     LAYER M3 ;
-     RECT  0 1.057 361.26 73.301 ;
+     RECT  0 1.021 361.26 72.959 ;
     LAYER M4 ;
-     RECT  0 1.057 361.26 73.301 ;
+     RECT  0 1.021 361.26 72.959 ;
     LAYER M5 ;
-     RECT  0 1.057 361.26 73.301 ;
+     RECT  0 1.021 361.26 72.959 ;
     LAYER M6 ;
-     RECT  0 1.057 361.26 73.301 ;
+     RECT  0 1.021 361.26 72.959 ;
     LAYER M7 ;
-     RECT  0 1.057 361.26 73.301 ;
+     RECT  0 1.021 361.26 72.959 ;
     LAYER M8 ;
-     RECT  0 1.057 361.26 73.301 ;
+     RECT  0 1.021 361.26 72.959 ;
     LAYER M9 ;
-     RECT  0 1.057 361.26 73.301 ;
+     RECT  0 1.021 361.26 72.959 ;
   END
 END ghaghara
 END LIBRARY
