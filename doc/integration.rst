@@ -9,24 +9,28 @@ outputs leave on the east edge. The north and south edges carry no pins. The
 block contains four SRAM macros and is signed off flat as the level
 ``ghaghara``.
 
-Release 1.2 (0301af0) hands off ``8_eco1``, the database of revision
-``ghaghara_eco1`` (section Revision ``ghaghara_eco1`` below), and the views
-written from it. Run 23 built it from a fresh clone with an empty build
-folder by ``make signoff THREADS=12``, and both levels were signed off:
-``SIGNOFF PASS ghaghara`` and ``SIGNOFF PASS ghaghara_eco1``, and again with
-``--release``. Release 1.1's final database is ``8_eco``: the routed and
-filled database of the finishing stage (``7_final``), repaired by the
-scripted ECO, routed again, filled, and given threshold-voltage swaps on its
-extracted wires (``flow/eco_swap.tcl``; one cell in release 1.1), which
-change no wire. Release 1.1 (dd2b09e) hands off run 21's ``8_eco`` and the
-views written from it, signed off: ``SIGNOFF PASS``; run 23 rebuilt it with
-the same sign-off figures. Run 21 differs from run 16
-in the clock-tree stage's ``test_mode`` distribution (94 buffers in place of
-21) and in the ECO's last step, and the ECO moves no pin, macro or register,
-so figures of the outline, the pins, the grid, the memories and the scan
-chains that name runs 15 and 16 hold for run 21 as well. Figures of timing,
-slew, clocks, power, IR drop and the views are those of the run that a row or
-paragraph names.
+Release 1.3 hands off ``8_eco``, the final database of run 25, and the views
+written from it. ``8_eco`` is the routed and filled database of the finishing
+stage (``7_final``), repaired by the scripted timing ECO of ``flow/eco.tcl``,
+routed again, filled, and given threshold-voltage swaps on its extracted wires
+by ``flow/eco_swap.tcl``, which change no wire. Run 25 built it from a fresh
+clone of ac2353b with an empty build folder. It is a full run of the current
+RTL in the frozen outline, with the die, core, rows, grid and floorplan
+scripts of the earlier releases. SIGNOFF-RESULT
+
+Release 1.3 supersedes releases 1.2 and 1.1. Release 1.1 (dd2b09e, run 21)
+was kept only as the database on which release 1.2's functional ECO was
+built, and not for integration. It gives a wrong result without an error in
+two orderings: a swap applied one round late at one engine of the lane, and a
+read that returns 0 without ``pslverr``. Release 1.2 (0301af0, run 23)
+corrected both in level ``ghaghara_eco1`` and its database ``8_eco1``, which
+release 1.3 supersedes as well. The first ECO's scripts stay in ``eco/`` and
+run at commit 64546b1, outside the build. Section Release 1.3 against earlier
+releases lists what changes at the ports and in the views.
+
+Every figure below that comes from a run names it. Figures of the outline and
+the grid keep the run that first measured them, because run 25 has the same
+outline and grid.
 
 Outline
 -------
@@ -59,8 +63,9 @@ the logic that uses them, with at least 0.192 um between pins on one layer.
 West pins may use the whole edge. East pins lie between 2 um above the core's
 bottom edge and 2 um below the output memory, which fills the north-east
 corner (y = 3.08 um to 42.88 um). The positions below are the pin centres in
-run 15's final database. They move with every placement, so the parent takes
-each pin from the delivered LEF. Every input is taken as driven by
+run 25's final database. Every pin lies where it lay in releases 1.1 and 1.2,
+but the pins can move with any placement, so the parent takes each pin from
+the delivered LEF. Every input is taken as driven by
 ``BUFx4_ASAP7_75t_L`` and every output as loaded by 10 fF, and the budgets
 count from the mean clock arrival at the block's registers (see Clocks).
 Minimum delays are 0 in every row.
@@ -427,15 +432,16 @@ clock must keep running while its reset is low.
        edge, and a transfer on the bus gets no answer. The core, its
        frames, the solver and the registers carry on.
    * - APB meanwhile
-     - A transfer to the core ends with ``pslverr`` and ``prdata`` at 0 once
-       the APB side sees the core's reset flag, two to three ``pclk`` cycles
-       after the first ``clk`` edge in reset.
+     - A transfer that the core has not acknowledged ends with ``pslverr``
+       and ``prdata`` at 0 once the APB side sees the core's reset flag, two
+       to three ``pclk`` cycles after the first ``clk`` edge in reset. One
+       that the core has acknowledged returns its response whole.
      - not applicable
    * - after release
-     - The core stays in reset for 2 + 64 ``clk`` cycles, then writes both
-       coefficient banks for 64 cycles with ``STATUS.init`` set.
-       ``CTRL.enable`` is 0, so ``in_ready`` stays low until software sets
-       it.
+     - The core stays in reset for 2 + 64 ``clk`` cycles and, one cycle
+       later, writes rows 0 to 63 of both coefficient banks for 64 cycles
+       with ``STATUS.init`` set. ``CTRL.enable`` is 0, so ``in_ready`` stays
+       low until software sets it.
      - The bridge waits 2 ``pclk`` cycles for its synchroniser, 2 more for
        its settle stage, and until the core has withdrawn any acknowledge of
        a transfer that the reset cut short.
@@ -444,12 +450,13 @@ clock must keep running while its reset is low.
        banks written, and a beat with ``in_sof`` in that cycle starts a
        frame. Register transfers end with ``pslverr`` until the APB side sees
        the reset flag clear, two to three ``pclk`` cycles after the core
-       leaves reset.
+       leaves reset. A transfer whose acknowledge was held through the reset
+       then waits with ``pready`` low for at most one more ``pclk`` cycle.
      - A transfer on the bus is held with ``pready`` low until the bridge is
        ready and is then performed normally.
 
-The interface specification, section Resets, gives the outcome of a reset
-that meets a transfer in progress.
+The interface specification, section Resets, gives the cycles of
+initialisation and the outcome of a reset that meets a transfer in progress.
 
 Scan
 ----
@@ -537,9 +544,9 @@ Memories
      - 351.810, 44.880
      - facing west
 
-The positions are those of run 15's final database. Bank A lies at
-x = 161.892 um, 0.378 um west of its run 09 position, so that its pin edge
-stays clear of the M5 strap pairs at their 2.7 um pitch.
+The positions are those of run 25's final database and of every release.
+Bank A lies at x = 161.892 um, 0.378 um west of its run 09 position, so that
+its pin edge stays clear of the M5 strap pairs at their 2.7 um pitch.
 
 The memories are the kit's fake macros. The kit gives them an abstract and a
 Liberty model at the typical corner only, and no layout, so the GDS holds an
@@ -651,68 +658,55 @@ layout), antennas, and the views in a parent's flow. The project's own checks
 that ``make signoff`` runs after sign-off passed in run 21
 (runs/20_release.rst).
 
-Revision ``ghaghara_eco1``
---------------------------
+Release 1.3 against earlier releases
+------------------------------------
 
-Revision ``ghaghara_eco1`` is the first functional ECO on release 1.1's
-database (eco/README.rst). Its database ``8_eco1`` is the one handed off from
-release 1.2. It changes two orderings at the ports, both given in the
-interface specification, section First functional ECO:
+Release 1.3 is built from RTL that holds the changes of release 1.2 and three
+corrections. Nothing else changes at the ports. The interface specification
+states each behaviour in the section named.
 
-- An arm of a swap (a ``SWAP_ARM`` write) that the core performs in the
-  start cycle of the frame of round ``SWAP_ROUND``, or in the cycle after it,
-  now tags that frame. The frozen revision applies the swap one round late.
-  An arm judged against that frame's own round from two cycles after its
-  start is refused with ``pslverr``, as before.
-- A core reset while a transfer's acknowledge crosses to ``pclk`` no longer
-  clears the response: the core holds the acknowledge and the response words
-  through the reset, and the APB side returns the read value whole, or
-  ``pslverr`` for a refused transfer. The frozen revision can return 0, or a
-  mix of the value and 0, without ``pslverr``. A transfer after the core
-  leaves reset may then wait with ``pready`` low for at most one more
-  ``pclk`` cycle, until the core has seen the request withdrawn.
+.. list-table::
+   :header-rows: 1
 
-Nothing else changes at the ports. The ECO copies logic into the released
-layout and removes the logic that the copies leave without a load. It keeps
-the ports, the pins and their order, the outline, the released placement and
-the clock tree, which sign-off's frozen check compares with the released
-``8_eco``, and it moves no released cell (sign-off's ``cells_moved`` goal).
-The pin table above, the supply pins, the grid, the memories and the scan
-chains therefore hold for this revision as well. Every cell that the ECO adds
-is named ``eco1_*``.
+   * - release 1.3
+     - release 1.2
+     - release 1.1
+     - interface section
+   * - An arm of a swap that the core performs in the start cycle of the
+       swap frame, or in the cycle after it, tags that frame.
+     - as release 1.3
+     - The swap is applied one round late.
+     - Arm at the swap frame's start
+   * - A core reset while a transfer's acknowledge crosses to ``pclk`` keeps
+       the response, and the transfer returns the read value whole, or
+       ``pslverr`` for a refused transfer.
+     - as release 1.3
+     - The transfer can return 0, or a mix of the value and 0, without
+       ``pslverr``.
+     - Core reset while a transfer crosses
+   * - The starting frame's own round decides a swap, so engines on either
+       side of a lane stall switch on the same round.
+     - An engine whose ``ROUND`` reached ``SWAP_ROUND`` during the stall
+       can switch early, on the restarting frame or the one after it.
+     - as release 1.2
+     - Where requests meet, Arm at the swap frame's start
+   * - The slot timer and ``STATUS.engine_busy`` end right after the last
+       frame's last output beat, so a frame that starts 1 to 5 cycles after
+       that beat is output.
+     - Such a frame is counted in ``ERR_ALIGN`` and gives no output, and
+       ``engine_busy`` reads 1 for 3 cycles after the last output beat.
+     - as release 1.2
+     - Frame input, Registers
+   * - The coefficient banks' write enables reset to 0 and initialisation
+       starts one cycle after the core leaves reset, so ``STATUS.init`` and
+       the refusals it causes last one cycle longer.
+     - A core reset that reaches the bank write register's flops at
+       different edges can write a stale word into a row of 64 to 127.
+     - as release 1.2
+     - Resets
 
-The views of this revision are written by ``make eco1-views`` from
-``8_eco1`` into ``build/eco1/views/``, as for the frozen design (section
-Views, one corner per session). Every view is rebuilt: GDS, LEF, netlist,
-SPEF, SDC and both timing models. The LEF and the SS and FF Liberty models
-are committed in ``views/eco1/`` beside release 1.1's in ``views/``, and each
-level's rebuilt check compares its own. The committed abstract differs from
-release 1.1's only in its header line, since no pin moves. Every port's
-timing arcs change a little, because the ECO routes every signal net again.
-Comparing the committed models port by port, the largest change of any table
-entry has a median of 1.5 ps at SS and 1.0 ps at FF over the 193 ports; the
-largest are on ``out_even_valid`` and ``out_odd_valid`` (31.5 ps at SS,
-14.2 ps at FF), on ``in_data[21]``, ``in_data[7]`` and ``in_data[5]`` (about
-26 ps at SS), and on ``prdata``, which the copied response logic drives (up
-to 13.4 ps at SS).
-
-The views of run 23 were read back as an integrator would (``make
-read-views VIEWS=build/eco1/views``, runs/23_views.txt), and it reported no
-fault: the same 140 west and 42 east pins, the obstruction on every layer,
-both supplies on M9 with 17 shapes each, both Liberty models loaded cleanly
-(276 arcs each), all 182 connections of a parent netlist bound, and every
-port within its budget from the mean arrival. The smallest hold margins at
-FF were on ``paddr`` (22.4 ps), ``pwdata`` (22.9 ps), and ``psel`` and
-``penable`` (37.4 and 38.0 ps). The read-back takes the mean arrivals from
-the table under Clocks, which the ECO's own sign-off matches within 0.7 ps.
-
-Sign-off ran in full on ``8_eco1`` and its GDS, in both modes, in run 23
-and ended ``SIGNOFF PASS ghaghara_eco1: 31 passed; not applicable: antenna,
-levels, record``, with setup +7.0 ps at SS and hold +9.6 ps at FF, the
-frozen check (7 of 7) and the goals on the cells added (757 of at most
-888) and the released cells moved (0). ``--release`` on the same build gave
-``SIGNOFF PASS ghaghara_eco1: 32 passed; not applicable: antenna, levels``
-(runs/23_signoff.txt). Its drc check also passed with ``--seed 2`` and
-``--seed 3``, which draw 60 other windows each. The project's own checks on
-``8_eco1`` passed, among them the four-state reset check of the patched copy
-(runs/23_release.rst).
+Run 25 placed, clocked and routed the design anew, so every view comes from
+it: the netlist, its scan chains, the clock tree, the parasitics and every
+timing arc. The outline, the supply pins, the grid and the memories' positions
+are those of the earlier releases, and the pin placer put every signal pin
+where it lay in releases 1.1 and 1.2, so the abstract keeps its pins.
