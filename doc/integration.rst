@@ -318,15 +318,17 @@ Clocks
 
 ``clk`` (1.125 GHz) and ``pclk`` (100 MHz) are asynchronous to each other,
 and each enters at one port and drives its own tree. ``pclk`` may stop between
-transfers. Every register hangs
-exactly one leaf cell below a single balanced trunk, and each memory takes a
-``BUFx12f`` of its own in front of its clock pins, so the parent sees one
-insertion delay for each clock at its port. Run 15 has 1,202 leaf cells
-(1,161 clock-gate copies, 37 buffers for ungated groups and the 4 memory
-buffers) under 186 trunk buffers, and 1,689 hold buffers (1,608 added after
-the tree and 81 at global route); run 16 has the same tree and adds 134 hold
-buffers in the ECO. The timing models' arcs start at the
-``clk`` and ``pclk`` ports and include the insertion delay.
+transfers. Every register hangs exactly one leaf cell below a single
+balanced trunk, and each memory takes a ``BUFx12f`` of its own in front of its
+clock pins, so the parent sees one insertion delay for each clock at its port.
+Run 25 has 1,202 leaf cells (1,153 clock-gate copies, 45 buffers for ungated
+groups and the 4 memory buffers) under 189 trunk buffers, with 144 dummy loads
+that the tree builder adds on the trunk, and 1,751 hold buffers (1,530 added
+after the tree, 88 at global route and 133 in the ECO). These counts come
+from a walk of each clock net from its port down to the leaf cells, and from
+the cells named ``hold*``, in run 25's databases ``5_cts``, ``6_groute`` and
+``8_eco``. The timing models' arcs start at the ``clk`` and ``pclk`` ports and
+include the insertion delay.
 
 The port budgets above count from the mean clock arrival at the block's
 registers, not from the clock port. The parent therefore balances the block's
@@ -337,9 +339,11 @@ mean arrival moves by 110 ps between SS and FF, so that balance holds exactly
 at one corner only, and the difference at the other corner comes out of the
 parent's share of the period.
 
-Sign-off's own mean arrival over the sinks of each clock, which its port
-checks use, on the extracted parasitics of run 21 (release 1.1; run 16's
-within 2 ps):
+The mean arrival at each clock's registers on the extracted parasitics of run
+25 is given below. It comes from the project's clock check
+(``scripts/check_clocks.py``) on ``8_eco``, which reads back the SPEF that it
+extracts, so that its means equal those of sign-off's port checks. Each
+arrival lies midway between the early and the late arrival with 5% OCV.
 
 .. list-table::
    :header-rows: 1
@@ -349,22 +353,19 @@ within 2 ps):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 327.1
-     - 255.8
-     - 216.4
+     - 321.9
+     - 251.0
+     - 212.0
    * - ``pclk``
-     - 81.5
-     - 60.4
-     - 48.6
+     - 83.1
+     - 61.4
+     - 49.3
 
 Sign-off's clocks check passed every item in run 21, with a clock skew
 figure of 69.2 ps, the worst port register 15.3 ps from the mean, and the
 worst clock pin 45.7 ps of slew against 60 ps.
 
-The spread of the arrivals, from the project's clock check
-(``scripts/check_clocks.py``) on run 21's final database, which reads back
-the SPEF that it extracts, so that its means equal sign-off's; each arrival
-lies midway between the early and the late arrival with 5% OCV:
+The spread of the arrivals, from the same check on run 25's ``8_eco``:
 
 .. list-table::
    :header-rows: 1
@@ -376,37 +377,34 @@ lies midway between the early and the late arrival with 5% OCV:
      - FF min / mean / max (ps)
    * - ``clk``
      - registers
-     - 10,832
-     - 292.9 / 327.1 / 362.1
-     - 191.4 / 216.4 / 241.5
+     - 10,834
+     - 292.6 / 321.9 / 348.6
+     - 192.0 / 212.0 / 234.9
    * - ``clk``
      - memories
      - 4
-     - 326.3 / 334.9 / 344.1
-     - 214.6 / 221.8 / 228.5
+     - 328.3 / 334.3 / 342.1
+     - 212.9 / 220.8 / 228.6
    * - ``clk``
      - port registers
      - 90
-     - 311.9 / 327.0 / 340.0
-     - 207.8 / 217.2 / 228.1
+     - 305.2 / 322.4 / 347.0
+     - 201.6 / 213.7 / 233.7
    * - ``pclk``
      - registers
      - 86
-     - 78.1 / 81.5 / 83.2
-     - 46.5 / 48.6 / 49.9
+     - 68.1 / 83.1 / 86.2
+     - 40.6 / 49.3 / 51.7
    * - ``pclk``
      - port registers
-     - 79
-     - 80.1 / 81.7 / 83.2
-     - 47.7 / 48.8 / 49.9
+     - 78
+     - 68.1 / 83.0 / 86.2
+     - 40.6 / 49.2 / 51.7
 
-The worst ``clk`` port register lies 15.3 ps before the mean at SS
-(``u_in_stage.frame_q[7]``) and 11.7 ps after it at FF
-(``u_ifft.u_stage_6.delay_re[226]``), against 44.4 ps (5% of the ``clk``
-period), and 11.9 ps after it at TT. The check's worst clock pin sees 45.7 ps
-of slew at TT (``u_solver.u_solver_rf.entry[529]``), against 60 ps. Before
-fd77272 the check timed the tree without the extracted wires, and its
-arrivals came out about 144 ps low at SS.
+The worst ``clk`` port register (``u_apb_regs.cmd_addr[8]``) lies 25.2 ps
+after the mean at SS, 22.6 ps at TT and 21.8 ps at FF, against 44.4 ps (5% of
+the ``clk`` period). The check's worst clock pin sees 41.8 ps of slew at TT
+(``u_solver.u_solver_rf.entry[29]``), against 60 ps.
 
 
 Resets
@@ -488,7 +486,7 @@ clock gate through its test pin.
      - ``scan_in[7]`` (west)
      - ``scan_out[7]`` (east)
      - ``clk``
-     - 1,351
+     - 1,353
      - inverted
    * - APB
      - ``scan_apb_in`` (west)
@@ -497,12 +495,11 @@ clock gate through its test pin.
      - 82
      - true
 
-The lengths are traced from run 15's final netlist (``7_final.v``, 10,911
-scan flops, every one of them on a chain) with the chain tracer of the
-project's scan check. They can change with every placement, since the chains
-are stitched by placement, although run 15 gives the same lengths as run 09.
-The project's scan check on run 16's final database (``8_eco``) found the
-same nine chains, each arriving after exactly its length.
+The lengths are those of run 25's final database (``8_eco``, 10,913 scan
+flops, every one of them on a chain), in which the project's scan check
+(``scripts/check_scan.py``) traced the nine chains and found each one
+arriving after exactly its length. They can change with every placement,
+since the chains are stitched by placement.
 The flow splits the ``clk`` flops by height into eight bands, and within a
 band takes the flops of one clock gate together, west to east. A full load of
 the longest chain takes 1,354 cycles, 13.54 us at 100 MHz.
