@@ -50,8 +50,8 @@ Outline
      - M1 to M7 for signals and clocks, M8 and M9 for power only
 
 The outline is fixed at RTL freeze and derived in the specification, section
-Floorplan. The abstract of run 15 (``ghaghara.lef``) obstructs every layer
-from M1 to M9 over the full width between y = 1.057 um and y = 73.301 um, so
+Floorplan. The abstract of run 25 (``ghaghara.lef``) obstructs every layer
+from M1 to M9 over the full width between y = 1.021 um and y = 72.959 um, so
 the parent can route over the block on no layer and reaches it only at its
 pins.
 
@@ -273,8 +273,8 @@ itself. Because every engine of the column has the same straps at the same x,
 the parent should continue each strap of the column across the 2.142 um gap
 between stacked engines and tie the continued straps to its own grid beyond
 the ends of the column. Note that the abstract's obstruction reaches
-0.392 um past the north end of the straps (to y = 73.301 um) and 0.014 um
-past their south end, where the layout itself holds no M9. A continued strap
+0.05 um past each end of the straps in run 25, where the layout itself holds
+no M9. A continued strap
 therefore overlaps the abstract's obstruction there, and the parent's checks
 must either use the layout or accept that overlap. The memories' supply pins
 on M4 are joined by the block's M5 straps through a macro grid and need
@@ -557,7 +557,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final
-database. In run 21 they were written from ``8_eco``. The clock-tree stage
+database. In run 25 they were written from ``8_eco``. The clock-tree stage
 names each ungated leaf buffer's net apart from the buffer, and the
 finishing stage and the ECO stop with an error if a net shares its name with
 a cell, because no netlist or SPEF reader accepts such a pair. Every Liberty and SPEF view is written in an OpenROAD session with one
@@ -595,24 +595,25 @@ slow corner's clock-to-output.
 
 The timing models are written from the functional constraints without
 ``set_driving_cell``, because ``write_timing_model`` would otherwise count
-the clock port's driving cell (about 25 ps) into every arc. In run 15 they
-give ``out_even_valid`` a clock-to-output of 468.6 ps at SS and 290.0 ps at
-FF (first table entry, 1.44 fF, clock insertion included). Bus ports keep
+the clock port's driving cell (about 25 ps) into every arc. In run 25 they
+give ``out_even_valid`` a clock-to-output of 501.8 ps rising and 500.8 ps
+falling at SS, and 301.5 ps and 301.8 ps at FF (first table entry, 1.44 fF,
+clock insertion included). Bus ports keep
 their buses in the netlist and the models (``in_data[23:0]`` and so on). The
 platform ships a single extraction model, so the SS and FF SPEF files hold
 the same values. The constraints source the mean-arrival procedures of the
 sign-off installation (``/opt/signoff/sdc.tcl``), which the parent must also
 source when it reads them.
 
-The views of run 21 were read back as an integrator would
-(``scripts/read_views.py``, ``make read-views``, runs/21_views.txt), which
-reported no fault: 140 west and 42 east pins on M4 and M6 with none on the
-long edges, the obstruction on every layer from M1 to M9, both supplies on M9
-with 17 shapes each, both Liberty models loaded cleanly in fresh sessions
-(276 arcs each), all 182 connections of a parent netlist bound to them, and
-every port within its budget from the mean arrival in the table under Clocks
-(smallest setup margin 193.5 ps on ``in_sof`` at SS, smallest hold margin
-22.2 ps on ``paddr`` at FF).
+The views of run 25 were read back as an integrator would
+(``scripts/read_views.py``, ``make read-views``), which reported no fault:
+140 west and 42 east pins on M4 and M6 with none on the long edges, the
+obstruction on every layer from M1 to M9, both supplies on M9 with 17 shapes
+each, both Liberty models loaded cleanly in fresh sessions (276 arcs each),
+all 182 connections of a parent netlist bound to them, and every port within
+its budget from the mean arrival in the table under Clocks. The smallest
+setup margin was 191.8 ps on ``in_frame`` at SS, and the smallest hold
+margins at FF were on ``pwdata`` (21.8 ps) and ``paddr`` (23.3 ps).
 
 ``make views VIEW_DB=FILE VIEW_GDS=FILE VIEWS=FOLDER`` writes the same views
 from another database, such as a copy of the placed one. On a database
@@ -706,4 +707,8 @@ Run 25 placed, clocked and routed the design anew, so every view comes from
 it: the netlist, its scan chains, the clock tree, the parasitics and every
 timing arc. The outline, the supply pins, the grid and the memories' positions
 are those of the earlier releases, and the pin placer put every signal pin
-where it lay in releases 1.1 and 1.2, so the abstract keeps its pins.
+where it lay in releases 1.1 and 1.2. The abstract therefore differs from
+theirs only in the extent of its obstruction (section Outline). Compared with
+release 1.2's timing models port by port, the largest change of any delay
+entry has a median of 11.9 ps at SS and 6.0 ps at FF over the 178 ports with
+arcs, and reaches 46.8 ps at SS and 23.9 ps at FF on ``prdata[29]``.
