@@ -288,20 +288,20 @@ The specification allows a static drop of 3% of the supply on each rail, and
 that limit covers the whole path from the parent's supply to every cell. The
 drops of the levels add, so the parent may use only what the block leaves of
 the 3%. Sign-off measures the block's own drop at the typical corner (0.7 V)
-and the workload's power (43.8 mW in runs 15 and 16), fed over the 17 M9 supply pins
+and the workload's power (44.0 mW in run 25), fed over the 17 M9 supply pins
 of each net as ideal supplies, with each SRAM taken as 1.5 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's own static drop (sign-off, runs 15 and 16)
+     - block's own static drop (sign-off, run 25)
      - worst point
      - share left to the levels above
    * - ``VDD``
-     - 2.94% (20.6 mV)
+     - 2.95% (20.6 mV)
      - ``u_out_mem.u_macro``, at (355.99, 58.8) um
-     - 0.06% (0.4 mV)
+     - 0.05% (0.4 mV)
    * - ``VSS``
      - 1.70% (11.9 mV)
      - ``u_out_mem.u_macro``, at (355.99, 58.8) um
@@ -361,9 +361,9 @@ arrival lies midway between the early and the late arrival with 5% OCV.
      - 61.4
      - 49.3
 
-Sign-off's clocks check passed every item in run 21, with a clock skew
-figure of 69.2 ps, the worst port register 15.3 ps from the mean, and the
-worst clock pin 45.7 ps of slew against 60 ps.
+Sign-off's clocks check gives the same means and passed every item in run
+25, with a clock skew figure of 56.0 ps, the worst port register 25.2 ps from
+the mean, and the worst clock pin 41.8 ps of slew against 60 ps.
 
 The spread of the arrivals, from the same check on run 25's ``8_eco``:
 
@@ -622,12 +622,9 @@ without routing, the SPEF holds placement estimates.
 What was checked
 ----------------
 
-Sign-off ran in full on run 21's final database (``8_eco``) and its GDS, in
-both modes, from a fresh clone of release 1.1 (dd2b09e), and ended
-``SIGNOFF PASS ghaghara: 30 passed; not applicable: frozen, antenna, levels,
-record`` (runs/21_signoff.txt). ``signoff run signoff/ghaghara.toml
---release`` on the same build gave ``SIGNOFF PASS ghaghara: 31 passed;
-not applicable: frozen, antenna, levels``, with the release bars applied.
+Sign-off ran in full on run 25's final database (``8_eco``) and its GDS, in
+both modes, and ended ``SIGNOFF PASS ghaghara: 29 passed; not applicable:
+lock, frozen, antenna, levels, record``.
 
 .. list-table::
    :header-rows: 1
@@ -635,26 +632,29 @@ not applicable: frozen, antenna, levels``, with the release bars applied.
    * - result
      - checks
    * - passed
-     - lock, rebuilt, design, bench, coverage, mutants, size, structure,
+     - rebuilt, design, bench, coverage, mutants, size, structure,
        placement, grid, crossings, equiv, lvs, parasitics, electrical,
-       slack (setup +5.6 ps at SS, hold +8.5 ps at FF), corners, macros,
+       slack (setup +7.6 ps at SS, hold +8.65 ps at FF), corners, macros,
        gatesim, power, exceptions, constrained, clocks, sdc, drc, ir,
-       routing, rtl, goals, faults (7 of 7)
+       routing, rtl, goals, faults (8 of 8)
    * - not applicable
-     - antenna (the kit has no antenna rules), frozen, levels, record (the
-       run wrote runs/signoff.csv)
+     - lock (the release clone had no locked limits to compare), antenna
+       (the kit has no antenna rules), frozen, levels, record (the run wrote
+       runs/signoff.csv)
 
-The drc check runs the deck on a sample of the die: 60 of its 296 windows
-of 10 um. Runs with ``--seed 2`` and ``--seed 3`` drew 60 other windows each
-on the same GDS, and both passed (run 21).
+The rebuilt check found the abstract and both timing models that run 25
+wrote equal to those committed in ``views/``. The drc check runs the deck on
+a sample of the die: 60 of its 296 windows of 10 um.
 
 The bench of that run measured a latency of 257 cycles in every frame and
 557 cycles from a solver trigger to done.
 
 Not checked at all: the memories' contents in DRC and LVS (they have no
 layout), antennas, and the views in a parent's flow. The project's own checks
-that ``make signoff`` runs after sign-off passed in run 21
-(runs/20_release.rst).
+that ``make signoff`` runs after sign-off passed in run 25: the four-state
+reset check, the register-file boxes, the floorplan, the bound checks (12
+runs), and on ``8_eco`` the threshold-voltage share (SLVT 11.20% of the
+cells), the size, the clocks and the scan chains.
 
 Release 1.3 against earlier releases
 ------------------------------------
