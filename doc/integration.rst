@@ -28,9 +28,9 @@ release 1.3 supersedes as well. The first ECO's scripts stay in ``eco/`` and
 run at commit 64546b1, outside the build. Section Release 1.3 against earlier
 releases lists what changes at the ports and in the views.
 
-Every figure below that comes from a run names it. Figures of the outline and
-the grid keep the run that first measured them, because run 25 has the same
-outline and grid.
+Every figure below that comes from a run is run 25's, unless it names
+another run. The outline, the rows and the grid are those of the earlier
+releases.
 
 Outline
 -------
@@ -361,9 +361,9 @@ arrival lies midway between the early and the late arrival with 5% OCV.
      - 61.4
      - 49.3
 
-Sign-off's clocks check gives the same means and passed every item in run
-25, with a clock skew figure of 56.0 ps, the worst port register 25.2 ps from
-the mean, and the worst clock pin 41.8 ps of slew against 60 ps.
+Sign-off's clocks check gives the same means, a clock skew figure of 56.0 ps,
+and the worst port register and clock pin named below, and it passed every
+item in run 25.
 
 The spread of the arrivals, from the same check on run 25's ``8_eco``:
 
@@ -405,7 +405,6 @@ The worst ``clk`` port register (``u_apb_regs.cmd_addr[8]``) lies 25.2 ps
 after the mean at SS, 22.6 ps at TT and 21.8 ps at FF, against 44.4 ps (5% of
 the ``clk`` period). The check's worst clock pin sees 41.8 ps of slew at TT
 (``u_solver.u_solver_rf.entry[29]``), against 60 ps.
-
 
 Resets
 ------
