@@ -9,24 +9,28 @@ outputs leave on the east edge. The north and south edges carry no pins. The
 block contains four SRAM macros and is signed off flat as the level
 ``ghaghara``.
 
-Release 1.2 (0301af0) hands off ``8_eco1``, the database of revision
-``ghaghara_eco1`` (section Revision ``ghaghara_eco1`` below), and the views
-written from it. Run 23 built it from a fresh clone with an empty build
-folder by ``make signoff THREADS=12``, and both levels were signed off:
-``SIGNOFF PASS ghaghara`` and ``SIGNOFF PASS ghaghara_eco1``, and again with
-``--release``. Release 1.1's final database is ``8_eco``: the routed and
-filled database of the finishing stage (``7_final``), repaired by the
-scripted ECO, routed again, filled, and given threshold-voltage swaps on its
-extracted wires (``flow/eco_swap.tcl``; one cell in release 1.1), which
-change no wire. Release 1.1 (dd2b09e) hands off run 21's ``8_eco`` and the
-views written from it, signed off: ``SIGNOFF PASS``; run 23 rebuilt it with
-the same sign-off figures. Run 21 differs from run 16
-in the clock-tree stage's ``test_mode`` distribution (94 buffers in place of
-21) and in the ECO's last step, and the ECO moves no pin, macro or register,
-so figures of the outline, the pins, the grid, the memories and the scan
-chains that name runs 15 and 16 hold for run 21 as well. Figures of timing,
-slew, clocks, power, IR drop and the views are those of the run that a row or
-paragraph names.
+Release 1.3 hands off ``8_eco``, the final database of run 25, and the views
+written from it. ``8_eco`` is the routed and filled database of the finishing
+stage (``7_final``), repaired by the scripted timing ECO of ``flow/eco.tcl``,
+routed again, filled, and given threshold-voltage swaps on its extracted wires
+by ``flow/eco_swap.tcl``, which change no wire. Run 25 built it from a fresh
+clone of ac2353b with an empty build folder. It is a full run of the current
+RTL in the frozen outline, with the die, core, rows, grid and floorplan
+scripts of the earlier releases. SIGNOFF-RESULT
+
+Release 1.3 supersedes releases 1.2 and 1.1. Release 1.1 (dd2b09e, run 21)
+was kept only as the database on which release 1.2's functional ECO was
+built, and not for integration. It gives a wrong result without an error in
+two orderings: a swap applied one round late at one engine of the lane, and a
+read that returns 0 without ``pslverr``. Release 1.2 (0301af0, run 23)
+corrected both in level ``ghaghara_eco1`` and its database ``8_eco1``, which
+release 1.3 supersedes as well. The first ECO's scripts stay in ``eco/`` and
+run at commit 64546b1, outside the build. Section Release 1.3 against earlier
+releases lists what changes at the ports and in the views.
+
+Every figure below that comes from a run is run 25's, unless it names
+another run. The outline, the rows and the grid are those of the earlier
+releases.
 
 Outline
 -------
@@ -46,8 +50,8 @@ Outline
      - M1 to M7 for signals and clocks, M8 and M9 for power only
 
 The outline is fixed at RTL freeze and derived in the specification, section
-Floorplan. The abstract of run 15 (``ghaghara.lef``) obstructs every layer
-from M1 to M9 over the full width between y = 1.057 um and y = 73.301 um, so
+Floorplan. The abstract of run 25 (``ghaghara.lef``) obstructs every layer
+from M1 to M9 over the full width between y = 1.021 um and y = 72.959 um, so
 the parent can route over the block on no layer and reaches it only at its
 pins.
 
@@ -59,8 +63,9 @@ the logic that uses them, with at least 0.192 um between pins on one layer.
 West pins may use the whole edge. East pins lie between 2 um above the core's
 bottom edge and 2 um below the output memory, which fills the north-east
 corner (y = 3.08 um to 42.88 um). The positions below are the pin centres in
-run 15's final database. They move with every placement, so the parent takes
-each pin from the delivered LEF. Every input is taken as driven by
+run 25's final database. Every pin lies where it lay in releases 1.1 and 1.2,
+but the pins can move with any placement, so the parent takes each pin from
+the delivered LEF. Every input is taken as driven by
 ``BUFx4_ASAP7_75t_L`` and every output as loaded by 10 fF, and the budgets
 count from the mean clock arrival at the block's registers (see Clocks).
 Minimum delays are 0 in every row.
@@ -268,8 +273,8 @@ itself. Because every engine of the column has the same straps at the same x,
 the parent should continue each strap of the column across the 2.142 um gap
 between stacked engines and tie the continued straps to its own grid beyond
 the ends of the column. Note that the abstract's obstruction reaches
-0.392 um past the north end of the straps (to y = 73.301 um) and 0.014 um
-past their south end, where the layout itself holds no M9. A continued strap
+0.05 um past each end of the straps in run 25, where the layout itself holds
+no M9. A continued strap
 therefore overlaps the abstract's obstruction there, and the parent's checks
 must either use the layout or accept that overlap. The memories' supply pins
 on M4 are joined by the block's M5 straps through a macro grid and need
@@ -283,20 +288,20 @@ The specification allows a static drop of 3% of the supply on each rail, and
 that limit covers the whole path from the parent's supply to every cell. The
 drops of the levels add, so the parent may use only what the block leaves of
 the 3%. Sign-off measures the block's own drop at the typical corner (0.7 V)
-and the workload's power (43.8 mW in runs 15 and 16), fed over the 17 M9 supply pins
+and the workload's power (44.0 mW in run 25), fed over the 17 M9 supply pins
 of each net as ideal supplies, with each SRAM taken as 1.5 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's own static drop (sign-off, runs 15 and 16)
+     - block's own static drop (sign-off, run 25)
      - worst point
      - share left to the levels above
    * - ``VDD``
-     - 2.94% (20.6 mV)
+     - 2.95% (20.6 mV)
      - ``u_out_mem.u_macro``, at (355.99, 58.8) um
-     - 0.06% (0.4 mV)
+     - 0.05% (0.4 mV)
    * - ``VSS``
      - 1.70% (11.9 mV)
      - ``u_out_mem.u_macro``, at (355.99, 58.8) um
@@ -313,15 +318,17 @@ Clocks
 
 ``clk`` (1.125 GHz) and ``pclk`` (100 MHz) are asynchronous to each other,
 and each enters at one port and drives its own tree. ``pclk`` may stop between
-transfers. Every register hangs
-exactly one leaf cell below a single balanced trunk, and each memory takes a
-``BUFx12f`` of its own in front of its clock pins, so the parent sees one
-insertion delay for each clock at its port. Run 15 has 1,202 leaf cells
-(1,161 clock-gate copies, 37 buffers for ungated groups and the 4 memory
-buffers) under 186 trunk buffers, and 1,689 hold buffers (1,608 added after
-the tree and 81 at global route); run 16 has the same tree and adds 134 hold
-buffers in the ECO. The timing models' arcs start at the
-``clk`` and ``pclk`` ports and include the insertion delay.
+transfers. Every register hangs exactly one leaf cell below a single
+balanced trunk, and each memory takes a ``BUFx12f`` of its own in front of its
+clock pins, so the parent sees one insertion delay for each clock at its port.
+Run 25 has 1,202 leaf cells (1,153 clock-gate copies, 45 buffers for ungated
+groups and the 4 memory buffers) under 189 trunk buffers, with 144 dummy loads
+that the tree builder adds on the trunk, and 1,751 hold buffers (1,530 added
+after the tree, 88 at global route and 133 in the ECO). These counts come
+from a walk of each clock net from its port down to the leaf cells, and from
+the cells named ``hold*``, in run 25's databases ``5_cts``, ``6_groute`` and
+``8_eco``. The timing models' arcs start at the ``clk`` and ``pclk`` ports and
+include the insertion delay.
 
 The port budgets above count from the mean clock arrival at the block's
 registers, not from the clock port. The parent therefore balances the block's
@@ -332,9 +339,11 @@ mean arrival moves by 110 ps between SS and FF, so that balance holds exactly
 at one corner only, and the difference at the other corner comes out of the
 parent's share of the period.
 
-Sign-off's own mean arrival over the sinks of each clock, which its port
-checks use, on the extracted parasitics of run 21 (release 1.1; run 16's
-within 2 ps):
+The mean arrival at each clock's registers on the extracted parasitics of run
+25 is given below. It comes from the project's clock check
+(``scripts/check_clocks.py``) on ``8_eco``, which reads back the SPEF that it
+extracts, so that its means equal those of sign-off's port checks. Each
+arrival lies midway between the early and the late arrival with 5% OCV.
 
 .. list-table::
    :header-rows: 1
@@ -344,22 +353,19 @@ within 2 ps):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 327.1
-     - 255.8
-     - 216.4
+     - 321.9
+     - 251.0
+     - 212.0
    * - ``pclk``
-     - 81.5
-     - 60.4
-     - 48.6
+     - 83.1
+     - 61.4
+     - 49.3
 
-Sign-off's clocks check passed every item in run 21, with a clock skew
-figure of 69.2 ps, the worst port register 15.3 ps from the mean, and the
-worst clock pin 45.7 ps of slew against 60 ps.
+Sign-off's clocks check gives the same means, a clock skew figure of 56.0 ps,
+and the worst port register and clock pin named below, and it passed every
+item in run 25.
 
-The spread of the arrivals, from the project's clock check
-(``scripts/check_clocks.py``) on run 21's final database, which reads back
-the SPEF that it extracts, so that its means equal sign-off's; each arrival
-lies midway between the early and the late arrival with 5% OCV:
+The spread of the arrivals, from the same check on run 25's ``8_eco``:
 
 .. list-table::
    :header-rows: 1
@@ -371,38 +377,34 @@ lies midway between the early and the late arrival with 5% OCV:
      - FF min / mean / max (ps)
    * - ``clk``
      - registers
-     - 10,832
-     - 292.9 / 327.1 / 362.1
-     - 191.4 / 216.4 / 241.5
+     - 10,834
+     - 292.6 / 321.9 / 348.6
+     - 192.0 / 212.0 / 234.9
    * - ``clk``
      - memories
      - 4
-     - 326.3 / 334.9 / 344.1
-     - 214.6 / 221.8 / 228.5
+     - 328.3 / 334.3 / 342.1
+     - 212.9 / 220.8 / 228.6
    * - ``clk``
      - port registers
      - 90
-     - 311.9 / 327.0 / 340.0
-     - 207.8 / 217.2 / 228.1
+     - 305.2 / 322.4 / 347.0
+     - 201.6 / 213.7 / 233.7
    * - ``pclk``
      - registers
      - 86
-     - 78.1 / 81.5 / 83.2
-     - 46.5 / 48.6 / 49.9
+     - 68.1 / 83.1 / 86.2
+     - 40.6 / 49.3 / 51.7
    * - ``pclk``
      - port registers
-     - 79
-     - 80.1 / 81.7 / 83.2
-     - 47.7 / 48.8 / 49.9
+     - 78
+     - 68.1 / 83.0 / 86.2
+     - 40.6 / 49.2 / 51.7
 
-The worst ``clk`` port register lies 15.3 ps before the mean at SS
-(``u_in_stage.frame_q[7]``) and 11.7 ps after it at FF
-(``u_ifft.u_stage_6.delay_re[226]``), against 44.4 ps (5% of the ``clk``
-period), and 11.9 ps after it at TT. The check's worst clock pin sees 45.7 ps
-of slew at TT (``u_solver.u_solver_rf.entry[529]``), against 60 ps. Before
-fd77272 the check timed the tree without the extracted wires, and its
-arrivals came out about 144 ps low at SS.
-
+The worst ``clk`` port register (``u_apb_regs.cmd_addr[8]``) lies 25.2 ps
+after the mean at SS, 22.6 ps at TT and 21.8 ps at FF, against 44.4 ps (5% of
+the ``clk`` period). The check's worst clock pin sees 41.8 ps of slew at TT
+(``u_solver.u_solver_rf.entry[29]``), against 60 ps.
 
 Resets
 ------
@@ -427,15 +429,16 @@ clock must keep running while its reset is low.
        edge, and a transfer on the bus gets no answer. The core, its
        frames, the solver and the registers carry on.
    * - APB meanwhile
-     - A transfer to the core ends with ``pslverr`` and ``prdata`` at 0 once
-       the APB side sees the core's reset flag, two to three ``pclk`` cycles
-       after the first ``clk`` edge in reset.
+     - A transfer that the core has not acknowledged ends with ``pslverr``
+       and ``prdata`` at 0 once the APB side sees the core's reset flag, two
+       to three ``pclk`` cycles after the first ``clk`` edge in reset. One
+       that the core has acknowledged returns its response whole.
      - not applicable
    * - after release
-     - The core stays in reset for 2 + 64 ``clk`` cycles, then writes both
-       coefficient banks for 64 cycles with ``STATUS.init`` set.
-       ``CTRL.enable`` is 0, so ``in_ready`` stays low until software sets
-       it.
+     - The core stays in reset for 2 + 64 ``clk`` cycles and, one cycle
+       later, writes rows 0 to 63 of both coefficient banks for 64 cycles
+       with ``STATUS.init`` set. ``CTRL.enable`` is 0, so ``in_ready`` stays
+       low until software sets it.
      - The bridge waits 2 ``pclk`` cycles for its synchroniser, 2 more for
        its settle stage, and until the core has withdrawn any acknowledge of
        a transfer that the reset cut short.
@@ -444,12 +447,13 @@ clock must keep running while its reset is low.
        banks written, and a beat with ``in_sof`` in that cycle starts a
        frame. Register transfers end with ``pslverr`` until the APB side sees
        the reset flag clear, two to three ``pclk`` cycles after the core
-       leaves reset.
+       leaves reset. A transfer whose acknowledge was held through the reset
+       then waits with ``pready`` low for at most one more ``pclk`` cycle.
      - A transfer on the bus is held with ``pready`` low until the bridge is
        ready and is then performed normally.
 
-The interface specification, section Resets, gives the outcome of a reset
-that meets a transfer in progress.
+The interface specification, section Resets, gives the cycles of
+initialisation and the outcome of a reset that meets a transfer in progress.
 
 Scan
 ----
@@ -481,7 +485,7 @@ clock gate through its test pin.
      - ``scan_in[7]`` (west)
      - ``scan_out[7]`` (east)
      - ``clk``
-     - 1,351
+     - 1,353
      - inverted
    * - APB
      - ``scan_apb_in`` (west)
@@ -490,12 +494,11 @@ clock gate through its test pin.
      - 82
      - true
 
-The lengths are traced from run 15's final netlist (``7_final.v``, 10,911
-scan flops, every one of them on a chain) with the chain tracer of the
-project's scan check. They can change with every placement, since the chains
-are stitched by placement, although run 15 gives the same lengths as run 09.
-The project's scan check on run 16's final database (``8_eco``) found the
-same nine chains, each arriving after exactly its length.
+The lengths are those of run 25's final database (``8_eco``, 10,913 scan
+flops, every one of them on a chain), in which the project's scan check
+(``scripts/check_scan.py``) traced the nine chains and found each one
+arriving after exactly its length. They can change with every placement,
+since the chains are stitched by placement.
 The flow splits the ``clk`` flops by height into eight bands, and within a
 band takes the flops of one clock gate together, west to east. A full load of
 the longest chain takes 1,354 cycles, 13.54 us at 100 MHz.
@@ -537,9 +540,9 @@ Memories
      - 351.810, 44.880
      - facing west
 
-The positions are those of run 15's final database. Bank A lies at
-x = 161.892 um, 0.378 um west of its run 09 position, so that its pin edge
-stays clear of the M5 strap pairs at their 2.7 um pitch.
+The positions are those of run 25's final database and of every release.
+Bank A lies at x = 161.892 um, 0.378 um west of its run 09 position, so that
+its pin edge stays clear of the M5 strap pairs at their 2.7 um pitch.
 
 The memories are the kit's fake macros. The kit gives them an abstract and a
 Liberty model at the typical corner only, and no layout, so the GDS holds an
@@ -553,7 +556,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final
-database. In run 21 they were written from ``8_eco``. The clock-tree stage
+database. In run 25 they were written from ``8_eco``. The clock-tree stage
 names each ungated leaf buffer's net apart from the buffer, and the
 finishing stage and the ECO stop with an error if a net shares its name with
 a cell, because no netlist or SPEF reader accepts such a pair. Every Liberty and SPEF view is written in an OpenROAD session with one
@@ -591,24 +594,25 @@ slow corner's clock-to-output.
 
 The timing models are written from the functional constraints without
 ``set_driving_cell``, because ``write_timing_model`` would otherwise count
-the clock port's driving cell (about 25 ps) into every arc. In run 15 they
-give ``out_even_valid`` a clock-to-output of 468.6 ps at SS and 290.0 ps at
-FF (first table entry, 1.44 fF, clock insertion included). Bus ports keep
+the clock port's driving cell (about 25 ps) into every arc. In run 25 they
+give ``out_even_valid`` a clock-to-output of 501.8 ps rising and 500.8 ps
+falling at SS, and 301.5 ps and 301.8 ps at FF (first table entry, 1.44 fF,
+clock insertion included). Bus ports keep
 their buses in the netlist and the models (``in_data[23:0]`` and so on). The
 platform ships a single extraction model, so the SS and FF SPEF files hold
 the same values. The constraints source the mean-arrival procedures of the
 sign-off installation (``/opt/signoff/sdc.tcl``), which the parent must also
 source when it reads them.
 
-The views of run 21 were read back as an integrator would
-(``scripts/read_views.py``, ``make read-views``, runs/21_views.txt), which
-reported no fault: 140 west and 42 east pins on M4 and M6 with none on the
-long edges, the obstruction on every layer from M1 to M9, both supplies on M9
-with 17 shapes each, both Liberty models loaded cleanly in fresh sessions
-(276 arcs each), all 182 connections of a parent netlist bound to them, and
-every port within its budget from the mean arrival in the table under Clocks
-(smallest setup margin 193.5 ps on ``in_sof`` at SS, smallest hold margin
-22.2 ps on ``paddr`` at FF).
+The views of run 25 were read back as an integrator would
+(``scripts/read_views.py``, ``make read-views``), which reported no fault:
+140 west and 42 east pins on M4 and M6 with none on the long edges, the
+obstruction on every layer from M1 to M9, both supplies on M9 with 17 shapes
+each, both Liberty models loaded cleanly in fresh sessions (276 arcs each),
+all 182 connections of a parent netlist bound to them, and every port within
+its budget from the mean arrival in the table under Clocks. The smallest
+setup margin was 191.8 ps on ``in_frame`` at SS, and the smallest hold
+margins at FF were on ``pwdata`` (21.8 ps) and ``paddr`` (23.3 ps).
 
 ``make views VIEW_DB=FILE VIEW_GDS=FILE VIEWS=FOLDER`` writes the same views
 from another database, such as a copy of the placed one. On a database
@@ -617,12 +621,9 @@ without routing, the SPEF holds placement estimates.
 What was checked
 ----------------
 
-Sign-off ran in full on run 21's final database (``8_eco``) and its GDS, in
-both modes, from a fresh clone of release 1.1 (dd2b09e), and ended
-``SIGNOFF PASS ghaghara: 30 passed; not applicable: frozen, antenna, levels,
-record`` (runs/21_signoff.txt). ``signoff run signoff/ghaghara.toml
---release`` on the same build gave ``SIGNOFF PASS ghaghara: 31 passed;
-not applicable: frozen, antenna, levels``, with the release bars applied.
+Sign-off ran in full on run 25's final database (``8_eco``) and its GDS, in
+both modes, and ended ``SIGNOFF PASS ghaghara: 29 passed; not applicable:
+lock, frozen, antenna, levels, record``.
 
 .. list-table::
    :header-rows: 1
@@ -630,89 +631,83 @@ not applicable: frozen, antenna, levels``, with the release bars applied.
    * - result
      - checks
    * - passed
-     - lock, rebuilt, design, bench, coverage, mutants, size, structure,
+     - rebuilt, design, bench, coverage, mutants, size, structure,
        placement, grid, crossings, equiv, lvs, parasitics, electrical,
-       slack (setup +5.6 ps at SS, hold +8.5 ps at FF), corners, macros,
+       slack (setup +7.6 ps at SS, hold +8.65 ps at FF), corners, macros,
        gatesim, power, exceptions, constrained, clocks, sdc, drc, ir,
-       routing, rtl, goals, faults (7 of 7)
+       routing, rtl, goals, faults (8 of 8)
    * - not applicable
-     - antenna (the kit has no antenna rules), frozen, levels, record (the
-       run wrote runs/signoff.csv)
+     - lock (the release clone had no locked limits to compare), antenna
+       (the kit has no antenna rules), frozen, levels, record (the run wrote
+       runs/signoff.csv)
 
-The drc check runs the deck on a sample of the die: 60 of its 296 windows
-of 10 um. Runs with ``--seed 2`` and ``--seed 3`` drew 60 other windows each
-on the same GDS, and both passed (run 21).
+The rebuilt check found the abstract and both timing models that run 25
+wrote equal to those committed in ``views/``. The drc check runs the deck on
+a sample of the die: 60 of its 296 windows of 10 um.
 
 The bench of that run measured a latency of 257 cycles in every frame and
 557 cycles from a solver trigger to done.
 
 Not checked at all: the memories' contents in DRC and LVS (they have no
 layout), antennas, and the views in a parent's flow. The project's own checks
-that ``make signoff`` runs after sign-off passed in run 21
-(runs/20_release.rst).
+that ``make signoff`` runs after sign-off passed in run 25: the four-state
+reset check, the register-file boxes, the floorplan, the bound checks (12
+runs), and on ``8_eco`` the threshold-voltage share (SLVT 11.20% of the
+cells), the size, the clocks and the scan chains.
 
-Revision ``ghaghara_eco1``
---------------------------
+Release 1.3 against earlier releases
+------------------------------------
 
-Revision ``ghaghara_eco1`` is the first functional ECO on release 1.1's
-database (eco/README.rst). Its database ``8_eco1`` is the one handed off from
-release 1.2. It changes two orderings at the ports, both given in the
-interface specification, section First functional ECO:
+Release 1.3 is built from RTL that holds the changes of release 1.2 and three
+corrections. Nothing else changes at the ports. The interface specification
+states each behaviour in the section named.
 
-- An arm of a swap (a ``SWAP_ARM`` write) that the core performs in the
-  start cycle of the frame of round ``SWAP_ROUND``, or in the cycle after it,
-  now tags that frame. The frozen revision applies the swap one round late.
-  An arm judged against that frame's own round from two cycles after its
-  start is refused with ``pslverr``, as before.
-- A core reset while a transfer's acknowledge crosses to ``pclk`` no longer
-  clears the response: the core holds the acknowledge and the response words
-  through the reset, and the APB side returns the read value whole, or
-  ``pslverr`` for a refused transfer. The frozen revision can return 0, or a
-  mix of the value and 0, without ``pslverr``. A transfer after the core
-  leaves reset may then wait with ``pready`` low for at most one more
-  ``pclk`` cycle, until the core has seen the request withdrawn.
+.. list-table::
+   :header-rows: 1
 
-Nothing else changes at the ports. The ECO copies logic into the released
-layout and removes the logic that the copies leave without a load. It keeps
-the ports, the pins and their order, the outline, the released placement and
-the clock tree, which sign-off's frozen check compares with the released
-``8_eco``, and it moves no released cell (sign-off's ``cells_moved`` goal).
-The pin table above, the supply pins, the grid, the memories and the scan
-chains therefore hold for this revision as well. Every cell that the ECO adds
-is named ``eco1_*``.
+   * - release 1.3
+     - release 1.2
+     - release 1.1
+     - interface section
+   * - An arm of a swap that the core performs in the start cycle of the
+       swap frame, or in the cycle after it, tags that frame.
+     - as release 1.3
+     - The swap is applied one round late.
+     - Arm at the swap frame's start
+   * - A core reset while a transfer's acknowledge crosses to ``pclk`` keeps
+       the response, and the transfer returns the read value whole, or
+       ``pslverr`` for a refused transfer.
+     - as release 1.3
+     - The transfer can return 0, or a mix of the value and 0, without
+       ``pslverr``.
+     - Core reset while a transfer crosses
+   * - The starting frame's own round decides a swap, so engines on either
+       side of a lane stall switch on the same round.
+     - An engine whose ``ROUND`` reached ``SWAP_ROUND`` during the stall
+       can switch early, on the restarting frame or the one after it.
+     - as release 1.2
+     - Where requests meet, Arm at the swap frame's start
+   * - The slot timer and ``STATUS.engine_busy`` end right after the last
+       frame's last output beat, so a frame that starts 1 to 5 cycles after
+       that beat is output.
+     - Such a frame is counted in ``ERR_ALIGN`` and gives no output, and
+       ``engine_busy`` reads 1 for 3 cycles after the last output beat.
+     - as release 1.2
+     - Frame input, Registers
+   * - The coefficient banks' write enables reset to 0 and initialisation
+       starts one cycle after the core leaves reset, so ``STATUS.init`` and
+       the refusals it causes last one cycle longer.
+     - A core reset that reaches the bank write register's flops at
+       different edges can write a stale word into a row of 64 to 127.
+     - as release 1.2
+     - Resets
 
-The views of this revision are written by ``make eco1-views`` from
-``8_eco1`` into ``build/eco1/views/``, as for the frozen design (section
-Views, one corner per session). Every view is rebuilt: GDS, LEF, netlist,
-SPEF, SDC and both timing models. The LEF and the SS and FF Liberty models
-are committed in ``views/eco1/`` beside release 1.1's in ``views/``, and each
-level's rebuilt check compares its own. The committed abstract differs from
-release 1.1's only in its header line, since no pin moves. Every port's
-timing arcs change a little, because the ECO routes every signal net again.
-Comparing the committed models port by port, the largest change of any table
-entry has a median of 1.5 ps at SS and 1.0 ps at FF over the 193 ports; the
-largest are on ``out_even_valid`` and ``out_odd_valid`` (31.5 ps at SS,
-14.2 ps at FF), on ``in_data[21]``, ``in_data[7]`` and ``in_data[5]`` (about
-26 ps at SS), and on ``prdata``, which the copied response logic drives (up
-to 13.4 ps at SS).
-
-The views of run 23 were read back as an integrator would (``make
-read-views VIEWS=build/eco1/views``, runs/23_views.txt), and it reported no
-fault: the same 140 west and 42 east pins, the obstruction on every layer,
-both supplies on M9 with 17 shapes each, both Liberty models loaded cleanly
-(276 arcs each), all 182 connections of a parent netlist bound, and every
-port within its budget from the mean arrival. The smallest hold margins at
-FF were on ``paddr`` (22.4 ps), ``pwdata`` (22.9 ps), and ``psel`` and
-``penable`` (37.4 and 38.0 ps). The read-back takes the mean arrivals from
-the table under Clocks, which the ECO's own sign-off matches within 0.7 ps.
-
-Sign-off ran in full on ``8_eco1`` and its GDS, in both modes, in run 23
-and ended ``SIGNOFF PASS ghaghara_eco1: 31 passed; not applicable: antenna,
-levels, record``, with setup +7.0 ps at SS and hold +9.6 ps at FF, the
-frozen check (7 of 7) and the goals on the cells added (757 of at most
-888) and the released cells moved (0). ``--release`` on the same build gave
-``SIGNOFF PASS ghaghara_eco1: 32 passed; not applicable: antenna, levels``
-(runs/23_signoff.txt). Its drc check also passed with ``--seed 2`` and
-``--seed 3``, which draw 60 other windows each. The project's own checks on
-``8_eco1`` passed, among them the four-state reset check of the patched copy
-(runs/23_release.rst).
+Run 25 placed, clocked and routed the design anew, so every view comes from
+it: the netlist, its scan chains, the clock tree, the parasitics and every
+timing arc. The outline, the supply pins, the grid and the memories' positions
+are those of the earlier releases, and the pin placer put every signal pin
+where it lay in releases 1.1 and 1.2. The abstract therefore differs from
+theirs only in the extent of its obstruction (section Outline). Compared with
+release 1.2's timing models port by port, the largest change of any delay
+entry has a median of 11.9 ps at SS and 6.0 ps at FF over the 178 ports with
+arcs, and reaches 46.8 ps at SS and 23.9 ps at FF on ``prdata[29]``.
