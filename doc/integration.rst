@@ -16,7 +16,9 @@ routed again, filled, and given threshold-voltage swaps on its extracted wires
 by ``flow/eco_swap.tcl``, which change no wire. Run 25 built it from a fresh
 clone of ac2353b with an empty build folder. It is a full run of the current
 RTL in the frozen outline, with the die, core, rows, grid and floorplan
-scripts of the earlier releases. SIGNOFF-RESULT
+scripts of the earlier releases. It is signed off: ``signoff run --release``
+on its build gave ``SIGNOFF PASS ghaghara: 31 passed; not applicable: frozen,
+antenna, levels``, and release 1.3 is commit 0791c0b.
 
 Release 1.3 supersedes releases 1.2 and 1.1. Release 1.1 (dd2b09e, run 21)
 was kept only as the database on which release 1.2's functional ECO was
@@ -622,8 +624,10 @@ What was checked
 ----------------
 
 Sign-off ran in full on run 25's final database (``8_eco``) and its GDS, in
-both modes, and ended ``SIGNOFF PASS ghaghara: 29 passed; not applicable:
-lock, frozen, antenna, levels, record``.
+both modes, with the release bars (``--release``), and ended ``SIGNOFF PASS
+ghaghara: 31 passed; not applicable: frozen, antenna, levels``. The run with
+``--record`` before it passed the same checks, with lock not applicable in
+that clone and record writing runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -635,15 +639,15 @@ lock, frozen, antenna, levels, record``.
        placement, grid, crossings, equiv, lvs, parasitics, electrical,
        slack (setup +7.6 ps at SS, hold +8.65 ps at FF), corners, macros,
        gatesim, power, exceptions, constrained, clocks, sdc, drc, ir,
-       routing, rtl, goals, faults (8 of 8)
+       routing, rtl, goals, faults (8 of 8), lock, record (25 of 25)
    * - not applicable
-     - lock (the release clone had no locked limits to compare), antenna
-       (the kit has no antenna rules), frozen, levels, record (the run wrote
-       runs/signoff.csv)
+     - antenna (the kit has no antenna rules), frozen, levels
 
 The rebuilt check found the abstract and both timing models that run 25
-wrote equal to those committed in ``views/``. The drc check runs the deck on
-a sample of the die: 60 of its 296 windows of 10 um.
+wrote equal to those committed in ``views/``, which were copied from the same
+build. The drc check runs the deck on a sample of the die, 60 of its 296
+windows of 10 um, and passed on the default draw and with ``--seed 2`` and
+``--seed 3``, so 116 or more windows were not read.
 
 The bench of that run measured a latency of 257 cycles in every frame and
 557 cycles from a solver trigger to done.

@@ -299,3 +299,28 @@ that timing repair added after the clock tree and at global route.
      - 79,898 and 80,139 placed
      - 12,068 and 12,088
      - 23_release.rst, 23_signoff.txt, 23_views.txt
+   * - 24
+     - 09eb351 RTL (the first ECO's patches folded in), scripts of c22eda7, working tree, ``THREADS=6``
+     - global route (trial)
+     - +0.2 (after repair at global route)
+     - 0
+     - +10.0
+     - not counted
+     - 0
+     - not run
+     - 76,525 standard cells placed
+     - not read
+     - 24_trial.rst
+   * - 25
+     - ac2353b, fresh clone, ``make views pictures THREADS=12``; views committed as 5d4263b, then ``make signoff
+       THREADS=12`` and ``--release`` on the same build
+     - release 1.3: routed, ECO, swap, GDS, views, sign-off, own checks
+     - +7.6 (sign-off, extracted)
+     - 0
+     - +8.65
+     - 1,530 after the tree, 88 at global route, 133 in the ECO
+     - 0
+     - 0 (router, after the ECO, and sign-off DRC on 60 sampled windows; also with seeds 2 and 3)
+     - 79,823 placed (77,536 synthesised)
+     - 12,072
+     - 25_release.rst, 25_signoff.txt, 25_views.txt
