@@ -13,12 +13,14 @@ engines of a lane switch coefficient banks on the same frame round. The block is
 The RTL was frozen as of 0b0134e, with a core of 359.10 x 71.82 um and a die of 361.26 x 73.98 um (26,726 um2),
 derived in doc/spec.rst. Release 1.0 is commit 908d502 (run 15), release 1.1 is commit dd2b09e (run 21), and
 release 1.2 is commit 0301af0 (run 23). **Release 1.3 is commit 0791c0b, and it is signed off:
-`SIGNOFF PASS ghaghara: 31 passed; not applicable: frozen, antenna, levels`.** A fresh clone of ac2353b, with `build/` a link to an empty folder, built every stage to the views
-with `make views pictures THREADS=12` (run 25, runs/25_release.rst) in 1 h 28 min. Its views were committed as
-5d4263b, which changes no input of any stage, and `make signoff THREADS=12` on the same build then ran the
-sign-off command with `--record` and the project's own checks, which all passed. `signoff run --release` on the
+`SIGNOFF PASS ghaghara: 31 passed; not applicable: frozen, antenna, levels`.** A fresh clone of ac2353b, with
+`build/` a link to an empty folder, built every stage to the views with `make views pictures THREADS=12` (run 25,
+runs/25_release.rst) in 1 h 28 min. Its views were committed as 5d4263b, which changes no input of any stage, and
+`make signoff THREADS=12` on the same build then ran the sign-off command with `--record` (`SIGNOFF PASS
+ghaghara: 29 passed`, with lock not applicable in that clone, which had no locked set to compare) and the
+project's own checks, which all passed. `signoff run --release` on the
 same build with the release bars applied gave that verdict (39 min 25 s), its record check finding runs/signoff.csv
-equal to its figures (25 of 25 items). The commits after 0791c0b change only documents and run records.
+equal to its figures (25 of 25 items). The commits after 0791c0b change only documents, run records and the figure in signoff/pending.
 
 Release 1.3 supersedes releases 1.2 and 1.1. It lays out, in the frozen outline, the RTL with the first functional
 ECO's changes and three corrections:
@@ -146,7 +148,10 @@ which CI builds in `build/ci`. CI's placement stage (`flow/place.tcl` with `PLAC
 `flow/gplace.tcl`) places without the timing-driven mode, stitches the scan chains and legalises. It stops on an
 unconstrained endpoint, a constraint of either mode that matches nothing, an illegal macro or an unconnected supply.
 `signoff run --early` and the floorplan check then run side by side on that database. Every part runs to its end,
-and any failure fails CI. «CI_FIGURE»
+and any failure fails CI. A clean clone of 1dff390, run through `.ci/run` with an empty `HOME` at
+its default of eight threads, passed in 7 min 9 s with nothing else running: the flow part took 5 min 59 s and
+`--early` 1 min 7 s after it, beside the checks of the RTL and bench (4 min 52 s), the bound checks (46 s), the unit
+benches (58 s) and `tests/make_test.py` (1 s).
 
 The reference model regenerates every file in `tests/cases/` bit for bit after its own self-test, in about 3 s:
 
