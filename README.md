@@ -52,7 +52,7 @@ parasitics of the final database `8_eco`, in both modes.
 | target | specification | release 1.3 (run 25) | source |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.889 ps | met, worst slack +7.6 ps in the functional mode, +652.9 ps in the shift mode | sign-off slack |
-| hold at FF, 8 ps uncertainty | no violation | met, worst slack +8.65 ps in both modes ps | sign-off slack |
+| hold at FF, 8 ps uncertainty | no violation | met, worst slack +8.65 ps in both modes | sign-off slack |
 | port registers against the mean clock arrival | within 44.4 ps (5% of the period) | passes; mean `clk` arrival 321.9 ps at SS and 212.0 ps at FF over 10,834 registers; worst port register (`u_apb_regs.cmd_addr[8]`) 25.2 ps from the mean at SS and 21.8 ps at FF | sign-off clocks, `scripts/check_clocks.py` |
 | clock slew | at most 60 ps at TT (sign-off's bar) | passes; worst clock pin 41.8 ps; register skew 56.0 ps | sign-off clocks |
 | data slew, capacitance | at most 320 ps and the Liberty limits | passes: no pin over a limit at SS, TT or FF (worst data slew 288 ps); 0 slew, capacitance and fanout faults on the ECO's own SPEF | sign-off electrical, the ECO stage's own timing |
@@ -93,19 +93,35 @@ Weaknesses found and not yet fixed:
 - The threshold-voltage swap after the ECO's route (`flow/vt_swap.tcl`) swaps the cell of the largest delay on the
   worst setup path and does not weigh hold. Hold is timed after it, on the same SPEF, and sign-off's hold check
   judges the result (run 25: one cell swapped, setup +4.7 to +7.6 ps on the ECO's own SPEF, hold +8.6 ps).
-- The VDD drop leaves 0.05% of the 3% to the levels above. The power figure counts 27.7 mW in the memories, more than the 6 mW of four SRAMs at 1.5 mW, so the drop rests on a higher load than the specification's.
-- The default draw of mutants leaves two of 30 survivors over all modules (`fft_twiddle.sv:43`, `pair_round.sv:32`) and one of 20 in control (`out_stage.sv:48`), each explained in runs/10_mutants.rst. The draw with `--seed 2` catches 25 of 30, under the bar: its
-  survivors over all modules are `solver_subtract.sv:13`, `solver.sv:105`, `split_fwd.sv:57`, `fft64.sv:292` and
-  `sram_coef.sv:11`, of the kinds explained in runs/17_mutants.rst (equivalent or undecided, or a change of a
-  register enable, an idle write or a memory pin, which sign-off's bench may not see). `make bound-checks` checks
-  the memory enables and the clock-gating intent on the RTL, and `make ci` and `make signoff` run it.
+- The VDD drop leaves 0.05% of the 3% to the levels above. The power figure counts 27.7 mW in the memories, more
+  than the 6 mW of four SRAMs at 1.5 mW, so the drop rests on a higher load than the specification's.
+- The default draw of mutants leaves two of 30 survivors over all modules (`fft_twiddle.sv:43`, `pair_round.sv:32`)
+  and one of 20 in control (`out_stage.sv:48`), each explained in runs/10_mutants.rst. The draw with `--seed 2`
+  catches 25 of 30, under the bar: its survivors over all modules are `solver_subtract.sv:13`, `solver.sv:105`,
+  `split_fwd.sv:57`, `fft64.sv:292` and `sram_coef.sv:11`, of the kinds explained in runs/17_mutants.rst (equivalent
+  or undecided, or a change of a register enable, an idle write or a memory pin, which sign-off's bench may not
+  see). `make bound-checks` checks the memory enables and the clock-gating intent on the RTL, and `make ci` and
+  `make signoff` run it.
 - A write request that the core loads into the banks' write register in the very cycle whose edge the
   asynchronously asserted core reset reaches can still be written with some row or data bits already reset,
   because the request's own registers and the write register take that reset at different edges. Only the
   register's reset value was mended (initialisation now starts from enables at 0). Closing this needs a core reset
   asserted synchronously, which would change every reset figure of the interface.
-- Sign-off's drc check reads a sample of 60 of the die's 296 windows. Three draws of 60 passed in run 25 (the default and seeds 2 and 3), so 116 or more windows have not
-  been checked by the deck.
+- Sign-off's drc check reads a sample of 60 of the die's 296 windows. Three draws of 60 passed in run 25 (the
+  default and seeds 2 and 3), so 116 or more windows have not been checked by the deck.
+- Case R16 in the bench run `round_wrap` simulates 2^15 + 8 rounds (2.1 M cycles), so sign-off's gate-level
+  simulation of both netlists took 33 min in run 25 against 7 min before. The bench has all twelve runs that
+  sign-off allows, and `edges` uses 3,399 of its 4,096 command slots, so further cases must fit into the existing
+  runs.
+- The edges run requires `in_ready` to rise exactly in r + 132 after `rst_n` rises in r, where the interface says
+  that it can be high from then, and its initialisation steps place the APB request about 8 cycles after the APB
+  side sees the core out of reset, with little margin.
+- A frame that starts in the very cycle in which the predicted round reaches `SWAP_ROUND` + 2^15 is judged by its
+  own round, because the input stage registers that condition. The documents do not single out that cycle, and no
+  test covers it.
+- The abstract's obstruction of run 25 spans y = 1.021 to 72.959 um, against 1.057 to 73.301 um before, although no
+  pin or strap moved. The cause was not examined. The `pclk` mean arrival at FF (49.3 ps) lies outside the FF
+  model's insertion range (34.5 to 48.5 ps), which the read-back notes.
 - With random initial values in Verilator (seed 3), the assertion of `rtl/pair_path.sv` at line 157 fires at time 0,
   before any reset. The assertion stays as it is.
 - The unit benches look inside the units they test (the control bench probes `apb_regs`' state to find a read's
