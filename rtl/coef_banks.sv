@@ -41,9 +41,9 @@ module coef_banks (
   assign window_read = win_req & ~win_write;
 
   // write register shared by both banks
-  // The enables reset to 0 and the first cycle out of reset only raises them. The core reset reaches
-  // these flops at different edges, so a reset value that wrote would put a stale row or word into
-  // rows 64 to 127. Row and word reset to the first initialisation write, row 0's.
+  // The core reset reaches these flops at different edges. Only the enables reset, and row and word load
+  // whatever the edge loads, so a write in progress is written whole at its row or not at all. The first
+  // cycle out of reset raises the enables and loads row 0's initialisation write.
   logic        write_a;
   logic        write_b;
   logic [6:0]  write_row;
@@ -57,29 +57,37 @@ module coef_banks (
       init_busy <= 1'b1;
       write_a <= 1'b0;
       write_b <= 1'b0;
-      write_row <= 7'd0;
-      write_data <= PASS_WORD0;
     end else if (init_busy) begin
       init_busy <= !init_last;
       write_a <= !init_last;
       write_b <= !init_last;
-      if (write_a) begin
-        write_row <= write_row + 7'd1;
-        write_data <= PASS_WORD;
-      end
     end else if (sol_wr_en) begin
       write_a <= !sol_wr_bank;
       write_b <= sol_wr_bank;
-      write_row <= sol_wr_row;
-      write_data <= sol_wr_data;
     end else if (window_write) begin
       write_a <= !win_bank;
       write_b <= win_bank;
-      write_row <= win_row;
-      write_data <= win_wdata;
     end else begin
       write_a <= 1'b0;
       write_b <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init_busy) begin
+      if (write_a) begin
+        write_row <= write_row + 7'd1;
+        write_data <= PASS_WORD;
+      end else begin
+        write_row <= 7'd0;
+        write_data <= PASS_WORD0;
+      end
+    end else if (sol_wr_en) begin
+      write_row <= sol_wr_row;
+      write_data <= sol_wr_data;
+    end else if (window_write) begin
+      write_row <= win_row;
+      write_data <= win_wdata;
     end
   end
 

@@ -147,8 +147,9 @@ module in_stage (
   assign pending = swap_pending || arm;
 
   // The frame's own round decides the tag. Only a prediction that has run 2^15 rounds past SWAP_ROUND since the
-  // last start makes that round unreadable, and the swap then applies to the next frame whatever its round.
-  assign tag = start && pending && !tag_done && (stale || !frame_diff[15]);
+  // last start makes that round unreadable, and the swap then applies to the next frame whatever its round. The
+  // start cycle counts, because round_now still holds the prediction there and stale rises only after it.
+  assign tag = start && pending && !tag_done && (stale || (reached && round_diff[15]) || !frame_diff[15]);
 
   // an arm performed in the cycle after the start still tags that frame, on its way to the transform
   assign late = first_q && arm && !round_diff[15];

@@ -70,35 +70,27 @@ module out_stage (
 
   assign write_word = in_burst & sample[0] & kept;
 
+  // Only the enable resets, so a write that meets the core reset's edge is written whole at its row or not at all
   always_ff @(posedge clk) begin
-    if (rst) begin
-      low_re <= 14'd0;
-      low_im <= 14'd0;
-    end else if (in_burst && !sample[0] && kept) begin
+    if (in_burst && !sample[0] && kept) begin
       low_re <= in_re;
       low_im <= in_im;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      high_re <= 14'd0;
-      high_im <= 14'd0;
-    end else if (write_word) begin
+    if (write_word) begin
       high_re <= in_re;
       high_im <= in_im;
+      mem_wr_addr <= {frame_parity, word};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mem_wr_en <= 1'b0;
-      mem_wr_addr <= 6'd0;
     end else begin
       mem_wr_en <= write_word;
-      if (write_word) begin
-        mem_wr_addr <= {frame_parity, word};
-      end
     end
   end
 
