@@ -88,6 +88,46 @@ module banks_tb;
     .rd_data (b_rd_data)
   );
 
+  // Same inputs and read data as u_coef_banks, with the reset one edge earlier when early_rst is set. After
+  // that edge each of its flops holds what the same flop of u_coef_banks would hold had it taken the reset there.
+  logic early_rst;
+  logic early_any_rst;
+
+  assign early_any_rst = rst | early_rst;
+
+  coef_banks u_early_banks (
+    .clk         (clk),
+    .rst         (early_any_rst),
+    .rd_en       (rd_en),
+    .rd_bank     (rd_bank),
+    .rd_row      (rd_row),
+    .rd_data     (),
+    .sol_wr_en   (sol_wr_en),
+    .sol_wr_bank (sol_wr_bank),
+    .sol_wr_row  (sol_wr_row),
+    .sol_wr_data (sol_wr_data),
+    .win_req     (win_req),
+    .win_write   (win_write),
+    .win_bank    (win_bank),
+    .win_row     (win_row),
+    .win_wdata   (win_wdata),
+    .win_ack     (),
+    .win_rdata   (),
+    .init_busy   (),
+    .a_wr_en     (),
+    .a_wr_addr   (),
+    .a_wr_data   (),
+    .a_rd_en     (),
+    .a_rd_addr   (),
+    .a_rd_data   (a_rd_data),
+    .b_wr_en     (),
+    .b_wr_addr   (),
+    .b_wr_data   (),
+    .b_rd_en     (),
+    .b_rd_addr   (),
+    .b_rd_data   (b_rd_data)
+  );
+
   // pilot memory wrapper, checked on its own
   logic        pil_ce;
   logic        pil_we;
@@ -292,6 +332,117 @@ module banks_tb;
     repeat (2) step();
   endtask
 
+  // around a skewed load only the window write's own row may be written above row 63
+  bit    guard_other_rows;
+  string skew_name;
+  int    skewed_loads;
+  int    skewed_failures;
+
+  always @(posedge clk) begin
+    if (guard_other_rows && a_wr_en && a_wr_addr[6] && a_wr_addr != 7'd127) begin
+      fail($sformatf("skew %s: row %0d of bank A written at a core reset", skew_name, a_wr_addr));
+    end
+    if (guard_other_rows && b_wr_en && b_wr_addr[6]) begin
+      fail($sformatf("skew %s: row %0d of bank B written at a core reset", skew_name, b_wr_addr));
+    end
+  end
+
+  task automatic window_write_begin(input logic [63:0] word);
+    idle_inputs();
+    win_req = 1'b1;
+    win_write = 1'b1;
+    win_bank = 1'b0;
+    win_row = 7'd127;
+    win_wdata = word;
+  endtask
+
+  logic [6:0]  forced_row;
+  logic [63:0] forced_data;
+
+  // The write register loads a window write of row 127 at edge E. The row and data flops set in mask (bits 6:0
+  // row, 70:7 word) take the core reset at E, the others and the enables at E + 1. The force lasts past E + 1,
+  // at which the memories sample the write.
+  task automatic skewed_load(input string name, input logic [70:0] mask, input logic [63:0] word);
+    logic [63:0] old_word;
+    logic [70:0] loaded;
+    logic [70:0] early;
+    int          errors_before;
+    skew_name = name;
+    errors_before = errors;
+    for (int r = 64; r < 128; r++) begin
+      window_write(1'b0, 7'(r), {$urandom, $urandom});
+    end
+    step();
+    old_word = model[0][127];
+    guard_other_rows = 1'b1;
+
+    window_write_begin(word);
+    early_rst = 1'b1;
+    step();
+    idle_inputs();
+
+    loaded = {u_coef_banks.write_data, u_coef_banks.write_row};
+    early = {u_early_banks.write_data, u_early_banks.write_row};
+    {forced_data, forced_row} = (loaded & ~mask) | (early & mask);
+    force u_coef_banks.write_row = forced_row;
+    force u_coef_banks.write_data = forced_data;
+    rst = 1'b1;
+    step();
+    release u_coef_banks.write_row;
+    release u_coef_banks.write_data;
+    early_rst = 1'b0;
+    known[0][127] = 1'b0;
+    reset_and_init(2);
+
+    // row 127 whole, old or new
+    read_row(1'b0, 7'd127);
+    step();
+    if (rd_data !== old_word && rd_data !== word) begin
+      fail($sformatf("skew %s: row 127 holds %h, neither its old word %h nor the written %h",
+                     name, rd_data, old_word, word));
+    end
+    model[0][127] = rd_data;
+    known[0][127] = 1'b1;
+
+    for (int r = 64; r < 127; r++) begin
+      read_row(1'b0, 7'(r));
+    end
+    repeat (2) step();
+    guard_other_rows = 1'b0;
+    skewed_loads++;
+    if (errors != errors_before) begin
+      skewed_failures++;
+    end
+  endtask
+
+  // Every mask is run with a word and its complement, so that each forced data bit differs from its reset-edge
+  // value in one of the two runs.
+  task automatic skewed_loads_all(input int random_masks);
+    logic [70:0] mask;
+    logic [63:0] word;
+    int          seed;
+    seed = 127;
+    for (int m = 0; m < 3 + random_masks; m++) begin
+      string name;
+      if (m == 0) begin
+        mask = 71'd1;
+        name = "write_row[0]";
+      end else if (m == 1) begin
+        mask = '1;
+        name = "all row and data flops";
+      end else if (m == 2) begin
+        mask = {{64{1'b1}}, 7'd0};
+        name = "all data flops";
+      end else begin
+        mask = {7'($random(seed)), $random(seed), $random(seed)};
+        name = $sformatf("mask %h", mask);
+      end
+      word = {$random(seed), $random(seed)};
+      skewed_load(name, mask, word);
+      skewed_load({name, ", complement word"}, mask, ~word);
+    end
+  endtask
+
   // random solver and window writes, precoder reads on other cycles or the same
   task automatic traffic(input int length, input bit window_reads);
     for (int c = 0; c < length; c++) begin
@@ -369,6 +520,10 @@ module banks_tb;
   initial begin
     errors = 0;
     guard_high_rows = 1'b0;
+    guard_other_rows = 1'b0;
+    early_rst = 1'b0;
+    skewed_loads = 0;
+    skewed_failures = 0;
     reads = 0;
     window_acks = 0;
     pilot_checks = 0;
@@ -406,11 +561,15 @@ module banks_tb;
     skewed_reset();
     traffic(200, 1'b1);
 
+    // row and data flops reset one edge before the enables
+    skewed_loads_all(24);
+    traffic(200, 1'b1);
+
     pilot_check(2000);
 
-    $display("banks_tb: %0d reads checked, %0d window acks, %0d pilot reads checked",
-             reads, window_acks, pilot_checks);
-    if (errors == 0 && reads > 0 && window_acks > 0 && pilot_checks > 0) begin
+    $display("banks_tb: %0d reads checked, %0d window acks, %0d skewed loads (%0d failed), %0d pilot reads checked",
+             reads, window_acks, skewed_loads, skewed_failures, pilot_checks);
+    if (errors == 0 && reads > 0 && window_acks > 0 && skewed_loads > 0 && pilot_checks > 0) begin
       $display("PASS banks_tb: 0 mismatches");
     end else begin
       $display("FAIL banks_tb: %0d mismatches", errors);
