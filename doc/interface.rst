@@ -432,16 +432,17 @@ the datapath, the solver, a swap or initialisation.
 A swap is tagged to the first frame whose own round is at or after
 ``SWAP_ROUND``, compared modulo 2\ :sup:`16` as above. While no frame arrives,
 ``ROUND`` advances by one every 64 cycles, also while the engine is disabled,
-and an arm is judged against it. This advanced round tags no frame, except when,
-with the swap pending, it has reached ``SWAP_ROUND`` and run 2\ :sup:`15`
-rounds or more past it since the last frame started. The next frame's own round can then no longer be judged, and the swap
-applies to that frame. Before the first frame after a core reset the round is
-unknown, an arm is not checked against it, and the swap applies to the first
-frame whose round is at or after ``SWAP_ROUND``. Software arms while ``ROUND``
-is at least two rounds before ``SWAP_ROUND``, counting the rounds that pass
-during its own transfers (one every 64 core cycles, about six ``pclk``
-cycles). An arm closer to ``SWAP_ROUND`` meets the cases of section Arm at the
-swap frame's start.
+and an arm is judged against it. This advanced round tags no frame, except
+when, with the swap pending, it has reached ``SWAP_ROUND`` and run 2\ :sup:`15`
+rounds or more past it since the last frame started, counting the next frame's
+start cycle, in which ``ROUND`` still shows the prediction. The next frame's
+own round can then no longer be judged, and the swap applies to that frame.
+Before the first frame after a core reset the round is unknown, an arm is not
+checked against it, and the swap applies to the first frame whose round is at
+or after ``SWAP_ROUND``. Software arms while ``ROUND`` is at least two rounds
+before ``SWAP_ROUND``, counting the rounds that pass during its own transfers
+(one every 64 core cycles, about six ``pclk`` cycles). An arm closer to
+``SWAP_ROUND`` meets the cases of section Arm at the swap frame's start.
 
 Inside the core, requests meet on these resources:
 

@@ -381,8 +381,9 @@ class Engine:
     # frames and rounds
 
     def idle_slots(self, slots):
-        """The round estimate advances while no frame arrives. Once it has run OVERRUN rounds past SWAP_ROUND since
-        the last frame, the next frame switches whatever its own round."""
+        """The round estimate advances while no frame arrives. The slots before a frame count up to and including
+        its start cycle, in which ROUND still shows the estimate. Once it has run OVERRUN rounds past SWAP_ROUND
+        since the last frame, the next frame switches whatever its own round."""
         if not self.round_known:
             return
         for _ in range(slots):

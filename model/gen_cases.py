@@ -55,6 +55,8 @@ EXPECT_REFUSED = 1
 EXPECT_CUT = 2
 EXPECT_IGNORED = 3
 FRAME_NO_SOF = 1 << 4
+FRAME_NEW = 1 << 6
+FRAME_EXACT = 1 << 7
 
 # reset command (field a)
 RESET_CORE = 1
@@ -87,6 +89,7 @@ class Run:
         self.last_accepted = None
         self.clock = 0
         self.last_frame_clock = 0
+        self.last_frame_round = None
         self.emit(OP_WATCHDOG, watchdog_us, comment="watchdog in microseconds")
 
     def emit(self, op, a=0, b=0, c=0, d=0, e=0, comment=""):
@@ -107,11 +110,18 @@ class Run:
         return (last + self.idle_bound() + margin) & 0xFFFF
 
     def _check_overrun(self, model, item):
+        """The model holds the idle slots that the run told it, and the frame can start up to a slot after its
+        queue bound, counting its start cycle. Both must give the same tag. An exact frame tells the model its
+        slots itself."""
+        if item["slots"] is not None:
+            return
         if not model.pending or model.overrun or not model.round_known:
             return
-        bound = max(0, item["queued_at"] - self.last_frame_clock)
-        distance = (model.swap_round - model.round) % 65536 + en.OVERRUN
-        assert bound < distance, f"{self.name}: the round estimate may overrun the swap round before frame {item['ident']}"
+        told = 0 if self.last_frame_round is None else (model.round - self.last_frame_round) % 65536
+        latest = model.copy()
+        latest.idle_slots(max(0, item["queued_at"] - self.last_frame_clock + 1 - told))
+        assert not latest.overrun, \
+            f"{self.name}: the round estimate may overrun the swap round before frame {item['ident']}"
 
     def _check_arm(self):
         model = self.model
@@ -125,7 +135,9 @@ class Run:
     # frames
 
     def frame(self, samples, frame_round, start=START_GRID, expect=EXPECT_ACCEPT, gap=None,
-              extra_sof=0, offset=0, no_sof=False):
+              extra_sof=0, offset=0, no_sof=False, slots=None):
+        """A frame in the queue. With `slots`, its start cycle S is exactly that many slots after the last start,
+        and the model is told those slots, counting S, in which ROUND shows the prediction."""
         assert len(samples) == 128
         assert all(-2048 <= s <= 2047 for s in samples)
         ident = len(self.beats) // 64
@@ -135,23 +147,56 @@ class Run:
         gap_field = 0 if gap is None else gap[0] | (gap[1] << 8)
         variant = 0
         if expect == EXPECT_CUT:
+            self.variants.extend([0] * (-len(self.variants) % (65 * 24)))
             variant = len(self.variants) // (65 * 24)
             self.variants.extend([0] * (65 * 24))
+
+        # exact frames keep their output with the other swap outcome in the variants, for the bench's message
+        if slots is not None:
+            assert expect == EXPECT_ACCEPT and start == START_GRID
+            assert not self.queue and self.last_frame_round is not None, \
+                f"{self.name}: frame {ident} counts its slots from a start that is not known"
+            assert 0 < slots < 65536
+            bound = self.clock - self.last_frame_clock
+            assert bound < slots, f"{self.name}: the bench may reach frame {ident} after its slot"
+            mode |= FRAME_EXACT | START_NOW
+            gap_field |= slots << 16
+            self.variants.extend([0] * (-len(self.variants) % 24))
+            variant = len(self.variants) // 24
+            self.variants.extend([0] * 24)
         self.emit(OP_FRAME, ident, frame_round & 0xFFFF, mode, gap_field, variant,
-                  comment=f"frame {ident} round {frame_round & 0xFFFF:#06x}")
+                  comment=f"frame {ident} round {frame_round & 0xFFFF:#06x}"
+                  + (f", {slots} slots after the last start" if slots is not None else ""))
         self.queue.append(dict(ident=ident, samples=samples, round=frame_round & 0xFFFF, expect=expect,
                                gap=gap, extra_sof=extra_sof, offset=offset, no_sof=no_sof,
-                               variant=variant, queued_at=self.clock))
+                               variant=variant, queued_at=self.clock, slots=slots,
+                               command=len(self.commands) - 1))
         return ident
 
     def _evaluate(self, model, item, record):
         expect = item["expect"]
         if expect == EXPECT_ACCEPT:
+            if item["slots"] is not None:
+                assert model.round == self.last_frame_round, \
+                    f"{self.name}: the model was told idle slots before exact frame {item['ident']}"
+                model.idle_slots(item["slots"])
+                kept = model.active_words()
+                switched = model.active_words(model.select_next()) if model.pending else kept
             if record:
                 self._check_overrun(model, item)
                 self.last_frame_clock = item["queued_at"]
+                self.last_frame_round = item["round"]
             missing = range(item["gap"][0], item["gap"][0] + item["gap"][1]) if item["gap"] else ()
             taken, words, tagged = model.frame(item["samples"], item["round"], missing)
+            if item["slots"] is not None and record:
+                other = en.output_words(taken, kept if tagged else switched)
+                assert other != en.output_words(taken, words) or kept == switched, \
+                    f"{self.name}: the swap does not change the output of exact frame {item['ident']}"
+                base = item["variant"] * 24
+                self.variants[base:base + 24] = other
+                if tagged:
+                    op, a, b, c, d, e, comment = self.commands[item["command"]]
+                    self.commands[item["command"]] = (op, a, b, c | FRAME_NEW, d, e, comment + ", swap applies")
             if item["extra_sof"]:
                 model.misaligned_sof()
             model.engine_busy = True
@@ -168,6 +213,7 @@ class Run:
             words = model.active_words()
             if record:
                 self.last_frame_clock = item["queued_at"]
+                self.last_frame_round = None
                 base = item["variant"] * 65 * 24
                 for cut in range(1, 65):
                     taken = en.missing_zeroed(item["samples"], range(cut, 64))
@@ -309,6 +355,7 @@ class Run:
         which = (RESET_CORE if core else 0) | (RESET_APB if apb else 0)
         if core:
             self.queue = []
+            self.last_frame_round = None
             self.unsettled_tag = None
             self.busy = "idle"
             self.model.core_reset()
@@ -587,7 +634,7 @@ def run_swap():
 
 
 def run_round_wrap():
-    run = Run("round_wrap", 3, watchdog_us=2400)
+    run = Run("round_wrap", 3, watchdog_us=9000)
     rng = run.rng
     run.boot()
     run.write_pilots(pilot_words(rng))
@@ -669,6 +716,36 @@ def run_round_wrap():
     run.read(en.SELECT0)
     run.read(en.SELECT1)
     run.read(en.STATUS)
+    run.check_registers()
+
+    # A frame starts exactly in the slot in which ROUND reaches its own round, 2^15 - 1, 2^15 + 1 and 2^15
+    # rounds past SWAP_ROUND, and the swap applies to it in each case. At 2^15 its own round reads as before
+    # SWAP_ROUND, and only the prediction in its start cycle decides.
+    for past in (en.OVERRUN - 1, en.OVERRUN + 1, en.OVERRUN):
+        run.drain()
+        run.write_pilots(pilot_words(rng, leak=0.15))
+        run.solve()
+        first = run.next_round()
+        swap_round = (first + 40) & 0xFFFF
+        run.write(en.SWAP_ROUND, swap_round)
+        for n in range(3):
+            run.frame(random_samples(rng), first + n)
+        err, _ = run.write(en.SWAP_ARM, 1, comment=f"arm at {swap_round:#06x}")
+        assert not err
+        run.write(en.CTRL, 0)
+
+        # enabled again about 16 slots ahead of the frame, which the bench then starts in its exact slot
+        slots = 38 + past
+        run.wait_cycles(64 * (slots - 16))
+        run.write(en.CTRL, 1)
+        tagged = run.frame(random_samples(rng), swap_round + past, slots=slots)
+        run.frame(random_samples(rng), swap_round + past + 1)
+        run.frame(random_samples(rng), swap_round + past + 2)
+        run.wait_out(tagged)
+        assert not run.model.pending
+        run.read(en.SELECT0)
+        run.read(en.SELECT1)
+        run.read(en.STATUS)
     run.check_registers()
     run.end()
     return run

@@ -344,6 +344,11 @@ module ghaghara_tb;
   longint last_start_cycle = -1;
   int     last_start_round = 0;
 
+  // exact frames start a given number of slots after the last start on the grid
+  bit     drive_exact = 1'b0;
+  int     drive_slots = 0;
+  longint exact_cycle = 0;
+
   // output monitor queue, in frame order
   int     expected_ident [$];
   int     expected_base [$];
@@ -351,12 +356,16 @@ module ghaghara_tb;
   longint expected_sof [$];
   bit     expected_alt [$];
   int     expected_round [$];
+  int     expected_other [$];
+  bit     expected_new [$];
 
   realtime stream_start = -1.0;
   realtime stream_end = 0.0;
 
+  // With alt, the other set starts at other, in the array that variant does not name, and new tells whether
+  // the expected set has the coefficients after the swap.
   function automatic void push_expected(input int ident, input int base, input bit variant, input longint sof,
-                                        input bit alt, input int frame_round);
+                                        input bit alt, input int frame_round, input int other, input bit new_set);
     if (stream_start < 0.0) begin
       stream_start = $realtime;
     end
@@ -366,12 +375,17 @@ module ghaghara_tb;
     expected_sof.push_back(sof);
     expected_alt.push_back(alt);
     expected_round.push_back(frame_round);
+    expected_other.push_back(other);
+    expected_new.push_back(new_set);
   endfunction
 
   function automatic bit start_allowed(input int start, input int offset);
     longint phase;
     if (drive_at_flag) begin
       return anchor_valid && cycle == anchor + longint'(drive_at) - 1;
+    end
+    if (drive_exact) begin
+      return cycle == exact_cycle;
     end
     phase = grid_valid ? (cycle - grid_base) % 64 : 0;
     case (start)
@@ -403,6 +417,8 @@ module ghaghara_tb;
     drive_variant = int'(record[31:0]);
     drive_at_flag = record[69];
     drive_new = record[70];
+    drive_exact = record[71];
+    drive_slots = int'(record[63:48]);
     drive_source = drive_ident;
     if (drive_at_flag) begin
       drive_at = int'(signed'(record[63:32]));
@@ -429,6 +445,19 @@ module ghaghara_tb;
       end
       if (drive_at_flag && anchor_valid && cycle > anchor + longint'(drive_at) - 1) begin
         fail($sformatf("frame %0d missed its cycle, S%s", drive_ident, signed_text(drive_at)));
+      end
+
+      // the first beat goes on the ports in the cycle before the start cycle
+      if (drive_exact) begin
+        if (!grid_valid) begin
+          fail($sformatf("frame %0d counts %0d slots from the last start, but no frame has started",
+                         drive_ident, drive_slots));
+        end
+        exact_cycle = grid_base + 64 * longint'(drive_slots);
+        if (cycle > exact_cycle) begin
+          fail($sformatf("frame %0d missed its start cycle %0d, %0d slots after the last start", drive_ident,
+                         exact_cycle + 1, drive_slots));
+        end
       end
       if (start_allowed(drive_start, drive_offset)) begin
         void'(frame_queue.pop_front());
@@ -472,10 +501,27 @@ module ghaghara_tb;
           fail($sformatf("in_ready low at beat %0d of frame %0d", drive_beat, drive_ident));
         end
         if (drive_beat == 0) begin
-          push_expected(drive_ident, drive_source * 24, drive_new, drive_sof_cycle, drive_at_flag, drive_round);
+          if (drive_exact) begin
+            push_expected(drive_ident, drive_ident * 24, 1'b0, drive_sof_cycle, 1'b1, drive_round,
+                          drive_variant * 24, drive_new);
+          end else begin
+            push_expected(drive_ident, drive_source * 24, drive_new, drive_sof_cycle, drive_at_flag, drive_round,
+                          drive_source * 24, drive_new);
+          end
           if (drive_at_flag && drive_at == 0 && last_start_cycle >= 0) begin
             step_note = $sformatf("%s, ROUND predicts %04h in S", step_note,
                                   16'(last_start_round + int'((cycle + 1 - last_start_cycle) / 64)));
+          end
+
+          // the slots are counted from the last accepted start, which a refused frame on the grid would move
+          if (drive_exact) begin
+            if (last_start_cycle < 0 || cycle + 1 != last_start_cycle + 64 * longint'(drive_slots)) begin
+              fail($sformatf("frame %0d starts in cycle %0d, not %0d slots after the last accepted start",
+                             drive_ident, cycle + 1, drive_slots));
+            end
+            $display("%s: frame %0d of round %04h starts in cycle %0d, %0d slots after the last start, %s",
+                     test, drive_ident, 16'(drive_round), cycle + 1, drive_slots,
+                     $sformatf("ROUND predicts %04h in S", 16'(last_start_round + drive_slots)));
           end
           last_start_cycle = cycle + 1;
           last_start_round = drive_round;
@@ -508,7 +554,7 @@ module ghaghara_tb;
           cut_broken = cut_broken + 1;
         end
         push_expected(drive_ident, (drive_variant * 65 + drive_accepted) * 24, 1'b1, drive_sof_cycle, 1'b0,
-                      drive_round);
+                      drive_round, 0, 1'b0);
         $display("frame %0d cut after %0d beats", drive_ident, drive_accepted);
       end
     end
@@ -539,6 +585,8 @@ module ghaghara_tb;
   int     interval_max = 0;
   bit     out_alt = 1'b0;
   int     out_round = 0;
+  int     out_other = 0;
+  bit     out_new = 1'b0;
   bit     out_match = 1'b0;
   bit     out_match_alt = 1'b0;
   string  out_miss = "";
@@ -550,15 +598,17 @@ module ghaghara_tb;
     expected_sof.delete();
     expected_alt.delete();
     expected_round.delete();
+    expected_other.delete();
+    expected_new.delete();
     out_active = 1'b0;
     previous_first = -1;
   endtask
 
-  // An anchored frame has two sets of expected beats, with the coefficients before and after the swap, so
-  // the log can tell which of them came out.
+  // Anchored and exact frames have two sets of expected beats, with the coefficients before and after the swap,
+  // so the log can tell which of them came out.
   task automatic judge_frame();
     bit came_new;
-    came_new = out_match ? out_variant : out_match_alt && !out_variant;
+    came_new = out_match ? out_new : out_match_alt && !out_new;
     if (came_new && step_switch_round < 0) begin
       step_switch_round = out_round;
     end
@@ -567,7 +617,7 @@ module ghaghara_tb;
     end
     if (out_match_alt) begin
       miss($sformatf("frame of round %04h came out with the %s coefficients, expected the %s", out_round,
-                     out_variant ? "old" : "new", out_variant ? "new" : "old"));
+                     out_new ? "old" : "new", out_new ? "new" : "old"));
     end else begin
       miss($sformatf("frame of round %04h: %s", out_round, out_miss));
     end
@@ -628,6 +678,8 @@ module ghaghara_tb;
       out_variant = expected_variant.pop_front();
       out_alt = expected_alt.pop_front();
       out_round = expected_round.pop_front();
+      out_other = expected_other.pop_front();
+      out_new = expected_new.pop_front();
       out_match = 1'b1;
       out_match_alt = 1'b1;
       latency = int'(cycle - expected_sof.pop_front());
@@ -658,7 +710,7 @@ module ghaghara_tb;
     seen = {out_odd_data, out_even_data};
     wanted = out_variant ? variants[out_base + out_beat] : expect_beats[out_base + out_beat];
     if (out_alt) begin
-      other = out_variant ? expect_beats[out_base + out_beat] : variants[out_base + out_beat];
+      other = out_variant ? expect_beats[out_other + out_beat] : variants[out_other + out_beat];
       if (seen !== wanted && out_match) begin
         out_miss = $sformatf("beat %0d: odd,even %h_%h expected %h_%h", out_beat, seen[31:16], seen[15:0],
                              wanted[31:16], wanted[15:0]);

@@ -210,6 +210,62 @@ def test_overrun_after_2_15_rounds():
     assert not engine.overrun
 
 
+def test_overrun_counts_the_start_cycle():
+    # the frame of round SWAP_ROUND + k starts in the slot in which ROUND reaches it, or one slot early
+    for past in (en.OVERRUN - 1, en.OVERRUN, en.OVERRUN + 1):
+        for early, switches in ((0, True), (1, past != en.OVERRUN)):
+            engine = ready_engine()
+            engine.apb(en.CTRL, True, 1)
+            engine.apb(en.SWAP_ROUND, True, 0x0140)
+            for frame_round in (0x0118, 0x0119, 0x011A):
+                engine.frame([0] * 128, frame_round)
+            assert engine.apb(en.SWAP_ARM, True, 1) == (False, 0)
+            engine.idle_slots(38 + past - early)
+            _, _, tagged = engine.frame([0] * 128, 0x0140 + past)
+            assert tagged == switches and engine.pending != switches, (past, early)
+
+
+def wrap_run(slots):
+    """A run with a swap armed 38 slots ahead of the last frame, disabled for `slots` slots."""
+    run = gc.Run("check", 1)
+    run.boot()
+    run.write_row(1, 0, nm.pack_words([0, 0x4000, 0x4000, 0]))
+    run.write(en.CTRL, 1)
+    run.write(en.SWAP_ROUND, 0x0140)
+    for frame_round in (0x0118, 0x0119, 0x011A):
+        run.frame([0] * 128, frame_round)
+    run.write(en.SWAP_ARM, 1)
+    run.write(en.CTRL, 0)
+    run.wait_cycles(64 * slots)
+    run.write(en.CTRL, 1)
+    return run
+
+
+def rejected(make):
+    try:
+        make()
+    except AssertionError:
+        return True
+    return False
+
+
+def test_exact_frames_in_the_generator():
+    # the frame of round SWAP_ROUND + 2^15 in its exact slot switches
+    run = wrap_run(38 + en.OVERRUN - 16)
+    tagged = run.frame([1000] * 128, 0x0140 + en.OVERRUN, slots=38 + en.OVERRUN)
+    run.drain()
+    assert run.expect[24 * tagged:24 * tagged + 24] != run.variants[:24]
+    assert not run.model.pending
+
+    # a wait past the slot, and the same frame started at once with the model told one slot less, are refused
+    run = wrap_run(38 + en.OVERRUN)
+    assert rejected(lambda: run.frame([0] * 128, 0x0140 + en.OVERRUN, slots=38 + en.OVERRUN))
+    run = wrap_run(38 + en.OVERRUN - 1)
+    run.model.idle_slots(38 + en.OVERRUN - 1)
+    run.frame([0] * 128, 0x0140 + en.OVERRUN, start=gc.START_NOW)
+    assert rejected(run.drain)
+
+
 def stall_switch(last, stall):
     """Round on which an engine switches whose lane stops after its frame of round `last` and resumes `stall`
     cycles after the next slot, with SWAP_ROUND 100 armed while round 82 runs."""
