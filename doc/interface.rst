@@ -202,7 +202,7 @@ Resets
    * - APB transfer to the core while the core is in reset (including the 64 stretch cycles)
      - ends with ``pslverr``, takes no effect, ``prdata`` is 0
    * - APB transfer in progress when ``rst_n`` falls
-     - a transfer that the core had not yet acknowledged ends with ``pslverr`` and ``prdata`` at 0. A register write that the core had already performed is undone by the reset, and so is a bank write to rows 0 to 63, which initialisation overwrites. A bank write to rows 64 to 127 stays, and a pilot memory write may or may not have taken place, but never changes part of a word. A transfer that the core had acknowledged returns its response whole from the core's response register (section Core reset while a transfer crosses)
+     - a transfer that the core had not yet acknowledged ends with ``pslverr`` and ``prdata`` at 0. A register write that the core had already performed is undone by the reset, and so is a bank write to rows 0 to 63, which initialisation overwrites. A bank write to rows 64 to 127 stays. A bank or pilot memory write that meets the reset's edge may or may not take place, but never changes part of a word or another row. A transfer that the core had acknowledged returns its response whole from the core's response register (section Core reset while a transfer crosses)
    * - first transfer after the core leaves reset
      - ``pslverr`` until the APB side sees the reset flag clear, two to three ``pclk`` cycles after the core leaves reset. Where an acknowledge was held through the reset, the transfer then waits with ``pready`` low for at most one more ``pclk`` cycle
    * - ``presetn`` low

@@ -559,8 +559,8 @@ swap for a round already passed is refused, except before the first frame after
 a core reset, when the engine does not know the round. The advanced round never
 tags a frame in place of the frame's own round, except when, with the swap
 pending, it has reached ``SWAP_ROUND`` and run 2\ :sup:`15` rounds or more past
-it since the last frame started. The
-next frame's 16-bit round can then no longer be judged, and the swap applies to
+it since the last frame started, counting the next frame's start cycle, in which
+``ROUND`` still shows the prediction. The next frame's 16-bit round can then no longer be judged, and the swap applies to
 that frame.
 
 After a core reset every select bit names bank A and both banks are written
@@ -640,9 +640,13 @@ reset for another 64 cycles. The APB side samples a core-domain flag that is
 set throughout this time, so it sees even the shortest core reset, ends a
 transfer to the core with ``pslverr`` and withdraws its request before the core
 leaves reset. The core then initialises both banks in the 64 cycles that follow
-its first cycle out of reset. The bank write register resets with its write
-enables low, because the core reset can reach its flops at different edges, and
-a reset value that wrote could put a stale row or word into rows 64 to 127.
+its first cycle out of reset. The core reset can reach the flops of the bank
+write register at different edges, so only its write enables reset. Its row
+and word have no reset and load the initialisation write of row 0 in the first
+cycle out of reset, while the enables are still low. A window or solver write
+that the register loads in the reset's edge is therefore written whole at its
+row or not at all. The output memory's write register has the same form, with
+only its enable reset.
 
 ``presetn`` resets the APB side of the bridge alone. After it the bridge waits
 until the core has withdrawn any acknowledge of a transfer that the reset cut
