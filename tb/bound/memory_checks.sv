@@ -3,6 +3,7 @@ package memory_activity;
   // counted at the memories' clock edges, judged and cleared at the falling edge
   int bank_reads = 0;
   int output_address_moves = 0;
+  int output_write_moves = 0;
 
 endpackage
 
@@ -20,9 +21,13 @@ module bank_read_count (
 endmodule
 
 module output_address_watch (
-  input wire       rclk,
-  input wire       ren_in,
-  input wire [5:0] raddr_in
+  input wire        rclk,
+  input wire        ren_in,
+  input wire [5:0]  raddr_in,
+  input wire        wclk,
+  input wire        wen_in,
+  input wire [5:0]  waddr_in,
+  input wire [63:0] wdata_in
 );
 
   logic [5:0] previous = '0;
@@ -32,6 +37,16 @@ module output_address_watch (
       memory_activity::output_address_moves = memory_activity::output_address_moves + 1;
     end
     previous = raddr_in;
+  end
+
+  // the low half of a word is loaded a cycle ahead of its write
+  logic [37:0] previous_write = '0;
+
+  always @(posedge wclk) begin
+    if (wen_in !== 1'b1 && {waddr_in, wdata_in[63:32]} !== previous_write) begin
+      memory_activity::output_write_moves = memory_activity::output_write_moves + 1;
+    end
+    previous_write = {waddr_in, wdata_in[63:32]};
   end
 
 endmodule
@@ -60,14 +75,17 @@ module memory_rules (
   always @(negedge clk) begin
     int     reads;
     int     moves;
+    int     write_moves;
     bit     rows_due;
     bit     window_open;
     bit     reset_edge;
     longint position;
     reads = memory_activity::bank_reads;
     moves = memory_activity::output_address_moves;
+    write_moves = memory_activity::output_write_moves;
     memory_activity::bank_reads = 0;
     memory_activity::output_address_moves = 0;
+    memory_activity::output_write_moves = 0;
     window_open = psel && !pwrite && paddr >= 12'h800;
     if (window_open && !window_was_open) begin
       window_read_taken = 1'b0;
@@ -98,6 +116,9 @@ module memory_rules (
       if (moves != 0 && cycles_since_reset > 4) begin
         $error("output memory read address changed without a read (cycle %0d)", ghaghara_tb.cycle);
       end
+      if (write_moves != 0 && cycles_since_reset > 4) begin
+        $error("output memory write address or high half changed without a write (cycle %0d)", ghaghara_tb.cycle);
+      end
     end
   end
 
@@ -111,7 +132,11 @@ bind fakeregfile_128x64 bank_read_count u_bank_read_count (
 bind fakeregfile_64x64 output_address_watch u_output_address_watch (
   .rclk     (rclk),
   .ren_in   (ren_in),
-  .raddr_in (raddr_in)
+  .raddr_in (raddr_in),
+  .wclk     (wclk),
+  .wen_in   (wen_in),
+  .waddr_in (waddr_in),
+  .wdata_in (wdata_in)
 );
 
 bind ghaghara memory_rules u_memory_rules (
