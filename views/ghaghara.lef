@@ -1516,35 +1516,35 @@ MACRO ghaghara
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 1.021 361.26 72.959 ;
+     RECT  0 1.021 361.26 73.031 ;
     LAYER LVTP ;
-     RECT  0 1.021 361.26 72.959 ;
+     RECT  0 1.021 361.26 73.031 ;
     LAYER RVTN ;
-     RECT  0 1.021 361.26 72.959 ;
+     RECT  0 1.021 361.26 73.031 ;
     LAYER RVTP ;
-     RECT  0 1.021 361.26 72.959 ;
+     RECT  0 1.021 361.26 73.031 ;
     LAYER SLVTN ;
-     RECT  0 1.021 361.26 72.959 ;
+     RECT  0 1.021 361.26 73.031 ;
     LAYER SLVTP ;
-     RECT  0 1.021 361.26 72.959 ;
+     RECT  0 1.021 361.26 73.031 ;
     LAYER M1 ;
-     RECT  0 1.021 361.26 72.959 ;
+     RECT  0 1.021 361.26 73.031 ;
     LAYER M2 ;
-     RECT  0 1.021 361.26 72.959 ;
+     RECT  0 1.021 361.26 73.031 ;
     LAYER M3 ;
-     RECT  0 1.021 361.26 72.959 ;
+     RECT  0 1.021 361.26 73.031 ;
     LAYER M4 ;
-     RECT  0 1.021 361.26 72.959 ;
+     RECT  0 1.021 361.26 73.031 ;
     LAYER M5 ;
-     RECT  0 1.021 361.26 72.959 ;
+     RECT  0 1.021 361.26 73.031 ;
     LAYER M6 ;
-     RECT  0 1.021 361.26 72.959 ;
+     RECT  0 1.021 361.26 73.031 ;
     LAYER M7 ;
-     RECT  0 1.021 361.26 72.959 ;
+     RECT  0 1.021 361.26 73.031 ;
     LAYER M8 ;
-     RECT  0 1.021 361.26 72.959 ;
+     RECT  0 1.021 361.26 73.031 ;
     LAYER M9 ;
-     RECT  0 1.021 361.26 72.959 ;
+     RECT  0 1.021 361.26 73.031 ;
   END
 END ghaghara
 END LIBRARY
