@@ -42,6 +42,60 @@ foreach inst [$block getInsts] {
 # way. Setup is therefore repaired to 15 ps, hold to 10 ps and slew to 10% inside the limits, and the repair is run
 # a second time after legalisation, on the moved cells' nets.
 global_route -start_incremental
+
+# pair_rf's R0 operand registers
+# Placement can leave the registers that take pair_rf's R0 read beside the inverse transform's input, which they
+# feed with most of a period to spare (run 26: 25 um east of the file, with 5 ps left on the read). They move to the
+# file's east edge, so that the file and the registers that read it keep overlapping boxes.
+proc group_box {block patterns} {
+  set box {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set hit 1
+      }
+    }
+    if {!$hit} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {$box eq {}} {
+      set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$cell xMin])}] [expr {min($y0, [$cell yMin])}] \
+                    [expr {max($x1, [$cell xMax])}] [expr {max($y1, [$cell yMax])}]]
+    }
+  }
+  return $box
+}
+
+set micron [$block getDbUnitsPerMicron]
+set operand_patterns {u_pair_path.ifft_re* u_pair_path.ifft_im*}
+set file_box [group_box $block {u_pair_path.u_pair_rf.*}]
+set edge [expr {[lindex $file_box 2] - 2 * $micron}]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {([string match [lindex $operand_patterns 0] $name] || [string match [lindex $operand_patterns 1] $name]) &&
+      [[$inst getBBox] xMin] > $edge} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $edge [[$inst getBBox] yMin]
+    incr moved
+  }
+}
+detailed_placement
+set operand_box [group_box $block $operand_patterns]
+puts "pair_rf R0 operand registers: $moved moved, box [lmap value $operand_box {expr {$value / double($micron)}}],\
+  file [lmap value $file_box {expr {$value / double($micron)}}]"
+lassign $operand_box x0 y0 x1 y1
+lassign $file_box fx0 fy0 fx1 fy1
+if {$x0 >= $fx1 || $x1 <= $fx0 || $y0 >= $fy1 || $y1 <= $fy0} {
+  error "pair_rf's R0 operand registers still lie apart from the file"
+}
+
 foreach round {1 2} {
   # as at placement, the scan enable and test-mode trees are repaired with the functional case analysis lifted
   unset_case_analysis [get_ports {scan_en test_mode}]
