@@ -203,7 +203,8 @@ units:
 	python3 scripts/unit_benches.py -j 3 --out build/units
 
 # the later checks again on the final database, side by side; -k runs every one of them even when one fails
-FINAL_CHECKS := final-vt final-size final-scan final-clocks
+# The register-file boxes are judged there too, because the ECO stage places pair_rf's R0 operand registers.
+FINAL_CHECKS := final-vt final-size final-scan final-clocks final-bbox
 .PHONY: $(FINAL_CHECKS)
 final-checks: $(FINAL).odb
 	$(SUBMAKE) -k -j 4 --output-sync=target $(FINAL_CHECKS)
@@ -215,6 +216,8 @@ final-scan:
 	python3 scripts/check_scan.py $(FINAL).odb --out build/scan
 final-clocks:
 	python3 scripts/check_clocks.py $(FINAL).odb
+final-bbox:
+	python3 scripts/check_bbox.py $(FINAL).odb
 
 # sign-off
 bench:
@@ -231,7 +234,7 @@ SUBMAKE = $(firstword $(MAKE))
 signoff: $(FINAL).gds views
 	status=0; \
 	signoff run $(CONFIG) --record -j $(THREADS) || status=1; \
-	$(SUBMAKE) -k -j 7 --output-sync=target check-floorplan check-bbox check-reset bound-checks final-checks || status=1; \
+	$(SUBMAKE) -k -j 7 --output-sync=target check-floorplan check-reset bound-checks final-checks || status=1; \
 	exit $$status
 
 # every landing
