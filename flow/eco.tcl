@@ -76,19 +76,53 @@ set micron [$block getDbUnitsPerMicron]
 set operand_patterns {u_pair_path.ifft_re* u_pair_path.ifft_im*}
 set file_box [group_box $block {u_pair_path.u_pair_rf.*}]
 set edge [expr {[lindex $file_box 2] - 2 * $micron}]
-set moved 0
+set moved_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {([string match [lindex $operand_patterns 0] $name] || [string match [lindex $operand_patterns 1] $name]) &&
       [[$inst getBBox] xMin] > $edge} {
     $inst setPlacementStatus PLACED
     $inst setLocation $edge [[$inst getBBox] yMin]
-    incr moved
+    lappend moved_cells $inst
   }
+}
+
+# A leaf cell whose every register moved follows them to their centre, or its leaf wire breaks the clock slew
+# limit (73 ps at TT on 13 of the registers, with the leaf cells left in place).
+set leaves {}
+foreach inst $moved_cells {
+  set net [[$inst findITerm CLK] getNet]
+  dict lappend leaves [$net getName] $inst
+}
+set leaves_moved 0
+dict for {name registers} $leaves {
+  set net [$block findNet $name]
+  set driver {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if {$driver eq {} || $sinks != [llength $registers]} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach inst $registers {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  $driver setPlacementStatus PLACED
+  $driver setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+  incr leaves_moved
 }
 detailed_placement
 set operand_box [group_box $block $operand_patterns]
-puts "pair_rf R0 operand registers: $moved moved, box [lmap value $operand_box {expr {$value / double($micron)}}],\
+puts "pair_rf R0 operand registers: [llength $moved_cells] moved with $leaves_moved leaf cells, box [lmap value $operand_box {expr {$value / double($micron)}}],\
   file [lmap value $file_box {expr {$value / double($micron)}}]"
 lassign $operand_box x0 y0 x1 y1
 lassign $file_box fx0 fy0 fx1 fy1
