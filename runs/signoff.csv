@@ -12,13 +12,13 @@ ghaghara,die_area_um2,26726
 ghaghara,excepted_endpoints,332
 ghaghara,exceptions,16
 ghaghara,frame_interval_ratio,1
-ghaghara,hold_slack_ns,0.00477
+ghaghara,hold_slack_ns,0.004433
 ghaghara,latency_spread_over_runs,0
 ghaghara,max_delays_ns,0.8889
 ghaghara,new_samples_per_cycle,1.5
 ghaghara,period_ns,0.888889
-ghaghara,power_mw,43.7307
-ghaghara,setup_slack_ns,0.00551
+ghaghara,power_mw,43.7356
+ghaghara,setup_slack_ns,0.005245
 ghaghara,synth_cells,76779
 ghaghara,timed_endpoints,46720
-ghaghara,wire_length_um,405941
+ghaghara,wire_length_um,406372
