@@ -700,6 +700,12 @@ allowance (core 364.50 x 72.90 um in runs 02 to 05).
    * - east edge
      - ``u_out_mem`` with its pins facing west, output stage and output registers
 
+The registers that take ``pair_rf``'s R0 read for the inverse transform lie at
+the file's east edge, so that the file's box overlaps the boxes of its
+readers. Placement alone can leave them beside the inverse transform's input,
+so the ECO stage moves them there, with the leaf clock cells that serve only
+them.
+
 Macro pins are all on one edge on M4, so macros are placed R0 or MY. Each has
 a halo for the hold buffers on its inputs.
 
