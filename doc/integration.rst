@@ -9,28 +9,31 @@ outputs leave on the east edge. The north and south edges carry no pins. The
 block contains four SRAM macros and is signed off flat as the level
 ``ghaghara``.
 
-Release 1.3 hands off ``8_eco``, the final database of run 25, and the views
+Release 1.4 hands off ``8_eco``, the final database of run 26, and the views
 written from it. ``8_eco`` is the routed and filled database of the finishing
-stage (``7_final``), repaired by the scripted timing ECO of ``flow/eco.tcl``,
-routed again, filled, and given threshold-voltage swaps on its extracted wires
-by ``flow/eco_swap.tcl``, which change no wire. Run 25 built it from a fresh
-clone of ac2353b with an empty build folder. It is a full run of the current
-RTL in the frozen outline, with the die, core, rows, grid and floorplan
-scripts of the earlier releases. It is signed off: ``signoff run --release``
-on its build gave ``SIGNOFF PASS ghaghara: 31 passed; not applicable: frozen,
-antenna, levels``, and release 1.3 is commit 0791c0b.
+stage (``7_final``), repaired by the scripted ECO of ``flow/eco.tcl``, which
+also places ``pair_rf``'s R0 operand registers and their leaf clock cells at
+the file's edge, routed again, filled, and given threshold-voltage swaps on its
+extracted wires by ``flow/eco_swap.tcl``, which change no wire. Run 26 built it
+from a fresh clone of aec0619 with an empty build folder, and its ECO stage
+again at 4f45496. It is a full run of the current RTL in the frozen outline,
+with the die, core, rows, grid and floorplan scripts of the earlier releases.
+It is not signed off: ``signoff run --release`` on its build gave ``SIGNOFF
+FAIL ghaghara: 29 passed; failed: gatesim, faults``, so release 1.3 (0791c0b)
+stays the signed-off release until both are closed (section What was
+checked).
 
-Release 1.3 supersedes releases 1.2 and 1.1. Release 1.1 (dd2b09e, run 21)
-was kept only as the database on which release 1.2's functional ECO was
+Release 1.4 supersedes releases 1.3, 1.2 and 1.1. Release 1.1 (dd2b09e, run
+21) was kept only as the database on which release 1.2's functional ECO was
 built, and not for integration. It gives a wrong result without an error in
 two orderings: a swap applied one round late at one engine of the lane, and a
 read that returns 0 without ``pslverr``. Release 1.2 (0301af0, run 23)
-corrected both in level ``ghaghara_eco1`` and its database ``8_eco1``, which
-release 1.3 supersedes as well. The first ECO's scripts stay in ``eco/`` and
-run at commit 64546b1, outside the build. Section Release 1.3 against earlier
-releases lists what changes at the ports and in the views.
+corrected both in level ``ghaghara_eco1`` and its database ``8_eco1``. Release
+1.3 (0791c0b, run 25) corrected three more faults and release 1.4 two, listed
+in section Release 1.4 against earlier releases. The first ECO's scripts stay
+in ``eco/`` and run at commit 64546b1, outside the build.
 
-Every figure below that comes from a run is run 25's, unless it names
+Every figure below that comes from a run is run 26's, unless it names
 another run. The outline, the rows and the grid are those of the earlier
 releases.
 
@@ -52,8 +55,8 @@ Outline
      - M1 to M7 for signals and clocks, M8 and M9 for power only
 
 The outline is fixed at RTL freeze and derived in the specification, section
-Floorplan. The abstract of run 25 (``ghaghara.lef``) obstructs every layer
-from M1 to M9 over the full width between y = 1.021 um and y = 72.959 um, so
+Floorplan. The abstract of run 26 (``ghaghara.lef``) obstructs every layer
+from M1 to M9 over the full width between y = 1.021 um and y = 73.031 um, so
 the parent can route over the block on no layer and reaches it only at its
 pins.
 
@@ -65,7 +68,7 @@ the logic that uses them, with at least 0.192 um between pins on one layer.
 West pins may use the whole edge. East pins lie between 2 um above the core's
 bottom edge and 2 um below the output memory, which fills the north-east
 corner (y = 3.08 um to 42.88 um). The positions below are the pin centres in
-run 25's final database. Every pin lies where it lay in releases 1.1 and 1.2,
+run 26's final database. Every pin lies where it lay in releases 1.1 to 1.3,
 but the pins can move with any placement, so the parent takes each pin from
 the delivered LEF. Every input is taken as driven by
 ``BUFx4_ASAP7_75t_L`` and every output as loaded by 10 fF, and the budgets
@@ -275,8 +278,8 @@ itself. Because every engine of the column has the same straps at the same x,
 the parent should continue each strap of the column across the 2.142 um gap
 between stacked engines and tie the continued straps to its own grid beyond
 the ends of the column. Note that the abstract's obstruction reaches
-0.05 um past each end of the straps in run 25, where the layout itself holds
-no M9. A continued strap
+0.05 um past the south ends of the straps and 0.122 um past their north ends
+in run 26, where the layout itself holds no M9. A continued strap
 therefore overlaps the abstract's obstruction there, and the parent's checks
 must either use the layout or accept that overlap. The memories' supply pins
 on M4 are joined by the block's M5 straps through a macro grid and need
@@ -290,20 +293,20 @@ The specification allows a static drop of 3% of the supply on each rail, and
 that limit covers the whole path from the parent's supply to every cell. The
 drops of the levels add, so the parent may use only what the block leaves of
 the 3%. Sign-off measures the block's own drop at the typical corner (0.7 V)
-and the workload's power (44.0 mW in run 25), fed over the 17 M9 supply pins
+and the workload's power (43.7 mW in run 26), fed over the 17 M9 supply pins
 of each net as ideal supplies, with each SRAM taken as 1.5 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's own static drop (sign-off, run 25)
+     - block's own static drop (sign-off, run 26)
      - worst point
      - share left to the levels above
    * - ``VDD``
-     - 2.95% (20.6 mV)
+     - 2.94% (20.6 mV)
      - ``u_out_mem.u_macro``, at (355.99, 58.8) um
-     - 0.05% (0.4 mV)
+     - 0.06% (0.4 mV)
    * - ``VSS``
      - 1.70% (11.9 mV)
      - ``u_out_mem.u_macro``, at (355.99, 58.8) um
@@ -323,13 +326,14 @@ and each enters at one port and drives its own tree. ``pclk`` may stop between
 transfers. Every register hangs exactly one leaf cell below a single
 balanced trunk, and each memory takes a ``BUFx12f`` of its own in front of its
 clock pins, so the parent sees one insertion delay for each clock at its port.
-Run 25 has 1,202 leaf cells (1,153 clock-gate copies, 45 buffers for ungated
-groups and the 4 memory buffers) under 189 trunk buffers, with 144 dummy loads
-that the tree builder adds on the trunk, and 1,751 hold buffers (1,530 added
-after the tree, 88 at global route and 133 in the ECO). These counts come
-from a walk of each clock net from its port down to the leaf cells, and from
-the cells named ``hold*``, in run 25's databases ``5_cts``, ``6_groute`` and
-``8_eco``. The timing models' arcs start at the ``clk`` and ``pclk`` ports and
+In run 26 the ``clk`` tree has 1,198 leaf cells (1,165 clock-gate copies, 29
+buffers for ungated groups and the 4 memory buffers) under 184 trunk buffers,
+with 140 dummy loads that the tree builder adds on the trunk, and the ``pclk``
+tree has 7 leaf cells under 3 trunk buffers. The block has 1,613 hold buffers
+(1,409 added after the tree, 60 at global route and 144 in the ECO). These
+counts come from a walk of each clock net from its port down to the leaf cells
+in ``8_eco``, and from the repair logs of the stages ``5_cts``, ``6_groute``
+and ``8_eco``. The timing models' arcs start at the ``clk`` and ``pclk`` ports and
 include the insertion delay.
 
 The port budgets above count from the mean clock arrival at the block's
@@ -342,7 +346,7 @@ at one corner only, and the difference at the other corner comes out of the
 parent's share of the period.
 
 The mean arrival at each clock's registers on the extracted parasitics of run
-25 is given below. It comes from the project's clock check
+26 is given below. It comes from the project's clock check
 (``scripts/check_clocks.py``) on ``8_eco``, which reads back the SPEF that it
 extracts, so that its means equal those of sign-off's port checks. Each
 arrival lies midway between the early and the late arrival with 5% OCV.
@@ -355,19 +359,19 @@ arrival lies midway between the early and the late arrival with 5% OCV.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 321.9
-     - 251.0
-     - 212.0
+     - 321.2
+     - 250.6
+     - 211.8
    * - ``pclk``
-     - 83.1
-     - 61.4
-     - 49.3
+     - 84.2
+     - 62.1
+     - 49.8
 
-Sign-off's clocks check gives the same means, a clock skew figure of 56.0 ps,
+Sign-off's clocks check gives the same means, a clock skew figure of 52.1 ps,
 and the worst port register and clock pin named below, and it passed every
-item in run 25.
+item in run 26.
 
-The spread of the arrivals, from the same check on run 25's ``8_eco``:
+The spread of the arrivals, from the same check on run 26's ``8_eco``:
 
 .. list-table::
    :header-rows: 1
@@ -380,33 +384,34 @@ The spread of the arrivals, from the same check on run 25's ``8_eco``:
    * - ``clk``
      - registers
      - 10,834
-     - 292.6 / 321.9 / 348.6
-     - 192.0 / 212.0 / 234.9
+     - 290.6 / 321.2 / 342.7
+     - 190.5 / 211.8 / 231.7
    * - ``clk``
      - memories
      - 4
-     - 328.3 / 334.3 / 342.1
-     - 212.9 / 220.8 / 228.6
+     - 327.2 / 332.0 / 338.8
+     - 215.1 / 218.1 / 220.9
    * - ``clk``
      - port registers
-     - 90
-     - 305.2 / 322.4 / 347.0
-     - 201.6 / 213.7 / 233.7
+     - 88
+     - 303.2 / 322.0 / 336.7
+     - 198.1 / 213.9 / 229.0
    * - ``pclk``
      - registers
      - 86
-     - 68.1 / 83.1 / 86.2
-     - 40.6 / 49.3 / 51.7
+     - 76.4 / 84.2 / 88.2
+     - 44.8 / 49.8 / 52.2
    * - ``pclk``
      - port registers
      - 78
-     - 68.1 / 83.0 / 86.2
-     - 40.6 / 49.2 / 51.7
+     - 76.4 / 84.5 / 88.2
+     - 44.8 / 49.9 / 52.2
 
-The worst ``clk`` port register (``u_apb_regs.cmd_addr[8]``) lies 25.2 ps
-after the mean at SS, 22.6 ps at TT and 21.8 ps at FF, against 44.4 ps (5% of
-the ``clk`` period). The check's worst clock pin sees 41.8 ps of slew at TT
-(``u_solver.u_solver_rf.entry[29]``), against 60 ps.
+The worst ``clk`` port register lies 18.0 ps before the mean at SS
+(``u_in_stage.data_q[23]``), and 15.7 ps at TT and 17.2 ps at FF after it
+(``u_ifft.u_stage_5.delay_im[189]``), against 44.4 ps (5% of the ``clk``
+period). The check's worst clock pin sees 43.4 ps of slew at TT
+(``u_solver.u_solver_rf.entry[565]``), against 60 ps.
 
 Resets
 ------
@@ -496,7 +501,7 @@ clock gate through its test pin.
      - 82
      - true
 
-The lengths are those of run 25's final database (``8_eco``, 10,913 scan
+The lengths are those of run 26's final database (``8_eco``, 10,913 scan
 flops, every one of them on a chain), in which the project's scan check
 (``scripts/check_scan.py``) traced the nine chains and found each one
 arriving after exactly its length. They can change with every placement,
@@ -542,7 +547,7 @@ Memories
      - 351.810, 44.880
      - facing west
 
-The positions are those of run 25's final database and of every release.
+The positions are those of run 26's final database and of every release.
 Bank A lies at x = 161.892 um, 0.378 um west of its run 09 position, so that
 its pin edge stays clear of the M5 strap pairs at their 2.7 um pitch.
 
@@ -558,7 +563,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final
-database. In run 25 they were written from ``8_eco``. The clock-tree stage
+database. In run 26 they were written from ``8_eco``. The clock-tree stage
 names each ungated leaf buffer's net apart from the buffer, and the
 finishing stage and the ECO stop with an error if a net shares its name with
 a cell, because no netlist or SPEF reader accepts such a pair. Every Liberty and SPEF view is written in an OpenROAD session with one
@@ -596,9 +601,9 @@ slow corner's clock-to-output.
 
 The timing models are written from the functional constraints without
 ``set_driving_cell``, because ``write_timing_model`` would otherwise count
-the clock port's driving cell (about 25 ps) into every arc. In run 25 they
-give ``out_even_valid`` a clock-to-output of 501.8 ps rising and 500.8 ps
-falling at SS, and 301.5 ps and 301.8 ps at FF (first table entry, 1.44 fF,
+the clock port's driving cell (about 25 ps) into every arc. In run 26 they
+give ``out_even_valid`` a clock-to-output of 519.2 ps rising and 519.8 ps
+falling at SS, and 316.4 ps and 316.6 ps at FF (first table entry, 1.44 fF,
 clock insertion included). Bus ports keep
 their buses in the netlist and the models (``in_data[23:0]`` and so on). The
 platform ships a single extraction model, so the SS and FF SPEF files hold
@@ -606,15 +611,18 @@ the same values. The constraints source the mean-arrival procedures of the
 sign-off installation (``/opt/signoff/sdc.tcl``), which the parent must also
 source when it reads them.
 
-The views of run 25 were read back as an integrator would
+The views of run 26 were read back as an integrator would
 (``scripts/read_views.py``, ``make read-views``), which reported no fault:
 140 west and 42 east pins on M4 and M6 with none on the long edges, the
 obstruction on every layer from M1 to M9, both supplies on M9 with 17 shapes
 each, both Liberty models loaded cleanly in fresh sessions (276 arcs each),
 all 182 connections of a parent netlist bound to them, and every port within
 its budget from the mean arrival in the table under Clocks. The smallest
-setup margin was 191.8 ps on ``in_frame`` at SS, and the smallest hold
-margins at FF were on ``pwdata`` (21.8 ps) and ``paddr`` (23.3 ps).
+setup margin was 178.7 ps on ``in_ready`` at SS, and the smallest hold
+margins at FF were on ``pwdata`` (23.5 ps) and ``paddr`` (24.0 ps). The
+``pclk`` mean arrival lies just above the insertion range of each model
+(84.2 ps against 62.7 to 83.0 ps at SS, 49.8 ps against 38.1 to 48.1 ps at
+FF), which the read-back notes.
 
 ``make views VIEW_DB=FILE VIEW_GDS=FILE VIEWS=FOLDER`` writes the same views
 from another database, such as a copy of the placed one. On a database
@@ -623,11 +631,12 @@ without routing, the SPEF holds placement estimates.
 What was checked
 ----------------
 
-Sign-off ran in full on run 25's final database (``8_eco``) and its GDS, in
-both modes, with the release bars (``--release``), and ended ``SIGNOFF PASS
-ghaghara: 31 passed; not applicable: frozen, antenna, levels``. The run with
-``--record`` before it passed the same checks, with lock not applicable in
-that clone and record writing runs/signoff.csv.
+Sign-off ran in full on run 26's final database (``8_eco``) and its GDS, in
+both modes, with the release bars (``--release``), and ended ``SIGNOFF FAIL
+ghaghara: 29 passed; failed: gatesim, faults; not applicable: frozen, antenna,
+levels``. The gate-level run ``round_wrap`` on the final netlist gave no
+verdict within 20 minutes, and the fault ``solver_file_far_from_readers``
+judged the placed database, which fails the box check without the fault.
 
 .. list-table::
    :header-rows: 1
@@ -637,56 +646,63 @@ that clone and record writing runs/signoff.csv.
    * - passed
      - rebuilt, design, bench, coverage, mutants, size, structure,
        placement, grid, crossings, equiv, lvs, parasitics, electrical,
-       slack (setup +7.6 ps at SS, hold +8.65 ps at FF), corners, macros,
-       gatesim, power, exceptions, constrained, clocks, sdc, drc, ir,
-       routing, rtl, goals, faults (8 of 8), lock, record (25 of 25)
+       slack (setup +5.2 ps at SS, hold +4.4 ps at FF), corners, macros,
+       power, exceptions, constrained, clocks, sdc, drc, ir, routing, rtl,
+       goals, lock, record (25 of 25)
+   * - failed
+     - gatesim (23 of 24 items), faults (7 of 8)
    * - not applicable
      - antenna (the kit has no antenna rules), frozen, levels
 
-The rebuilt check found the abstract and both timing models that run 25
+The rebuilt check found the abstract and both timing models that run 26
 wrote equal to those committed in ``views/``, which were copied from the same
 build. The drc check runs the deck on a sample of the die, 60 of its 296
-windows of 10 um, and passed on the default draw and with ``--seed 2`` and
-``--seed 3``, so 116 or more windows were not read.
+windows of 10 um, and passed on the default draw, so 236 windows were not
+read.
 
 The bench of that run measured a latency of 257 cycles in every frame and
 557 cycles from a solver trigger to done.
 
 Not checked at all: the memories' contents in DRC and LVS (they have no
 layout), antennas, and the views in a parent's flow. The project's own checks
-that ``make signoff`` runs after sign-off passed in run 25: the four-state
-reset check, the register-file boxes, the floorplan, the bound checks (12
-runs), and on ``8_eco`` the threshold-voltage share (SLVT 11.20% of the
-cells), the size, the clocks and the scan chains.
+passed on run 26's build: the four-state reset check, the floorplan, the bound
+checks (12 runs), and on ``8_eco`` the register-file boxes, the
+threshold-voltage share (SLVT 7.57% of the cells), the size, the clocks and
+the scan chains. They ran as ``make`` targets beside the sign-off runs, and
+the full ``make signoff`` was not run on this build.
 
-Release 1.3 against earlier releases
+Release 1.4 against earlier releases
 ------------------------------------
 
-Release 1.3 is built from RTL that holds the changes of release 1.2 and three
-corrections. Nothing else changes at the ports. The interface specification
-states each behaviour in the section named.
+Release 1.4 is built from RTL that holds the changes of release 1.3 and two
+more corrections, the last two rows below. Nothing else changes at the ports.
+The interface specification states each behaviour in the section named.
 
 .. list-table::
    :header-rows: 1
 
-   * - release 1.3
+   * - release 1.4
+     - release 1.3
      - release 1.2
      - release 1.1
      - interface section
    * - An arm of a swap that the core performs in the start cycle of the
        swap frame, or in the cycle after it, tags that frame.
-     - as release 1.3
+     - as release 1.4
+     - as release 1.4
      - The swap is applied one round late.
      - Arm at the swap frame's start
    * - A core reset while a transfer's acknowledge crosses to ``pclk`` keeps
        the response, and the transfer returns the read value whole, or
        ``pslverr`` for a refused transfer.
-     - as release 1.3
+     - as release 1.4
+     - as release 1.4
      - The transfer can return 0, or a mix of the value and 0, without
        ``pslverr``.
      - Core reset while a transfer crosses
    * - The starting frame's own round decides a swap, so engines on either
        side of a lane stall switch on the same round.
+     - as release 1.4
      - An engine whose ``ROUND`` reached ``SWAP_ROUND`` during the stall
        can switch early, on the restarting frame or the one after it.
      - as release 1.2
@@ -694,6 +710,7 @@ states each behaviour in the section named.
    * - The slot timer and ``STATUS.engine_busy`` end right after the last
        frame's last output beat, so a frame that starts 1 to 5 cycles after
        that beat is output.
+     - as release 1.4
      - Such a frame is counted in ``ERR_ALIGN`` and gives no output, and
        ``engine_busy`` reads 1 for 3 cycles after the last output beat.
      - as release 1.2
@@ -701,17 +718,37 @@ states each behaviour in the section named.
    * - The coefficient banks' write enables reset to 0 and initialisation
        starts one cycle after the core leaves reset, so ``STATUS.init`` and
        the refusals it causes last one cycle longer.
+     - as release 1.4
      - A core reset that reaches the bank write register's flops at
        different edges can write a stale word into a row of 64 to 127.
      - as release 1.2
      - Resets
+   * - With the swap pending, a frame that starts in the cycle in which
+       ``ROUND`` reaches ``SWAP_ROUND`` + 2\ :sup:`15` switches, as frames
+       one round earlier or later do.
+     - That frame and the ones after it keep the old matrices, and the engine
+       switches only when its own round reaches ``SWAP_ROUND`` again,
+       2\ :sup:`15` rounds after the rest of the lane.
+     - not examined
+     - not examined
+     - Where requests meet
+   * - A bank or output memory write that the write register loads in the
+       edge at which the core reset reaches it is written whole at its row
+       or not at all.
+     - Row or data flops that take the reset one edge before the enables can
+       put the word into another row of 64 to 127 (126 for 127), or write
+       it mixed with row 0's initial word.
+     - as release 1.3
+     - as release 1.3
+     - Resets
 
-Run 25 placed, clocked and routed the design anew, so every view comes from
+Run 26 placed, clocked and routed the design anew, so every view comes from
 it: the netlist, its scan chains, the clock tree, the parasitics and every
 timing arc. The outline, the supply pins, the grid and the memories' positions
 are those of the earlier releases, and the pin placer put every signal pin
-where it lay in releases 1.1 and 1.2. The abstract therefore differs from
+where it lay in releases 1.1 to 1.3. The abstract therefore differs from
 theirs only in the extent of its obstruction (section Outline). Compared with
-release 1.2's timing models port by port, the largest change of any delay
-entry has a median of 11.9 ps at SS and 6.0 ps at FF over the 178 ports with
-arcs, and reaches 46.8 ps at SS and 23.9 ps at FF on ``prdata[29]``.
+release 1.3's timing models port by port, the largest change of any delay or
+constraint entry has a median of 7.6 ps at SS and 4.0 ps at FF over the 178
+ports with arcs, and reaches 56.1 ps at SS on ``in_sof`` and 21.4 ps at FF on
+``scan_out[1]``.

@@ -324,3 +324,16 @@ that timing repair added after the clock tree and at global route.
      - 79,823 placed (77,536 synthesised)
      - 12,072
      - 25_release.rst, 25_signoff.txt, 25_views.txt
+   * - 26
+     - aec0619, fresh clone, ``make views pictures THREADS=12``; ECO stage again at 617bc46 and 4f45496 on a
+       copy of that build; views committed as 43b38d8, then ``--record`` of the figure checks and ``--release``
+     - release 1.4: routed, ECO with the operand registers moved, swap, GDS, views, sign-off, own checks
+     - +5.2 (sign-off, extracted)
+     - 0
+     - +4.4
+     - 1,409 after the tree, 60 at global route, 144 in the ECO
+     - 0
+     - 0 (router, after the ECO, and sign-off DRC on 60 sampled windows); sign-off FAIL on gatesim and faults
+     - 79,354 placed (76,779 synthesised)
+     - 12,020
+     - 26_release.rst, 26_signoff.txt, 26_views.txt
