@@ -137,10 +137,13 @@ and of ``tests/xcheck_tb.sv`` since the ECO's changes joined the RTL (run 25).
        except once the advanced round has reached ``SWAP_ROUND`` with the swap pending and run 2\ :sup:`15`
        rounds past it, counting the next frame's start cycle, when that frame switches whatever its round. The
        passed-round check is skipped until the first frame after reset.
-     - bench runs ``round_wrap`` (a pause near the wrap, an engine disabled for 2\ :sup:`15` + 8 rounds with a
-       swap pending, and first frames 2\ :sup:`15` - 1, 2\ :sup:`15` and 2\ :sup:`15` + 1 rounds past
-       ``SWAP_ROUND``, each starting in its slot; the middle one fails on the RTL of release 1.3), ``short_reset`` (arm before the first frame after reset) and ``edges`` (lane stalls of 700,
-       720 and 800 cycles at two engines); control unit bench (2\ :sup:`15` - 1 and 2\ :sup:`15` rounds past)
+     - bench runs ``round_wrap`` (a pause near the wrap, and an engine disabled for 2\ :sup:`15` + 8 rounds
+       with a swap pending); the last cases of ``swap``, ``disable`` and ``windows`` (first frames
+       2\ :sup:`15` - 1, 2\ :sup:`15` and 2\ :sup:`15` + 1 rounds past ``SWAP_ROUND``, each starting in its
+       slot after a disable; the one of ``disable`` fails on the RTL of release 1.3); each wait of about
+       2\ :sup:`15` rounds has a run of its own, so that every run reaches its verdict on the final netlist;
+       ``short_reset`` (arm before the first frame after reset) and ``edges`` (lane stalls of 700, 720 and 800
+       cycles at two engines); control unit bench (2\ :sup:`15` - 1 and 2\ :sup:`15` rounds past)
    * - R17
      - A trigger or window write during the 64-cycle bank initialisation meets the initialisation writes on the
        same port.

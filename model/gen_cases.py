@@ -413,10 +413,11 @@ class Run:
         self.write(en.SWAP_ROUND, swap_round & 0xFFFF, order=order)
         return self.write(en.SWAP_ARM, 1, order=order, comment=f"arm swap at {swap_round & 0xFFFF:#06x}")
 
-    def check_registers(self):
+    def check_registers(self, skip=()):
         for addr in (en.STATUS, en.FRAMES, en.SELECT0, en.SELECT1, en.MARKS0, en.MARKS1, en.ERR_ALIGN,
                      en.ERR_BROKEN, en.THRESHOLD, en.CTRL):
-            self.read(addr)
+            if addr not in skip:
+                self.read(addr)
 
     def end(self):
         self.drain()
@@ -554,6 +555,42 @@ def random_row(rng, full_scale=False):
 
 # runs
 
+def late_swap(run, past, check=True):
+    """A frame starts exactly in the slot in which ROUND reaches its own round, `past` rounds after SWAP_ROUND, at
+    the end of a disable, and the swap applies to it. The runs swap, disable and windows end with this case for
+    2^15 - 1, 2^15 and 2^15 + 1 rounds; at 2^15 the frame's own round reads as before SWAP_ROUND, and only the
+    prediction in its start cycle decides. Each wait of about 2^15 rounds has a run of its own, so that every run
+    reaches its verdict on the final netlist within sign-off's time-out."""
+    rng = run.rng
+    run.drain()
+    run.write(en.CTRL, 1)
+    run.write_pilots(pilot_words(rng, leak=0.15))
+    run.solve()
+    first = run.next_round()
+    swap_round = (first + 40) & 0xFFFF
+    run.write(en.SWAP_ROUND, swap_round)
+    for n in range(3):
+        run.frame(random_samples(rng), first + n)
+    err, _ = run.write(en.SWAP_ARM, 1, comment=f"arm at {swap_round:#06x}")
+    assert not err
+    run.write(en.CTRL, 0)
+
+    # enabled again about 16 slots ahead of the frame, which the bench then starts in its exact slot
+    slots = 38 + past
+    run.wait_cycles(64 * (slots - 16))
+    run.write(en.CTRL, 1)
+    tagged = run.frame(random_samples(rng), swap_round + past, slots=slots)
+    run.frame(random_samples(rng), swap_round + past + 1)
+    run.frame(random_samples(rng), swap_round + past + 2)
+    run.wait_out(tagged)
+    assert not run.model.pending
+    run.read(en.SELECT0)
+    run.read(en.SELECT1)
+    run.read(en.STATUS)
+    if check:
+        run.check_registers()
+
+
 def run_workload():
     run = Run("workload", 1)
     rng = run.rng
@@ -578,7 +615,7 @@ def run_workload():
 
 
 def run_swap():
-    run = Run("swap", 2)
+    run = Run("swap", 2, watchdog_us=3000)
     rng = run.rng
     run.boot()
     pilots = pilot_words(rng)
@@ -629,12 +666,14 @@ def run_swap():
     err, _ = run.write(en.SWAP_ARM, 1, comment="arm for an older round")
     assert err
     run.check_registers()
+
+    late_swap(run, en.OVERRUN - 1)
     run.end()
     return run
 
 
 def run_round_wrap():
-    run = Run("round_wrap", 3, watchdog_us=9000)
+    run = Run("round_wrap", 3, watchdog_us=3000)
     rng = run.rng
     run.boot()
     run.write_pilots(pilot_words(rng))
@@ -716,36 +755,6 @@ def run_round_wrap():
     run.read(en.SELECT0)
     run.read(en.SELECT1)
     run.read(en.STATUS)
-    run.check_registers()
-
-    # A frame starts exactly in the slot in which ROUND reaches its own round, 2^15 - 1, 2^15 + 1 and 2^15
-    # rounds past SWAP_ROUND, and the swap applies to it in each case. At 2^15 its own round reads as before
-    # SWAP_ROUND, and only the prediction in its start cycle decides.
-    for past in (en.OVERRUN - 1, en.OVERRUN + 1, en.OVERRUN):
-        run.drain()
-        run.write_pilots(pilot_words(rng, leak=0.15))
-        run.solve()
-        first = run.next_round()
-        swap_round = (first + 40) & 0xFFFF
-        run.write(en.SWAP_ROUND, swap_round)
-        for n in range(3):
-            run.frame(random_samples(rng), first + n)
-        err, _ = run.write(en.SWAP_ARM, 1, comment=f"arm at {swap_round:#06x}")
-        assert not err
-        run.write(en.CTRL, 0)
-
-        # enabled again about 16 slots ahead of the frame, which the bench then starts in its exact slot
-        slots = 38 + past
-        run.wait_cycles(64 * (slots - 16))
-        run.write(en.CTRL, 1)
-        tagged = run.frame(random_samples(rng), swap_round + past, slots=slots)
-        run.frame(random_samples(rng), swap_round + past + 1)
-        run.frame(random_samples(rng), swap_round + past + 2)
-        run.wait_out(tagged)
-        assert not run.model.pending
-        run.read(en.SELECT0)
-        run.read(en.SELECT1)
-        run.read(en.STATUS)
     run.check_registers()
     run.end()
     return run
@@ -928,7 +937,7 @@ def run_input_errors():
 
 
 def run_windows():
-    run = Run("windows", 8)
+    run = Run("windows", 8, watchdog_us=3000)
     rng = run.rng
     run.boot()
 
@@ -1026,6 +1035,8 @@ def run_windows():
     run.read(pilot_address(15, 0))
     run.read_row(0, 6)
     run.check_registers()
+
+    late_swap(run, en.OVERRUN + 1)
     run.end()
     return run
 
@@ -1099,7 +1110,7 @@ def run_numerics():
 
 
 def run_disable():
-    run = Run("disable", 10)
+    run = Run("disable", 10, watchdog_us=3000)
     rng = run.rng
     run.boot()
     run.write(en.CTRL, 1)
@@ -1135,6 +1146,16 @@ def run_disable():
     run.wait_start(last)
     run.emit(OP_APB, en.STATUS, 0, en.STATUS_ENGINE_BUSY, 0, APB_POLL | APB_BUSY_CHECK | (200 << 16),
              comment="engine_busy against the output ports until it clears")
+
+    # The counts of frames and of broken frames hold the cut frames that the bench counted above, which the
+    # model does not know, so those two are read with the bench's count added.
+    late_swap(run, en.OVERRUN, check=False)
+    run.drain()
+    run.check_registers(skip=(en.FRAMES, en.ERR_BROKEN))
+    run.emit(OP_APB, en.FRAMES, run.model.frames + 3, FULL, 0, APB_ADD_CUT_FRAMES,
+             comment="frames since the reset, the cut ones included")
+    run.emit(OP_APB, en.ERR_BROKEN, run.model.err_broken, FULL, 0, APB_ADD_CUT_BROKEN,
+             comment="broken frames since the reset, the cut ones included")
     run.end()
     return run
 

@@ -83,11 +83,13 @@ build = '''echo 'read_db build/flow/4_place.odb; set memory [[ord::get_db_block]
 command = "python3 scripts/check_floorplan.py build/flow/4_place.odb"
 says = "u_coef_mem_a.u_macro has its pins away from the centre"
 
+# The register-file boxes are judged on the final database, since the ECO stage, not placement, puts pair_rf's R0
+# operand registers at the file's edge; the move is planted there.
 [[fault]]
 name = "solver_file_far_from_readers"
-needs = ["build/flow/4_place.odb"]
-build = '''echo 'read_db build/flow/4_place.odb; foreach inst [[ord::get_db_block] getInsts] { if {[string match u_solver.u_solver_rf.* [$inst getName]]} { set box [$inst getBBox]; $inst setLocation [expr {[$box xMin] + 240000}] [$box yMin] } }; write_db build/flow/4_place.odb' | openroad -exit -no_init -no_splash /dev/stdin'''
-command = "python3 scripts/check_bbox.py build/flow/4_place.odb"
+needs = ["build/flow/8_eco.odb"]
+build = '''echo 'read_db build/flow/8_eco.odb; foreach inst [[ord::get_db_block] getInsts] { if {[string match u_solver.u_solver_rf.* [$inst getName]]} { set box [$inst getBBox]; $inst setLocation [expr {[$box xMin] + 240000}] [$box yMin] } }; write_db build/flow/8_eco.odb' | openroad -exit -no_init -no_splash /dev/stdin'''
+command = "python3 scripts/check_bbox.py build/flow/8_eco.odb"
 says = "solver register file and solver datapath do not overlap"
 
 [[fault]]
