@@ -9,18 +9,18 @@ outputs leave on the east edge. The north and south edges carry no pins. The
 block contains four SRAM macros and is signed off flat as the level
 ``ghaghara``.
 
-Release 1.4 hands off ``8_eco``, the final database of run 26, and the views
-written from it. ``8_eco`` is the routed and filled database of the finishing
-stage (``7_final``), repaired by the scripted ECO of ``flow/eco.tcl``, which
-also places ``pair_rf``'s R0 operand registers and their leaf clock cells at
-the file's edge, routed again, filled, and given threshold-voltage swaps on its
-extracted wires by ``flow/eco_swap.tcl``, which change no wire. Run 26 built it
-from a fresh clone of aec0619 with an empty build folder, and its ECO stage
-again at 4f45496. It is a full run of the current RTL in the frozen outline,
-with the die, core, rows, grid and floorplan scripts of the earlier releases.
-It is not signed off: ``signoff run --release`` on its build gave ``SIGNOFF
-FAIL ghaghara: 29 passed; failed: gatesim, faults``, so release 1.3 (0791c0b)
-stays the signed-off release until both are closed (section What was
+Release 1.4 is commit 9301fe3 and hands off ``8_eco``, the final database
+of run 27, and the views written from it. ``8_eco`` is the routed and filled
+database of the finishing stage (``7_final``), repaired by the scripted ECO of
+``flow/eco.tcl``, which also places ``pair_rf``'s R0 operand registers and
+their leaf clock cells at the file's edge, routed again, filled, and given
+threshold-voltage swaps on its extracted wires by ``flow/eco_swap.tcl``, which
+change no wire. Run 27 built it from a fresh clone of df1d697 with an empty
+build folder; 9301fe3 changes only the bench's cases and a fault of the
+sign-off configuration, no stage input. It is a full run of the current RTL in
+the frozen outline, with the die, core, rows, grid and floorplan scripts of the
+earlier releases, and its final database is byte for byte that of run 26, the
+first layout of this RTL. Release 1.4 is signed off (section What was
 checked).
 
 Release 1.4 supersedes releases 1.3, 1.2 and 1.1. Release 1.1 (dd2b09e, run
@@ -33,7 +33,7 @@ corrected both in level ``ghaghara_eco1`` and its database ``8_eco1``. Release
 in section Release 1.4 against earlier releases. The first ECO's scripts stay
 in ``eco/`` and run at commit 64546b1, outside the build.
 
-Every figure below that comes from a run is run 26's, unless it names
+Every figure below that comes from a run is run 27's, unless it names
 another run. The outline, the rows and the grid are those of the earlier
 releases.
 
@@ -55,7 +55,7 @@ Outline
      - M1 to M7 for signals and clocks, M8 and M9 for power only
 
 The outline is fixed at RTL freeze and derived in the specification, section
-Floorplan. The abstract of run 26 (``ghaghara.lef``) obstructs every layer
+Floorplan. The abstract of run 27 (``ghaghara.lef``) obstructs every layer
 from M1 to M9 over the full width between y = 1.021 um and y = 73.031 um, so
 the parent can route over the block on no layer and reaches it only at its
 pins.
@@ -68,7 +68,7 @@ the logic that uses them, with at least 0.192 um between pins on one layer.
 West pins may use the whole edge. East pins lie between 2 um above the core's
 bottom edge and 2 um below the output memory, which fills the north-east
 corner (y = 3.08 um to 42.88 um). The positions below are the pin centres in
-run 26's final database. Every pin lies where it lay in releases 1.1 to 1.3,
+run 27's final database. Every pin lies where it lay in releases 1.1 to 1.3,
 but the pins can move with any placement, so the parent takes each pin from
 the delivered LEF. Every input is taken as driven by
 ``BUFx4_ASAP7_75t_L`` and every output as loaded by 10 fF, and the budgets
@@ -279,7 +279,7 @@ the parent should continue each strap of the column across the 2.142 um gap
 between stacked engines and tie the continued straps to its own grid beyond
 the ends of the column. Note that the abstract's obstruction reaches
 0.05 um past the south ends of the straps and 0.122 um past their north ends
-in run 26, where the layout itself holds no M9. A continued strap
+in run 27, where the layout itself holds no M9. A continued strap
 therefore overlaps the abstract's obstruction there, and the parent's checks
 must either use the layout or accept that overlap. The memories' supply pins
 on M4 are joined by the block's M5 straps through a macro grid and need
@@ -293,14 +293,14 @@ The specification allows a static drop of 3% of the supply on each rail, and
 that limit covers the whole path from the parent's supply to every cell. The
 drops of the levels add, so the parent may use only what the block leaves of
 the 3%. Sign-off measures the block's own drop at the typical corner (0.7 V)
-and the workload's power (43.7 mW in run 26), fed over the 17 M9 supply pins
+and the workload's power (43.7 mW in run 27), fed over the 17 M9 supply pins
 of each net as ideal supplies, with each SRAM taken as 1.5 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's own static drop (sign-off, run 26)
+     - block's own static drop (sign-off, run 27)
      - worst point
      - share left to the levels above
    * - ``VDD``
@@ -326,7 +326,7 @@ and each enters at one port and drives its own tree. ``pclk`` may stop between
 transfers. Every register hangs exactly one leaf cell below a single
 balanced trunk, and each memory takes a ``BUFx12f`` of its own in front of its
 clock pins, so the parent sees one insertion delay for each clock at its port.
-In run 26 the ``clk`` tree has 1,198 leaf cells (1,165 clock-gate copies, 29
+In run 27 the ``clk`` tree has 1,198 leaf cells (1,165 clock-gate copies, 29
 buffers for ungated groups and the 4 memory buffers) under 184 trunk buffers,
 with 140 dummy loads that the tree builder adds on the trunk, and the ``pclk``
 tree has 7 leaf cells under 3 trunk buffers. The block has 1,613 hold buffers
@@ -369,9 +369,9 @@ arrival lies midway between the early and the late arrival with 5% OCV.
 
 Sign-off's clocks check gives the same means, a clock skew figure of 52.1 ps,
 and the worst port register and clock pin named below, and it passed every
-item in run 26.
+item in run 27.
 
-The spread of the arrivals, from the same check on run 26's ``8_eco``:
+The spread of the arrivals, from the same check on run 27's ``8_eco``:
 
 .. list-table::
    :header-rows: 1
@@ -501,7 +501,7 @@ clock gate through its test pin.
      - 82
      - true
 
-The lengths are those of run 26's final database (``8_eco``, 10,913 scan
+The lengths are those of run 27's final database (``8_eco``, 10,913 scan
 flops, every one of them on a chain), in which the project's scan check
 (``scripts/check_scan.py``) traced the nine chains and found each one
 arriving after exactly its length. They can change with every placement,
@@ -547,7 +547,7 @@ Memories
      - 351.810, 44.880
      - facing west
 
-The positions are those of run 26's final database and of every release.
+The positions are those of run 27's final database and of every release.
 Bank A lies at x = 161.892 um, 0.378 um west of its run 09 position, so that
 its pin edge stays clear of the M5 strap pairs at their 2.7 um pitch.
 
@@ -563,7 +563,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final
-database. In run 26 they were written from ``8_eco``. The clock-tree stage
+database. In run 27 they were written from ``8_eco``. The clock-tree stage
 names each ungated leaf buffer's net apart from the buffer, and the
 finishing stage and the ECO stop with an error if a net shares its name with
 a cell, because no netlist or SPEF reader accepts such a pair. Every Liberty and SPEF view is written in an OpenROAD session with one
@@ -601,7 +601,7 @@ slow corner's clock-to-output.
 
 The timing models are written from the functional constraints without
 ``set_driving_cell``, because ``write_timing_model`` would otherwise count
-the clock port's driving cell (about 25 ps) into every arc. In run 26 they
+the clock port's driving cell (about 25 ps) into every arc. In run 27 they
 give ``out_even_valid`` a clock-to-output of 519.2 ps rising and 519.8 ps
 falling at SS, and 316.4 ps and 316.6 ps at FF (first table entry, 1.44 fF,
 clock insertion included). Bus ports keep
@@ -611,7 +611,7 @@ the same values. The constraints source the mean-arrival procedures of the
 sign-off installation (``/opt/signoff/sdc.tcl``), which the parent must also
 source when it reads them.
 
-The views of run 26 were read back as an integrator would
+The views of run 27 were read back as an integrator would
 (``scripts/read_views.py``, ``make read-views``), which reported no fault:
 140 west and 42 east pins on M4 and M6 with none on the long edges, the
 obstruction on every layer from M1 to M9, both supplies on M9 with 17 shapes
@@ -631,12 +631,13 @@ without routing, the SPEF holds placement estimates.
 What was checked
 ----------------
 
-Sign-off ran in full on run 26's final database (``8_eco``) and its GDS, in
-both modes, with the release bars (``--release``), and ended ``SIGNOFF FAIL
-ghaghara: 29 passed; failed: gatesim, faults; not applicable: frozen, antenna,
-levels``. The gate-level run ``round_wrap`` on the final netlist gave no
-verdict within 20 minutes, and the fault ``solver_file_far_from_readers``
-judged the placed database, which fails the box check without the fault.
+``make signoff THREADS=14`` ran on run 27's build in a clean clone of
+9301fe3, which it found built, and ended with exit status 0: the sign-off run
+on the final database (``8_eco``) and its GDS, in both modes, with
+``--record``, gave ``SIGNOFF PASS ghaghara: 30 passed; not applicable: frozen,
+antenna, levels, record``, and every own check passed. ``signoff run
+--release`` on the same build then gave ``SIGNOFF PASS ghaghara: 31
+passed; not applicable: frozen, antenna, levels``.
 
 .. list-table::
    :header-rows: 1
@@ -648,28 +649,31 @@ judged the placed database, which fails the box check without the fault.
        placement, grid, crossings, equiv, lvs, parasitics, electrical,
        slack (setup +5.2 ps at SS, hold +4.4 ps at FF), corners, macros,
        power, exceptions, constrained, clocks, sdc, drc, ir, routing, rtl,
-       goals, lock, record (25 of 25)
-   * - failed
-     - gatesim (23 of 24 items), faults (7 of 8)
+       gatesim (24 of 24 items: every bench run on the synthesised and the
+       final netlist, from three random starts and from all ones), goals,
+       faults (8 of 8), lock; record (25 of 25) in the release run
    * - not applicable
-     - antenna (the kit has no antenna rules), frozen, levels
+     - antenna (the kit has no antenna rules), frozen, levels; record in the
+       ``--record`` run, which writes the figures instead of comparing them
 
-The rebuilt check found the abstract and both timing models that run 26
-wrote equal to those committed in ``views/``, which were copied from the same
-build. The drc check runs the deck on a sample of the die, 60 of its 296
-windows of 10 um, and passed on the default draw, so 236 windows were not
-read.
+The rebuilt check found the abstract and both timing models that run 27
+wrote equal to those committed in ``views/``, which run 26 wrote from the same
+database. The drc check runs the deck on a sample of the die, 60 of its 296
+windows of 10 um. Run 27's GDS passed it with the default draw and, in runs of
+their own, with ``--seed 2`` and ``--seed 3``. The three draws may overlap,
+their union was not counted, and at least 116 windows were not read.
 
 The bench of that run measured a latency of 257 cycles in every frame and
-557 cycles from a solver trigger to done.
+557 cycles from a solver trigger to done. The final netlist's runs
+``round_wrap``, ``swap``, ``disable`` and ``windows`` each hold one wait of
+about 2\ :sup:`15` rounds and take about 25 min each at gate level.
 
 Not checked at all: the memories' contents in DRC and LVS (they have no
 layout), antennas, and the views in a parent's flow. The project's own checks
-passed on run 26's build: the four-state reset check, the floorplan, the bound
-checks (12 runs), and on ``8_eco`` the register-file boxes, the
-threshold-voltage share (SLVT 7.57% of the cells), the size, the clocks and
-the scan chains. They ran as ``make`` targets beside the sign-off runs, and
-the full ``make signoff`` was not run on this build.
+passed in the same ``make signoff``: the four-state reset check, the
+floorplan, the bound checks (12 runs), and on ``8_eco`` the register-file
+boxes, the threshold-voltage share (SLVT 7.57% of the cells), the size, the
+clocks and the scan chains.
 
 Release 1.4 against earlier releases
 ------------------------------------
@@ -742,7 +746,8 @@ The interface specification states each behaviour in the section named.
      - as release 1.3
      - Resets
 
-Run 26 placed, clocked and routed the design anew, so every view comes from
+Run 26 placed, clocked and routed the design anew, and run 27 repeated it
+byte for byte, so every view comes from
 it: the netlist, its scan chains, the clock tree, the parasitics and every
 timing arc. The outline, the supply pins, the grid and the memories' positions
 are those of the earlier releases, and the pin placer put every signal pin

@@ -337,3 +337,16 @@ that timing repair added after the clock tree and at global route.
      - 79,354 placed (76,779 synthesised)
      - 12,020
      - 26_release.rst, 26_signoff.txt, 26_views.txt
+   * - 27
+     - df1d697, fresh clone, ``make views pictures THREADS=12``; then 9301fe3 (bench and fault only, no stage
+       input), ``make signoff THREADS=14`` and ``--release`` on that build
+     - release 1.4: routed, ECO, swap, GDS, views, sign-off (SIGNOFF PASS), own checks; equal to run 26
+     - +5.2 (sign-off, extracted)
+     - 0
+     - +4.4
+     - 1,409 after the tree, 60 at global route, 144 in the ECO
+     - 0
+     - 0 (router, after the ECO, and sign-off DRC on 60 sampled windows; also with seeds 2 and 3)
+     - 79,354 placed (76,779 synthesised)
+     - 12,020
+     - 27_release.rst, 27_signoff.txt, 27_views.txt

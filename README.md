@@ -8,20 +8,18 @@ and odd samples to the two sub-DACs. A solver inverts the pilot responses writte
 engines of a lane switch coefficient banks on the same frame round. The block is implemented flat on ASAP7 at
 1.125 GHz as the level `ghaghara`, a 5:1 strip with four SRAM macros.
 
-![routed block of run 26 (release 1.4) by unit, macros outlined, pin edges marked; drawn by scripts/layout_units.py](runs/units.png)
+![routed block of run 27 (release 1.4) by unit, macros outlined, pin edges marked; drawn by scripts/layout_units.py](runs/units.png)
 
 The RTL was frozen as of 0b0134e, with a core of 359.10 x 71.82 um and a die of 361.26 x 73.98 um (26,726 um2),
 derived in doc/spec.rst. Release 1.0 is commit 908d502 (run 15), release 1.1 is commit dd2b09e (run 21), release
-1.2 is commit 0301af0 (run 23) and release 1.3 is commit 0791c0b (run 25). **Release 1.3 (0791c0b) is the latest signed-off release.** Run 26 laid out
-release 1.4's RTL, below, but it is not signed off: `signoff run --release` on its build (72577c1) ended `SIGNOFF
-FAIL ghaghara: 29 passed; failed: gatesim, faults; not applicable: frozen, antenna, levels` (runs/26_signoff.txt).
-Both misses stand in signoff/pending. The final netlist's bench run `round_wrap` gives no verdict within the
-20 minutes that sign-off allows a gate-level run, and the fault `solver_file_far_from_readers` plants its move in
-the placed database, which fails the box check without it since the ECO stage places `pair_rf`'s R0 operand
-registers. Every other check passed, the record check among them (25 of 25), and so did the project's own checks
-on the same build. The full `make signoff` was not run on run 26's build.
+1.2 is commit 0301af0 (run 23), release 1.3 is commit 0791c0b (run 25) and **release 1.4 is commit 9301fe3 (run 27),
+the latest signed-off release.** Run 27 built it from a fresh clone with an empty build folder and reproduced run
+26's layout: its final database is byte for byte run 26's, and its views equal those committed from it. On that build, `make signoff` ended with exit status 0:
+`SIGNOFF PASS ghaghara: 30 passed; not applicable: frozen, antenna, levels, record`, and every own check passed
+(runs/27_release.rst). `signoff run --release` on the same build then gave
+`SIGNOFF PASS ghaghara: 31 passed; not applicable: frozen, antenna, levels`, with the record check 25 of 25 (runs/27_signoff.txt).
 
-Release 1.4, once signed off, supersedes releases 1.3, 1.2 and 1.1. It lays out, in the frozen outline, the RTL of release 1.3 with
+Release 1.4 supersedes releases 1.3, 1.2 and 1.1. It lays out, in the frozen outline, the RTL of release 1.3 with
 two corrections:
 
 - With a swap pending, a frame that starts in the cycle in which `ROUND` reaches `SWAP_ROUND` + 2^15 now switches.
@@ -41,40 +39,40 @@ they run at commit 64546b1 (eco/README.rst).
 The final database `8_eco` is the routed block of the finishing stage, repaired by the scripted ECO of
 `flow/eco.tcl` on its extracted parasitics, routed again, filled, and given five threshold-voltage swaps on its
 extracted wires (`flow/eco_swap.tcl`). Before its repair the ECO places `pair_rf`'s R0 operand registers and their
-two leaf clock cells at the file's east edge, where placement had not put them in run 26.
+two leaf clock cells at the file's east edge, where placement does not put them.
 
 ## Targets and results
 
-Every figure below comes from run 26, the unsigned release run of release 1.4: the sign-off command's report
+Every figure below comes from run 27, the release run of release 1.4: the sign-off command's report
 (`build/signoff/ghaghara/report.json`, whose main figures are in runs/signoff.csv) and the project's own checks
 on the same build, unless the source column names another run. Sign-off figures are on the extracted parasitics of
 the final database `8_eco`, in both modes.
 
-| target | specification | release 1.4 (run 26) | source |
+| target | specification | release 1.4 (run 27) | source |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.889 ps | met, worst slack +5.2 ps in the functional mode, +568.0 ps in the shift mode | sign-off slack |
 | hold at FF, 8 ps uncertainty | no violation | met, worst slack +4.4 ps in both modes | sign-off slack |
 | port registers against the mean clock arrival | within 44.4 ps (5% of the period) | passes; mean `clk` arrival 321.2 ps at SS and 211.8 ps at FF over 10,834 registers; worst port register 18.0 ps from the mean at SS (`u_in_stage.data_q[23]`) and 17.2 ps at FF (`u_ifft.u_stage_5.delay_im[189]`) | sign-off clocks, `scripts/check_clocks.py` |
 | clock slew | at most 60 ps at TT (sign-off's bar) | passes; worst clock pin 43.4 ps; register skew 52.1 ps | sign-off clocks |
 | data slew, capacitance | at most 320 ps and the Liberty limits | passes: no pin over a limit at SS, TT or FF (worst data slew 283 ps); 0 slew, capacitance and fanout faults on the ECO's own SPEF | sign-off electrical, the ECO stage's own timing |
-| routing on M1 to M7 | no overflow, no violation | global route without overflow; detailed route with 0 violations, and again after the ECO (406,372 um, 834,919 vias); 79,573 signal nets, no open or short; routing and LVS pass; DRC passes on the 60 sampled windows of 296 (the default draw only) | sign-off routing, lvs, drc |
+| routing on M1 to M7 | no overflow, no violation | global route without overflow; detailed route with 0 violations, and again after the ECO (406,372 um, 834,919 vias); 79,573 signal nets, no open or short; routing and LVS pass; DRC passes on each of three draws of 60 of the 296 windows (the default, `--seed 2` and `--seed 3`) | sign-off routing, lvs, drc |
 | static IR drop, each SRAM at 1.5 mW | at most 3% per rail | 2.94% (20.6 mV) on VDD and 1.70% on VSS, at 43.7 mW in the workload | sign-off power, ir |
 | throughput | one frame every 64 cycles, 1.5 new samples per cycle | 64 cycles, 1.5 | sign-off bench |
 | latency, first sample in to first sample out | fixed, at most 360 cycles | 257 cycles in every frame of every run, spread 0 | sign-off bench |
 | solver, trigger to done | at most 1,200 cycles | 557 cycles | sign-off bench |
-| netlists against the bench and the RTL | every bench run passes, registers match | gate-level simulation passes 23 of 24 items, and the final netlist's `round_wrap` gives no verdict within 20 minutes (open); the final netlist is proved equal to the synthesised one, and 10,928 of 11,109 registers' next states are proved equal to the RTL, the other 181 agreeing in 64 random runs of 20,000 cycles | sign-off gatesim, rtl, equiv |
+| netlists against the bench and the RTL | every bench run passes, registers match | gate-level simulation passes 24 of 24 items, every run on both netlists from four starts; the final netlist is proved equal to the synthesised one, and 10,928 of 11,109 registers' next states are proved equal to the RTL, the other 181 agreeing in 64 random runs of 20,000 cycles | sign-off gatesim, rtl, equiv |
 | register-file read to operand register | one cycle | one cycle in both files (by construction, `pair_rf`, `solver_rf`) | RTL, ed78231 |
-| register files against their readers | bounding boxes overlap | all three pairs overlap on the final database; on the placed database `pair_rf`'s R0 operand registers lie 25 um east of the file, and the ECO stage moves them | `scripts/check_bbox.py` |
+| register files against their readers | bounding boxes overlap | all three pairs overlap on the final database, where `make signoff` judges them; on the placed database `pair_rf`'s R0 operand registers lie 25 um east of the file, and the ECO stage moves them | `scripts/check_bbox.py` |
 | SLVT share | at most 25% of cells | 7.57% of 79,354 standard cells (fill, decap and tap cells left out) | `scripts/check_vt.py` |
 | utilisation | 53% | 49.33% at placement, 51.4% in the final database | `scripts/check_floorplan.py`, `scripts/check_size.py` |
 | aspect ratio and outline | 5:1, die 361.26 x 73.98 um | 5.00, die 26,726 um2 | sign-off goals, `scripts/check_floorplan.py` |
 | placed cells | about 50,000 | 79,354 standard cells in the final database (76,779 synthesised); the plan is corrected in doc/spec.rst | `scripts/check_size.py` |
 | scan | every chain shifts | all nine chains (10,913 flops) arrive after exactly their length | `scripts/check_scan.py` |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.52% of branches | sign-off coverage |
-| mutants | 85% of all, 70% in control (sign-off's bars) | default draw 28 of 30 (93%) over all modules and 19 of 20 (95%) in control; with `--seed 2` 25 of 30 (83%) and 17 of 20 (on the RTL of run 26, outside the run) | sign-off mutants |
+| mutants | 85% of all, 70% in control (sign-off's bars) | default draw 28 of 30 (93%) over all modules and 19 of 20 (95%) in control; with `--seed 2` 25 of 30 (83%) and 17 of 20 (on the RTL of release 1.4, outside the run) | sign-off mutants |
 | no unknown output after reset | none | none in 1,158 core and 99 APB cycles (four-state Icarus run, with two reads during the core's reset) | `scripts/xcheck_reset.py` |
 | checks bound into the design | every bench run passes with the checks of `tb/bound/` | all 12 runs pass on `rtl/` | `scripts/bound_checks.py` |
-| unit benches | every bench passes | 6 of 6 on the RTL of run 26 (CI) | `scripts/unit_benches.py` |
+| unit benches | every bench passes | 6 of 6 on the RTL of release 1.4 (CI) | `scripts/unit_benches.py` |
 
 Open (signoff/pending):
 
@@ -89,15 +87,16 @@ Weaknesses found and not yet fixed:
   a slew violation on the SPEF and leave it, and its 10% slew margin does not hold on the nets it creates. The
   `test_mode` tree is kept out of its reach (dont_touch), and the ECO counts every miss on its own SPEF before the
   GDS is written.
-- The ECO routes every signal net again, clock nets included (24 min of detailed route at twelve threads in run
-  26), because routing again only the changed nets left scan-flop pins without access points (run 14).
+- The ECO routes every signal net again, clock nets included (29 min of detailed route at twelve threads in run
+  27), because routing again only the changed nets left scan-flop pins without access points (run 14).
 - The threshold-voltage swap after the ECO's route (`flow/vt_swap.tcl`) swaps the cell of the largest delay on the
   worst setup path and does not weigh hold. Hold is timed after it, on the same SPEF, and sign-off's hold check
-  judges the result (run 26: five cells swapped, setup -22.9 to +5.2 ps on the ECO's own SPEF, hold +8.9 ps).
+  judges the result (run 27: five cells swapped, setup -22.9 to +5.2 ps on the ECO's own SPEF, hold +8.9 ps).
 - The ECO stage moves `pair_rf`'s R0 operand registers and their two leaf clock cells before its repair, but times
   them on the finishing stage's parasitics, which still have them at their old places. No stage ahead of it
-  places those registers, so the placed database fails the register-file box check, and `make signoff` judges the
-  boxes on the final database. The tree's balance is not rebuilt around the moved leaf cells.
+  places those registers, so the placed database fails the register-file box check, and `make signoff` and the
+  fault `solver_file_far_from_readers` judge the boxes on the final database. The tree's balance is not rebuilt
+  around the moved leaf cells.
 - The VDD drop leaves 0.06% of the 3% to the levels above. The power figure counts 27.7 mW in the memories, more
   than the 6 mW of four SRAMs at 1.5 mW, so the drop rests on a higher load than the specification's.
 - The default draw of mutants leaves two of 30 survivors over all modules (`fft_twiddle.sv:43`, `pair_round.sv:32`)
@@ -109,15 +108,19 @@ Weaknesses found and not yet fixed:
   or undecided, or a change of a register enable, an idle write or a memory pin, which sign-off's bench may not
   see). `make bound-checks` checks the memory enables and the clock-gating intent on the RTL, and `make ci` and
   `make signoff` run it.
-- Sign-off's drc check reads a sample of 60 of the die's 296 windows. Run 26 read only the default draw, and runs 25's seeds 2 and 3 were not repeated, so 236 windows of run 26 have not been checked by the deck.
-- The bench run `round_wrap` holds four engines disabled for about 2^15 rounds each (case R16 and the three
-  first frames at 2^15 - 1, 2^15 and 2^15 + 1 rounds past `SWAP_ROUND`), 8.4 M cycles, so the final netlist's run takes 98 min alone and gives no verdict in sign-off's 20 minutes (open, signoff/pending). The bench
-  has all twelve runs that sign-off allows, and `edges` uses 3,399 of its 4,096 command slots, so further cases
-  must fit into the existing runs.
+- Sign-off's drc check reads a sample of 60 of the die's 296 windows. Run 27's GDS was read with the default draw
+  and with `--seed 2` and `--seed 3`, 60 windows each; the draws may overlap, their union was not counted, and at
+  least 116 windows have not been checked by the deck.
+- Each wait of about 2^15 rounds has a bench run of its own (case R16 in `round_wrap`, and the first frames at
+  2^15 - 1, 2^15 and 2^15 + 1 rounds past `SWAP_ROUND` at the ends of `swap`, `disable` and `windows`), because
+  the final netlist simulates about 1,400 cycles a second, and one wait takes 25 to 27 min there. The gate-level
+  simulation is therefore most of a sign-off run (55 min in run 27). The bench has all twelve runs that sign-off
+  allows, and `edges` uses 3,399 of its 4,096 command slots, so a further long case must share a run with one of
+  these and would double its time.
 - The edges run requires `in_ready` to rise exactly in r + 132 after `rst_n` rises in r, where the interface says
   that it can be high from then, and its initialisation steps place the APB request about 8 cycles after the APB
   side sees the core out of reset, with little margin.
-- The abstract's obstruction spans y = 1.021 to 73.031 um in run 26, 1.021 to 72.959 um in run 25 and 1.057 to
+- The abstract's obstruction spans y = 1.021 to 73.031 um in runs 26 and 27, 1.021 to 72.959 um in run 25 and 1.057 to
   73.301 um before, although no pin or strap moved. The cause was not examined. The `pclk` mean arrival lies just
   above each model's insertion range (84.2 ps against 62.7 to 83.0 ps at SS, 49.8 ps against 38.1 to 48.1 ps at
   FF), which the read-back notes.
@@ -141,7 +144,7 @@ Weaknesses found and not yet fixed:
 | `eco/` | the first functional ECO of release 1.2 (level `ghaghara_eco1`): its plan, patches, scripts and make targets (`eco/eco1.mk`), which run at commit 64546b1 and are used by neither the build nor CI |
 | `scripts/` | the project's own checks, view writers and readers, pictures and stage stamps |
 | `signoff/` | sign-off configuration, the specification's locked limits and the open items |
-| `views/` | the LEF and the SS and FF Liberty models of release 1.4 (run 26), which sign-off's rebuilt check compares with the built ones; `views/eco1/` holds those of release 1.2's level `ghaghara_eco1` |
+| `views/` | the LEF and the SS and FF Liberty models of release 1.4, written by run 26 and equal to run 27's, which sign-off's rebuilt check compares with the built ones; `views/eco1/` holds those of release 1.2's level `ghaghara_eco1` |
 | `runs/` | run table, run records, sign-off figures and the layout pictures |
 
 ## Tools
@@ -182,11 +185,12 @@ The reference model regenerates every file in `tests/cases/` bit for bit after i
 | `make pictures`, `make ir-map` | the unit, congestion and IR pictures in `build/flow/reports/` |
 | `make signoff` | every stage from a clean checkout to GDS, the views, the full `signoff` run with `--record`, and the project's own checks with the bound checks; it fails if any of them fails |
 
-On this machine (15 cores), run 26 took from an empty build folder at twelve threads 3 min 36 s for synthesis,
-1 min for the floorplan and the power grid, 13 min for placement, 3 min for the clock tree, 3 min for global route,
-28 min for detailed route (29 GB), 2 min for the finishing stage, 32 min for the ECO (25 min of it its detailed
-route) and 1 min 20 s for its threshold-voltage swap, and 4 min for the GDS, the views and the pictures: 1 h 31
-min in all, beside RTL simulations of up to three threads each. The ECO stage and those after it then took 37 min
-at 4f45496 (runs/26_release.rst). `signoff run --release -j 14` on that build took 1 h 35 min, most of it in the gate-level simulation of `round_wrap`.
+On this machine (15 cores), run 27 took from an empty build folder at twelve threads 2 min 46 s for synthesis,
+54 s for the floorplan and the power grid, 9 min for placement, 2 min 16 s for the clock tree, 2 min 49 s for
+global route, 28 min for detailed route (28.8 GB), 2 min for the finishing stage, 37 min for the ECO (29 min of it
+its detailed route) and 1 min 29 s for its threshold-voltage swap, and 4 min for the GDS, the views and the
+pictures: 1 h 31 min in all, beside RTL and gate-level simulations of up to three threads. `make signoff
+THREADS=14` on that build then took 1 h 3 min (59 min of sign-off, most of it the gate-level simulation, and 4 min
+of own checks), and `signoff run --release -j 14` 1 h 5 min (runs/27_release.rst).
 
 `build/` is a scratch folder. It can be a link to a cache folder, and a clean checkout starts without it.
