@@ -166,7 +166,7 @@ which CI builds in `build/ci`. CI's placement stage (`flow/place.tcl` with `PLAC
 `flow/gplace.tcl`) places without the timing-driven mode, stitches the scan chains and legalises. It stops on an
 unconstrained endpoint, a constraint of either mode that matches nothing, an illegal macro or an unconnected supply.
 `signoff run --early` and the floorplan check then run side by side on that database. Every part runs to its end,
-and any failure fails CI. A clean clone of 72577c1, run through `.ci/run` with an empty `HOME` at three threads beside run 26's sign-off, passed in 12 min 18 s: the flow part took 7 min 26 s and `--early` 2 min 28 s after it, beside the checks of the RTL and bench (12 min 18 s), the bound checks (1 min 39 s), the unit benches (1 min 26 s) and `tests/make_test.py` (1 s).
+and any failure fails CI. A clean clone of 148e596 (release 1.4's record), run through `.ci/run` with an empty `HOME` at the default eight threads after run 27's sign-off, passed in 7 min 12 s: the flow part took 6 min 2 s and `--early` 1 min 7 s after it, beside the checks of the RTL and bench (5 min 23 s), the bound checks (1 min 25 s), the unit benches (1 min 16 s) and `tests/make_test.py` (1 s).
 
 The reference model regenerates every file in `tests/cases/` bit for bit after its own self-test, in about 3 s:
 
